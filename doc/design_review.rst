@@ -1,0 +1,196 @@
+=========================
+Totanar-PCS Design Review
+=========================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements before design work started, and
+each finding below was worked through a concrete case and fixed in the
+specification. Rows R1 to R8 come from the review of the plan, and rows R9 to
+R14 from working the fixed plan into the specification. The last column names
+the bench case or flow check that covers the finding. None of them has run
+yet, so every entry there is planned.
+
+The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 7 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by (planned)
+   * - R1
+     - Lane 1 of a bonded port is 10 cycles behind lane 0, and bonding is
+       switched on between the two lanes' starts of codeword k. Lane 1 is taken
+       for the earlier lane and waits 39 cycles for lane 0's next start, which
+       a 40-cycle window accepts. Every 64-bit word then joins two different
+       codewords and nothing reports it. At full valid, starts are 49.5 cycles
+       apart, so any skew beyond 24 cycles aliases.
+     - Serious
+     - The largest skew removed is 20 cycles. Starts pair only within that
+       window, a waiting codeword that finds no partner is dropped and
+       counted, and pairing is retried at the next start. The interface states
+       that a skew beyond 24 cycles cannot be detected (Totanar-PCS Interface,
+       section 9.2).
+     - Top bench cases ``top_bond_skew0``, ``top_bond_skew20_21_full`` and
+       ``top_bond_skew21_20_nominal``, and a case that enables bonding at
+       every cycle of a codeword period
+   * - R2
+     - A codeword that starts at bit 16 of a PHY word ends at bit 31 of its
+       fiftieth word, and its last two bytes share an aligned word with the
+       next codeword's first two. Waiting for that word to fill stalls the
+       final syndrome update until the next valid word. A 10-cycle gap in
+       ``phy_valid`` gives 22 cycles of latency, and an idle link never
+       releases the codeword.
+     - Serious
+     - The aligner hands over the final two bytes in the cycle their last bit
+       arrives, and the syndrome array takes a two-byte update (Totanar-PCS
+       Specification, section 3.2).
+     - Lane bench cases ``lane_latency_tbt3`` and ``lane_latency_usb4``: gaps
+       of 0 to 20 cycles after the last word and an idle link, at four
+       codeword phases
+   * - R3
+     - A TBT3 block boundary is found at bit 5 and the true codeword starts at
+       block 1 (bit 71). The aligner, set from the block offset alone, cuts
+       bytes at phase 5 while the true codeword's bytes are at phase 7. The
+       true candidate never shows zero syndromes, and codeword lock cycles
+       through all 24 candidates forever. This happens on 3 start-ups in 4 in
+       TBT3 and 1 in 2 in USB4.
+     - Serious
+     - The aligner's shift is the block offset plus 66k (TBT3) or 132k (USB4)
+       bits for candidate k, and it is updated at every slip (Totanar-PCS
+       Specification, section 3.2).
+     - Lane bench cases ``lane_lock_tbt3_a``, ``_b``, ``_c`` and
+       ``lane_lock_usb4``: lock from every codeword start block at several
+       bit offsets
+   * - R4
+     - A TBT3 codeword has three byte errors, one of them in its last data
+       byte, and is flagged uncorrectable. The next codeword is clean, but the
+       x^58 + x^39 + 1 descrambler carries the bad bit into its data bits 38
+       and 57, which leave unflagged.
+     - Serious
+     - In TBT3, words 0 and 1 of the codeword after an uncorrectable one carry
+       the uncorrectable flag. Parity bits never enter the descrambler's
+       history (Totanar-PCS Interface, sections 4.1 and 5.2).
+     - Lane bench case ``lane_errors_tbt3``: an uncorrectable codeword with an
+       error in its last data byte, then a clean one, checking data and flags
+       of both
+   * - R5
+     - The top's grid had rails, M6 and M8 straps, all horizontal, and M9. An
+       M6 strap at 5.4 um pitch meets one rail in twenty, so most of the top's
+       rails and the deskew SRAMs' M4 stripes are not connected.
+     - Serious
+     - Vertical M5 straps over the top's own rows and SRAMs join the M2 rails
+       and the SRAM stripes to M6 (Totanar-PCS Specification, section 9).
+     - Top flow: ``check_power_grid`` on ``VDD`` and ``VSS``. Sign-off grid
+       and IR checks of ``pcs_top``
+   * - R6
+     - A bonded port has 30 cycles of skew, and bonding is cleared by
+       software or by an APB reset alone. Moving the read pointer at once
+       drops 30 words without a flag. Draining instead holds the unbonded lane
+       near 50 cycles of latency for some 600 cycles, over the east bound.
+     - Minor
+     - A bonding change takes effect only while the port is idle, with both
+       lanes out of codeword lock. The effective state lives in the core
+       domain, is reset by core reset alone and can be read (Totanar-PCS
+       Interface, section 9.3).
+     - Top bench: bonding toggled in mid-traffic, and an APB reset alone in
+       mid-traffic, with no loss and no change of traffic
+   * - R7
+     - 24,000 cells of 0.12 um2 at 54%, plus two SRAMs with 2 um halos, leave
+       room for about 3,700 padded cells (15%). The rules pad every scan flop
+       and every cell with five or more pins, which can exceed 30% and needs
+       a core of about 6,510 um2.
+     - Minor
+     - The partition's area counts padding as its own term, 0.029 um2 per
+       padded cell, measured from the synthesized netlist, with the halo width
+       stated (Totanar-PCS Specification, section 8.1).
+     - First placement of ``pcs_lane``: measured utilization against 54%, and
+       the CI floorplan check
+   * - R8
+     - Resets were to assert asynchronously with every flop a scan flop, but
+       the only ASAP7 flop with an asynchronous reset, ``DFFASRHQNx1``, has no
+       scan version.
+     - Minor
+     - The reset synchronizers' flops are the only non-scan flops, and
+       ``scan_mode`` bypasses them (Totanar-PCS Specification, section 5.4).
+     - Scan shift simulation of every chain. Sign-off crossing check in both
+       modes
+   * - R9
+     - At full valid, consecutive codewords start 16 bits apart within the
+       PHY word, and in every other codeword the last four-byte group and the
+       final two bytes complete in the same cycle. Handed over as two beats,
+       each pair of codewords needs 100 beats in 99 cycles, and the aligner
+       falls one beat behind every second codeword.
+     - Serious
+     - When a full beat and the final two bytes complete together, the aligner
+       hands over 48 bits in one cycle, and the syndrome array takes a
+       six-byte update (Totanar-PCS Specification, section 3.2).
+     - Lane bench cases ``lane_latency_tbt3`` and ``lane_latency_usb4`` at
+       full valid, ``lane_sustained_tbt3`` and ``lane_sustained_usb4``. Unit
+       bench of the decoder arrays with two-, four- and six-byte beats
+       (``unit_decoder``)
+   * - R10
+     - The link restarts at a new codeword position while the block grid
+       stays valid. Block lock holds, every codeword is then uncorrectable,
+       and nothing ever drops codeword lock, so the lane delivers flagged
+       garbage forever.
+     - Serious
+     - Four consecutive uncorrectable codewords drop codeword lock and the
+       hunt resumes with a slip of one block. Two full rounds of failed
+       candidates drop block lock as well (Totanar-PCS Interface,
+       section 6.3).
+     - Lane bench cases ``lane_relock_tbt3``, ``lane_relock_usb4``,
+       ``lane_hunt_failure_tbt3`` and ``lane_hunt_failure_usb4``
+   * - R11
+     - A bonding change needs both lanes out of codeword lock at once. If the
+       two lanes lose and regain lock at different times, that moment never
+       comes and the requested bonding never takes effect.
+     - Serious
+     - A relock per port (CONTROL bits 8 and 9) holds both lanes out of
+       codeword lock, waits until the pipelines and deskew buffers are empty,
+       applies the pending bonding and releases the lanes (Totanar-PCS
+       Interface, section 9.3).
+     - Top bench: relock with the bonding changed, with one lane locked and
+       the other not, and with the concurrent events of Totanar-PCS
+       Interface, section 13
+   * - R12
+     - The top's IR analysis loaded only the top's own cells and SRAMs. The
+       four partitions, most of the macro's power, drew nothing, so the top's
+       drop could pass while the real grid fails.
+     - Serious
+     - Each ``pcs_lane`` instance carries the partition's own measured power
+       under the sustained workload, including its two SRAMs at 1.5 mW each,
+       and a top analysis with an unloaded macro fails (Totanar-PCS
+       Specification, section 10).
+     - Sign-off IR check of ``pcs_top`` with the partition's power from its
+       own analysis, and the check that fails on a macro without load
+   * - R13
+     - The first codeword after codeword lock in TBT3 is descrambled with
+       whatever history the descrambler held, so its words 0 and 1 can be
+       wrong and leave unflagged.
+     - Serious
+     - The first codeword delivered is the candidate that passed. In TBT3 its
+       words 0 and 1 carry the uncorrectable flag, and the descrambler's
+       history is cleared to zero at lock, so those words stay deterministic
+       (Totanar-PCS Interface, section 5.2).
+     - Lane bench cases ``lane_lock_tbt3_a``, ``_b``, ``_c``,
+       ``lane_relock_tbt3`` and ``lane_mode_change``, checking data and flags
+       of the first codeword after each lock
+   * - R14
+     - The top's clock reaches the partitions' clock pins later than its own
+       capture registers. Hardened with a zero minimum input delay on the PHY
+       pins, the partition needs no hold repair, and the missing hold buffers
+       end up in the top's channels or fail at FF.
+     - Minor
+     - The latency from the top's ``core_clk`` port to the four partition
+       clock pins is budgeted equal, and the partition is hardened with its
+       minimum input delay at minus that latency, so hold buffers go inside
+       the partition (Totanar-PCS Specification, section 5.2).
+     - Hold at FF in the sign-off timing of ``pcs_lane`` and in the flat
+       timing across the hierarchy. Tap latencies from the top's first clock
+       tree

@@ -1,0 +1,489 @@
+=========================
+Totanar-PCS Specification
+=========================
+
+1. Design
+=========
+
+Totanar-PCS is the receive physical coding sublayer for two USB4 ports (four
+lanes) of a dock router. It is a hard macro in ASAP7 at 1.0 GHz and is placed
+twice on the chip. Each lane receives 32 bits per core cycle from its PHY,
+finds the block grid and the framing (Thunderbolt 3-compatible or USB4 Gen3),
+corrects the RS-FEC codeword, descrambles it and delivers 32-bit words with
+flags at the east edge. The top deskews the two lanes of a bonded port and
+holds status and error counts behind an APB4 port. What is seen at the ports
+and registers is defined in Totanar-PCS Interface.
+
+The design has two levels, listed below.
+
+============= ============================================================ ================
+Level         Content                                                      Cells (estimate)
+============= ============================================================ ================
+``pcs_lane``  One lane: lock, RS-FEC decoding, correction, descrambling,   24,000
+              two 64x64 codeword-buffer SRAMs. Hardened once, placed 4x
+``pcs_top``   Four ``pcs_lane`` instances, capture registers, four 64x64   12,000 own
+              deskew SRAMs, bonding control, east outputs, APB registers
+============= ============================================================ ================
+
+The cells are ASAP7's 7.5-track library in LVT, with SLVT only where timing
+needs it and at most 32% of the cells of each level. SRAMs, clock gates and
+synchronizers are used only through the wrappers in ``rtl/common``
+(``pcs_sram_64x64``, ``pcs_clock_gate``, ``pcs_sync_bit``,
+``pcs_reset_sync``).
+
+2. Line Format
+==============
+
+A lane carries RS-FEC codewords back to back. A TBT3 codeword is made of
+blocks with a 2-bit header, and a USB4 codeword of blocks twice as long with a
+4-bit header in which each bit is sent twice. Both framings use the same
+Reed-Solomon code length over GF(2^8) and differ only in the first root of the
+generator, so the syndrome and magnitude constants are muxed by mode. TBT3
+scrambles payload with a self-synchronizing scrambler, and USB4 with an
+additive scrambler reseeded at every codeword. Parity is computed over the
+scrambled codeword, so the receiver corrects first and descrambles afterwards,
+and a corrected error is never multiplied by the descrambler.
+
+A TBT3 header never passes the USB4 rule, which needs each bit twice. The
+middle two bits of a USB4 header do pass the TBT3 rule, but one TBT3 block
+later that grid falls in scrambled payload and fails half the time. Block lock
+therefore hunts both grids at once and takes the first that locks.
+
+Totanar-PCS Interface, sections 2 to 4, defines the format bit by bit: bit and
+byte order, headers, both codes with their decoding rules, and both scramblers.
+Sections 5 and 6 there define the output words, flags and lock rules.
+
+3. Lane Partition
+=================
+
+3.1 Units
+---------
+
+The lane is one pipeline from the west pins to the east pins. Its units are
+listed below in data-flow order, with the module of each.
+
+======================== ========================== ==============================================================
+Unit                     Module                     Function
+======================== ========================== ==============================================================
+Input stage              ``pcs_input_stage``        Registers ``phy_data`` and ``phy_valid`` at the pins
+Block lock               ``pcs_block_lock``         ``LOCK_OFFSETS`` header checkers (``pcs_lock_candidate``) against both header rules. Reports lock, offset and mode
+Aligner                  ``pcs_aligner``            Barrel shifter giving codeword-aligned beats of 2, 4 or 6 bytes
+Codeword lock            ``pcs_cw_lock``            Hunts the codeword start by zero syndromes, slips one block per failed candidate, applies the loss rules
+Syndrome array           ``pcs_syndrome``           Four GF(2^8) syndromes with the constants of the detected mode
+Locator array            ``pcs_locator``            Closed-form key equation for t = 2, error positions
+Magnitude array          ``pcs_magnitude``          Error values with the mode's constants
+Codeword buffer          ``pcs_cw_buffer``          Two 64x64 two-port SRAMs holding three codewords: being written, in decode, being corrected
+Corrector                ``pcs_corrector``          Reads the buffer, applies the error values, strips headers and parity, sets the flags
+Descramblers             ``pcs_descrambler_tbt3``,  The mode's descrambler on payload bits
+                         ``pcs_descrambler_usb4``
+Output stage             ``pcs_output_stage``       Registers ``out_data``, ``out_valid``, ``out_type``, ``out_cw_start`` and the status outputs
+======================== ========================== ==============================================================
+
+``LOCK_OFFSETS`` sets the size of block lock. It starts at its planned value
+(Totanar-PCS Interface, section 6.1), and after the first synthesis it is set,
+within its range, to the value that brings the lane nearest 24,000 cells. It
+changes lock time and size only, never throughput.
+
+3.2 Aligner and Syndrome Beats
+------------------------------
+
+The codeword's byte grid moves by 2 bits per block in TBT3 (66 mod 8) and by 4
+bits in USB4. The aligner's shift is therefore the block offset plus 66k
+(TBT3) or 132k (USB4) bits for codeword-lock candidate k, updated at every
+slip, so that codeword bytes are aligned whichever block starts the codeword.
+
+A beat is a group of codeword bytes handed to the syndrome array in one cycle.
+Beat m carries bytes 4m to 4m+3 and is delivered in the cycle its last bit
+arrives. The final two bytes (196 and 197) are delivered in the cycle their
+last bit arrives, without waiting for the next codeword. When they complete in
+the same cycle as the last four-byte beat, both go in one six-byte beat. A
+codeword is therefore 48 four-byte beats and either one four-byte and one
+two-byte beat or a single six-byte beat. The syndrome array takes 2-, 4- and
+6-byte updates. A beat never holds bytes of two codewords.
+
+This matters at full valid. The codeword start moves by 16 bits within the PHY
+word from one codeword to the next, so two codewords take 99 cycles. With a
+separate two-byte beat for every codeword they would need 100 beats. The
+six-byte beat, used on every other codeword at full valid, removes the
+difference.
+
+3.3 Latency Budget
+------------------
+
+The lane latency bound is in Totanar-PCS Interface, section 5.3. The plan
+spends it as shown below, counted from the cycle of the codeword's last bit at
+``phy_data``.
+
+=================================================================== ======
+Stage                                                               Cycles
+=================================================================== ======
+Input register, aligner, final syndrome update                      3
+Key equation, roots and magnitudes (``DECODE_CYCLES``)              5
+Correction of word 0 (its SRAM read is issued during decode)        1
+Descrambler                                                         1
+Output register                                                     1
+Spare for pipelining the GF arrays                                  4
+=================================================================== ======
+
+``DECODE_CYCLES`` is a localparam of ``pcs_fec_decoder`` and is at most 5. The
+decoder accepts a new syndrome set in every cycle, although in use they come
+at least 25 cycles apart.
+
+3.4 Throughput
+--------------
+
+The corrector drains a codeword at one word per cycle, so a whole codeword
+leaves in 47 cycles, while the next one needs at least 49.5 input cycles. The
+codeword buffer's three slots cover one codeword being written, one in decode
+and one being corrected. No ``phy_valid`` pattern can therefore lose a word.
+
+4. Top and Deskew
+=================
+
+Each partition's outputs are registered in the top, written into that lane's
+deskew buffer (one 64x64 SRAM) and read back to the east output stage. Every
+lane passes its buffer, bonded or not, so bonding changes only the read
+pointers. An unbonded lane is read at the smallest distance behind its write.
+The lane's path through the top is listed below.
+
+==================================== ======
+Stage                                Cycles
+==================================== ======
+Capture of the partition outputs     1
+Buffer write                         1
+Buffer read                          1
+Read data register                   1
+East output register                 1
+Spare                                3
+==================================== ======
+
+A bonded port pairs codeword starts of its two lanes and reads both buffers in
+step, so the earlier lane waits for the skew and the later lane adds nothing.
+Words of a codeword still waiting for its partner are written but not
+committed, and a drop rewinds the write pointer to discard them. The pairing
+window, the drop and skew rules, and the relock sequence are defined in
+Totanar-PCS Interface, section 9.
+
+The line format carries no codeword number, and codeword starts on one lane
+can come as close as 49.5 cycles apart at full valid, so a large enough skew
+aliases to a smaller one the other way. The pairing window is set below that
+alias, and the router is expected to keep its lane skew within the window.
+
+The effective bonding and the relock state live in the core domain, one
+``pcs_bond_control`` per port, and are reset by core reset alone, so an APB
+reset never changes traffic. The register block ``pcs_apb_regs`` sits on
+``apb_clk``. The counts sit in the core domain (``pcs_count_bank``) and are read
+through one shared four-phase handshake (``pcs_count_handshake``) into a
+holding register.
+
+5. Clocks, Resets and Modes
+===========================
+
+5.1 Clocks and Modes
+--------------------
+
+The clocks are listed below. They are asynchronous to each other.
+
+========= ============= ============ ============ ================= ================
+Clock     Port          Functional   Scan shift   Setup uncertainty Hold uncertainty
+========= ============= ============ ============ ================= ================
+Core      ``core_clk``  1.0 ns       10 ns        30 ps             10 ps
+APB       ``apb_clk``   10 ns        10 ns        300 ps            10 ps
+========= ============= ============ ============ ================= ================
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
+``scan_mode`` are held at 1 by case analysis, and in ``func`` both are 0. There
+is no capture mode in the sign-off set. Setup is signed off at SS, 0.63 V and
+100 C, and hold at SS and FF, with 5% derates early and late on cells and
+nets. The SRAM has a typical view only, so its cells take 10% each way and
+every figure that rests on it is an estimate.
+
+5.2 Port Budgets
+----------------
+
+Budgets are taken from the mean clock arrival at the level's registers. The
+top's budgets are listed below. Every input is driven by a
+``BUFx2_ASAP7_75t_L`` and every output loads 5 fF unless stated.
+
+======================================= ========= ========= ============
+Ports                                   Max       Min       Load
+======================================= ========= ========= ============
+``phy_data``, ``phy_valid`` (input)     400 ps    0         
+``lane_*`` (output)                     500 ps    0         10 fF
+``apb_p*`` (input and output)           5 ns      0         
+``scan_in`` (input)                     400 ps    0         
+``scan_out`` (output)                   500 ps    0         
+======================================= ========= ========= ============
+
+The partition's budgets are derived from the top. Its clock pin sits at the
+end of the top's clock trunk, so its registers can trail the top's capture and
+launch registers by the trunk latency, called L here. The partition's minimum
+input delay on ``phy_data``, ``phy_valid``, ``core_rst_n``, ``cw_hold`` and
+``scan_in`` is therefore minus L, so that the hold buffers for those paths are
+placed inside the partition, where the data arrives, and not in the top's
+channels.
+
+.. note::
+
+   L is the budgeted latency from the top's ``core_clk`` port to the clock pin
+   of each partition, equal for all four. The planning figure held in the
+   partition's constraints is 150 ps. It is set by the constraints of the top
+   and confirmed at the top's first clock tree, and the partition's minimum
+   input delays follow it.
+
+The partition's other budgets are listed below, against its own clock.
+
+============================================= ========= ========= ============
+Ports                                         Max       Min       Load
+============================================= ========= ========= ============
+``phy_data``, ``phy_valid``, ``scan_in``      450 ps    minus L   
+``core_rst_n``, ``cw_hold``                   300 ps    minus L   
+``out_*``, ``stat_*``, ``scan_out``           500 ps    0         5 fF
+============================================= ========= ========= ============
+
+5.3 Clock Distribution
+----------------------
+
+``core_clk`` enters at the south edge. Its trunk runs north through the top's
+strip east of the partitions and taps each partition's clock pin on the
+partition's east edge, with the four taps balanced to L. The partition builds
+its own tree from its pin. Clock nets from the root to the inputs of the last
+buffer stage route on M4 and M5 in the partition and on M6 and M7 at the top
+(section 11). ``apb_clk`` serves only the register block at the south end of
+the strip.
+
+Clock gates use ``ICGx1_ASAP7_75t_R`` through ``pcs_clock_gate``, with the test
+enable driven by ``scan_mode``.
+
+5.4 Resets
+----------
+
+Each clock has its own reset port, asserted asynchronously and released
+through a ``pcs_reset_sync`` in the top. Below the synchronizers every flop has
+a synchronous reset or none, because no ASAP7 scan flop has an asynchronous
+reset. The synchronizers' own flops (``DFFASRHQNx1_ASAP7_75t_L``) are the only
+non-scan flops, and ``scan_mode`` bypasses them so that each reset stays
+controllable from its port in test. The synchronized core reset is registered
+once more in the top, one copy for the top and one per partition, and reaches
+each partition as a synchronous signal. The APB side watches the core reset
+through a synchronizer of its own. Reset lengths and the effect of each reset
+are in Totanar-PCS Interface, section 12.
+
+Crossings between the clocks are bounded by ``set_max_delay
+-ignore_clock_latency`` of one core period with ``set_false_path -hold``, each
+with its reason in the constraints. Every crossing is a two-flop synchronizer
+of a level (``pcs_sync_bit``) or a multi-bit value sampled only after its
+qualifying handshake has passed such a synchronizer.
+
+6. Scan
+=======
+
+Every flop other than the reset synchronizers' is a scan flop. The scan flop
+``SDFH*`` has only QN, so each chain inverts at every stage, and the scan shift
+simulation takes that into account. Chains never mix clock domains and never
+end on the first stage of a synchronizer. Chains are stitched by the project's
+own script, ordered by placement in equal bands of flops from south to north.
+The chains are listed below.
+
+======== ======== =========== ============================================================
+Level    Chain    Clock       Path
+======== ======== =========== ============================================================
+Lane     0 to 3   core_clk    ``scan_in[k]`` to ``scan_out[k]`` through the lane's flops
+Top      0 to 3   core_clk    ``scan_in[k]``, lane 0 chain k, lane 1, lane 2, lane 3, the top's own core flops, ``scan_out[k]``
+Top      4        apb_clk     ``scan_in[4]`` to ``scan_out[4]`` through the APB flops only
+======== ======== =========== ============================================================
+
+The partition declares its scan ports in its RTL, so that its LEF and RTL
+agree, and ties ``scan_out`` to 0 there. The flow replaces the ties with the
+stitched chains. Chain lengths are set by the first stitched netlist.
+
+7. Ports by Edge
+================
+
+The top's pins are placed by edge as listed below. The full port list is in
+Totanar-PCS Interface, section 8.
+
+====== ================================================ ===== ==========================================
+Edge   Ports                                            Pins  Placement
+====== ================================================ ===== ==========================================
+West   ``phy_data``, ``phy_valid``                      132   Each lane's 33 pins centred on its partition, bit order south to north
+East   ``lane_data``, ``lane_valid``, ``lane_type``     144   Each lane's 36 pins centred on its partition
+South  Clocks, resets, APB, scan                        104   APB group under the register block, clocks and resets west of it, scan west of those
+North  None                                             0
+====== ================================================ ===== ==========================================
+
+The partition has 33 pins on its west edge (``phy_data``, ``phy_valid``) and 55
+on its east edge. Its north and south edges face the neighbouring partitions
+and carry no pins. Side pins are on M4 at both levels, and the top's south
+pins are on M5.
+
+8. Floorplan
+============
+
+8.1 Partition
+-------------
+
+The partition is wide and short, because its data flows west to east and its
+north and south edges carry no pins. Block lock and aligner sit in the west
+third, the syndrome and decoder arrays in the middle, the two buffer SRAMs on
+the south edge of the middle third with a 12 um channel between them and their
+pins facing it, and the corrector, descramblers and output stage in the east
+third. The channel under the decoder arrays holds a soft blockage, so global
+placement leaves it to hold buffers and escape routing.
+
+The partition's core area is its standard-cell area over the 54% starting
+utilization, plus its two SRAMs with 2 um halos. The padding of the
+manufacturability rules (section 11) is its own term: two sites (0.029 um2)
+for every scan flop and every cell with five or more pins. The first estimate
+is worked below.
+
+=============================================== =========================================== =========
+Term                                            Derivation                                  um2
+=============================================== =========================================== =========
+Standard cells                                  24,000 cells x 0.12 um2                     2,880
+Padding                                         7,200 padded cells (30%) x 0.029 um2        209
+Cell rows at 54%                                (2,880 + 209) / 0.54                        5,720
+SRAMs with halos                                2 x (8.36 + 4) x (28.0 + 4) um              791
+Core                                                                                        6,511
+=============================================== =========================================== =========
+
+With an aspect ratio of 2.2 the core is 54.5 um tall (202 rows of 0.27 um, an
+even count) and 119.7 um wide (a multiple of 0.432 um, the common pitch of
+sites and of the M3 and M5 tracks). A margin of 2.16 um on every side gives a
+partition of about 124.0 x 58.9 um. The height also holds the SRAM (28 um), its
+halo and ten rows above it.
+
+.. note::
+
+   The cell count, the average cell area and the padded share above are
+   estimates. The floorplan script measures all three from the synthesized
+   netlist and derives the outline the same way, so the figures are replaced
+   by measured ones at the first placement of ``pcs_lane``.
+
+8.2 Top
+-------
+
+The die is a rectangle 1.5 times as tall as it is wide. The four partitions
+stand in a column along the west edge, lane 0 at the south and lane 3 at the
+north, with plain channels of 10 um between them (at most 12 um). The top's
+own logic fills the strip east of the column. The APB block sits at the south
+end of the strip next to its pins. Level with each partition sit that lane's
+capture registers, deskew SRAM and east output registers, and the bonding
+control of each port sits level with the boundary between its two partitions.
+The top's outline is derived below from the partition estimate.
+
+=============================================== =========================================== =========
+Term                                            Derivation                                  um
+=============================================== =========================================== =========
+Partition column                                4 x 58.9 + 3 x 10                           265.4
+Die height                                      column and 2.3 um at each end               270
+Die width                                       270 / 1.5                                   180
+West gap                                        PHY pin escape                              2.0
+Strip east of the column                        180 - 2.0 - 124.0                           54
+=============================================== =========================================== =========
+
+The top's own cells need about 4,400 um2 (12,000 cells at 0.12 um2 with 30%
+padded, at 54%, plus four deskew SRAMs with halos at 396 um2 each), about 30%
+of the strip. The strip is sized by the die's aspect ratio rather than by
+area. The room left is used by the 128 bits of lane data and flags crossing
+from west to east with a fifth of the M7 tracks withheld, and by the padding
+that raises local density around the partition pins. The channels carry the
+scan chains and the core reset copies between partitions, and no logic.
+
+.. note::
+
+   The die outline follows the measured partition at the first placement and
+   is added to the limits at RTL freeze.
+
+9. Power Grid and Routing Layers
+================================
+
+The partition routes signals on M1 to M5 and the top on M1 to M7. M8 and M9
+carry power only. The grids are listed below.
+
+======== ======== ========== ===================================================================
+Level    Layer    Direction  Use
+======== ======== ========== ===================================================================
+Lane     M1, M2   Horizontal Followpin rails in every row
+Lane     M5       Vertical   Straps 0.12 um wide at 5.4 um pitch, joining the M2 rails and the SRAMs' M4 supply stripes. They are the partition's supply pins
+Top      M1, M2   Horizontal Followpin rails in the top's own rows
+Top      M5       Vertical   Straps at 5.4 um pitch over the top's own rows and SRAMs, joining the M2 rails and the deskew SRAMs' M4 stripes to M6
+Top      M6       Horizontal Straps at 5.4 um pitch across the whole die, joining the partitions' M5 straps and the top's own M5 straps
+Top      M7       Vertical   No strap. Via stacks from M6 to M8, placed off the reserved tracks
+Top      M8       Horizontal Straps across the die
+Top      M9       Vertical   Straps across the die, the macro's supply pins
+======== ======== ========== ===================================================================
+
+A horizontal M6 strap at 5.4 um pitch meets only one rail in twenty, so the
+top's rails and the deskew SRAMs' stripes need the vertical M5 straps to reach
+the grid. The M8 and M9 pitches are set by the top's first IR analysis.
+
+10. IR-Drop Budget
+==================
+
+Static IR drop is limited to 3% per rail in total, taking 1.5 mW for each SRAM
+at full load. The drops of the two levels add, so the limit is shared as
+listed below.
+
+======== ======= =====================================================================
+Level    Share   Load in the analysis
+======== ======= =====================================================================
+Lane     1.0%    The partition's cells with the sustained workload's activity, and its two SRAMs at 1.5 mW each
+Top      2.0%    The top's cells, its four deskew SRAMs at 1.5 mW each, and every ``pcs_lane`` instance at the partition's own measured power
+======== ======= =====================================================================
+
+The partition's power for the top's analysis is taken from the partition's
+own analysis under the sustained workload, SRAMs included. A top analysis in
+which a macro carries no load fails. The partition's power is measured at its
+first routed database and has no figure yet.
+
+11. Manufacturability Rules
+===========================
+
+The dock router's yield rules are applied by script at build time, as
+tightenings only. Each is listed below with its implementation and the check
+that measures it.
+
+======================================================= =========================================================== ===============================================================
+Rule                                                    Implementation                                              Measured by
+======================================================= =========================================================== ===============================================================
+Clock nets from the root to the inputs of the last      Layer range set on those nets before global routing         Project script: trunk wire below those layers outside pin
+buffer stage on M4 and M5 (lane) or M6 and M7 (top)                                                                 access, per routed database
+One site of padding each side of scan flops and of      ``set_placement_padding`` on the masters, found by query    Project script on the placed database
+cells with five or more pins                            in the libraries
+Every fifth M7 track stays free over the whole outline  Routing obstructions on those tracks at the top             Project script: signal wire on reserved tracks
+======================================================= =========================================================== ===============================================================
+
+Each must measure zero in every level's routed database. The hand-off includes
+a short report of the rules applied.
+
+12. Verification and Sign-off
+=============================
+
+The specification and the reference model (``model/``) come first. The lane
+and top testbenches are written from Totanar-PCS Interface alone, check every
+output word against the model, and print the figures below.
+
+=================================================== ========== ==========================================
+Figure                                              Bench      Goal
+=================================================== ========== ==========================================
+``lane_latency_tbt3_cycles``, ``..._usb4_cycles``   Lane       Lane bound, Totanar-PCS Interface 5.3
+``east_latency_tbt3_cycles``, ``..._usb4_cycles``   Top        East bound, Totanar-PCS Interface 5.3
+``sustained_gbps`` (lowest lane input rate)         Both       Sustained rate, Totanar-PCS Interface 5.3
+``lost_words`` (missing or wrong words)             Both       0
+=================================================== ========== ==========================================
+
+Sign-off is the installed ``signoff`` command with one configuration per level,
+``signoff/pcs_lane.toml`` and ``signoff/pcs_top.toml``, each including its
+locked limits. The project's own scripts cover the rest, listed below.
+
+1. A scan shift simulation through every chain of both levels.
+2. A four-state simulation in which no control output is unknown after reset.
+3. Flat timing across the hierarchy, with the partitions' parasitics.
+4. The manufacturability rules of section 11.
+5. Utilization, keep-outs, pin sides, macro orientation, chains and routing
+   layers against this document, in CI on the placed database.
+6. SLVT share, skew and insertion delay.
+
+No figure from a run exists yet. Results are recorded in ``runs/`` and the
+README as the runs are made.
