@@ -1,0 +1,8 @@
+# ----------------------------------------------------------------------------
+# pcs_lane_func.sdc : pcs_lane functional mode, core clock at 1.0 GHz
+# ----------------------------------------------------------------------------
+
+set core_period 1000
+set scan_state  0
+
+source [file join [file dirname [info script]] pcs_lane_common.sdc]

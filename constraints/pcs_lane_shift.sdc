@@ -1,0 +1,8 @@
+# ----------------------------------------------------------------------------
+# pcs_lane_shift.sdc : pcs_lane scan shift mode at 100 MHz
+# ----------------------------------------------------------------------------
+
+set core_period 10000
+set scan_state  1
+
+source [file join [file dirname [info script]] pcs_lane_common.sdc]
