@@ -1,0 +1,43 @@
+# ----------------------------------------------------------------------------
+# pcs_lane.toml : sign-off configuration of the lane partition
+# ----------------------------------------------------------------------------
+
+include = "signoff/pcs_lane.limits.toml"
+design  = "designs/pcs_lane.json"
+
+# ============================================================================
+# Built views
+# ============================================================================
+[files]
+synth = "build/pcs_lane/synth/1_synth.v"
+odb   = "build/pcs_lane/route/6_final.odb"
+gds   = "build/pcs_lane/route/6_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/pcs_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/pcs_lane_shift.sdc"]
+
+# ============================================================================
+# Codeword buffer SRAM
+# ============================================================================
+[[macro]]
+name  = "fakeregfile_64x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["sim/fakeregfile_64x64.v"]
+
+# ============================================================================
+# Scan
+# ============================================================================
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow stitches the four core_clk chains after placement; the RTL ties scan_out to 0"

@@ -1,0 +1,1135 @@
+// ----------------------------------------------------------------------------
+// pcs_top_tb.sv : self-checking testbench of the four-lane top
+// ----------------------------------------------------------------------------
+
+`timescale 1ns / 1ps
+
+module pcs_top_tb;
+
+  // ==========================================================================
+  // Bounds from the specification
+  // ==========================================================================
+  localparam int    EAST_BOUND      = 23;
+  localparam int    LARGEST_SKEW    = 20;
+  localparam real   APB_PERIOD_NS   = 10.0;
+  localparam real   RESET_NS        = 40.0;
+  localparam int    DRAIN_CYCLES    = 200;
+  localparam int    APB_TIMEOUT     = 64;
+
+  // Relock: 200 core cycles once the request is in the core domain, plus two
+  // synchronizers and a status read of 3 APB cycles each
+  localparam int    RELOCK_BOUND    = 200 + 9 * 10;
+
+  // Lock after a core reset: block hunt at the smallest LOCK_OFFSETS (25
+  // groups of up to 64 USB4 headers, then 64 good headers) and 24 codeword
+  // candidates, in valid words.
+  localparam int    LOCK_BOUND_WORDS = (25 * 64 * 132 + 64 * 132) / 32 + (24 * (66 + 1584)) / 32 + 1 + EAST_BOUND;
+
+  // Register map
+  localparam logic [11:0] ADDR_ID       = 12'h000;
+  localparam logic [11:0] ADDR_CONTROL  = 12'h004;
+  localparam logic [11:0] ADDR_STATUS   = 12'h008;
+  localparam logic [11:0] ADDR_CORRECTED     = 12'h010;
+  localparam logic [11:0] ADDR_UNCORRECTABLE = 12'h020;
+  localparam logic [11:0] ADDR_DESKEW        = 12'h030;
+  localparam logic [31:0] ID_VALUE      = 32'h5043_5301;
+
+  // ==========================================================================
+  // Clocks and pins
+  // ==========================================================================
+  real          period_ns;
+  real          apb_phase_ns;
+  logic         core_clk;
+  logic         apb_clk;
+  logic         core_rst_n;
+  logic         apb_rst_n;
+  logic [127:0] phy_data;
+  logic [3:0]   phy_valid;
+  logic [127:0] lane_data;
+  logic [3:0]   lane_valid;
+  logic [11:0]  lane_type;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [3:0]   apb_pstrb;
+  logic [2:0]   apb_pprot;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         scan_en;
+  logic         scan_mode;
+  logic [4:0]   scan_in;
+  logic [4:0]   scan_out;
+
+  initial begin
+    period_ns = 1.0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    core_clk = 1'b0;
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    if (!$value$plusargs("apb_phase_ns=%f", apb_phase_ns)) apb_phase_ns = 0.3;
+    apb_clk = 1'b0;
+    #(apb_phase_ns);
+    forever #(APB_PERIOD_NS / 2.0) apb_clk = ~apb_clk;
+  end
+
+  pcs_top dut (
+    .core_clk    (core_clk),
+    .apb_clk     (apb_clk),
+    .core_rst_n  (core_rst_n),
+    .apb_rst_n   (apb_rst_n),
+    .phy_data    (phy_data),
+    .phy_valid   (phy_valid),
+    .lane_data   (lane_data),
+    .lane_valid  (lane_valid),
+    .lane_type   (lane_type),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_pstrb   (apb_pstrb),
+    .apb_pprot   (apb_pprot),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .scan_en     (scan_en),
+    .scan_mode   (scan_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // ==========================================================================
+  // Checkers, one per lane
+  // ==========================================================================
+  logic       in_present;
+  int         in_index;
+  logic [3:0] checking;
+  logic [3:0] flow_break;
+  logic [3:0] relock_window;
+  int         delivered_count [4];
+  int         last_delivered [4];
+  longint     last_word0_edge [4];
+
+  pcs_stream_checker u_check0 (
+    .clk (core_clk), .enable (checking[0]), .in_present (in_present), .in_index (in_index),
+    .out_valid (lane_valid[0]), .out_data (lane_data[31:0]), .out_type (lane_type[2:0]), .out_cw_start (1'b0),
+    .lock_gained (1'b0), .flow_break (flow_break[0]), .relock_window (relock_window[0]), .derive_start (1'b1),
+    .delivered_count (delivered_count[0]), .last_delivered (last_delivered[0]), .last_word0_edge (last_word0_edge[0])
+  );
+
+  pcs_stream_checker u_check1 (
+    .clk (core_clk), .enable (checking[1]), .in_present (in_present), .in_index (in_index),
+    .out_valid (lane_valid[1]), .out_data (lane_data[63:32]), .out_type (lane_type[5:3]), .out_cw_start (1'b0),
+    .lock_gained (1'b0), .flow_break (flow_break[1]), .relock_window (relock_window[1]), .derive_start (1'b1),
+    .delivered_count (delivered_count[1]), .last_delivered (last_delivered[1]), .last_word0_edge (last_word0_edge[1])
+  );
+
+  pcs_stream_checker u_check2 (
+    .clk (core_clk), .enable (checking[2]), .in_present (in_present), .in_index (in_index),
+    .out_valid (lane_valid[2]), .out_data (lane_data[95:64]), .out_type (lane_type[8:6]), .out_cw_start (1'b0),
+    .lock_gained (1'b0), .flow_break (flow_break[2]), .relock_window (relock_window[2]), .derive_start (1'b1),
+    .delivered_count (delivered_count[2]), .last_delivered (last_delivered[2]), .last_word0_edge (last_word0_edge[2])
+  );
+
+  pcs_stream_checker u_check3 (
+    .clk (core_clk), .enable (checking[3]), .in_present (in_present), .in_index (in_index),
+    .out_valid (lane_valid[3]), .out_data (lane_data[127:96]), .out_type (lane_type[11:9]), .out_cw_start (1'b0),
+    .lock_gained (1'b0), .flow_break (flow_break[3]), .relock_window (relock_window[3]), .derive_start (1'b1),
+    .delivered_count (delivered_count[3]), .last_delivered (last_delivered[3]), .last_word0_edge (last_word0_edge[3])
+  );
+
+  // ==========================================================================
+  // Per-lane access to the checkers
+  // ==========================================================================
+  task automatic lane_load(int lane, string name);
+    case (lane)
+      0: u_check0.load(name, 0);
+      1: u_check1.load(name, 1);
+      2: u_check2.load(name, 2);
+      default: u_check3.load(name, 3);
+    endcase
+  endtask
+
+  task automatic lane_restart(int lane, int index);
+    case (lane)
+      0: u_check0.restart(index);
+      1: u_check1.restart(index);
+      2: u_check2.restart(index);
+      default: u_check3.restart(index);
+    endcase
+  endtask
+
+  task automatic lane_configure(int lane, int bound, int either);
+    case (lane)
+      0: u_check0.configure(bound, 1, either);
+      1: u_check1.configure(bound, 1, either);
+      2: u_check2.configure(bound, 1, either);
+      default: u_check3.configure(bound, 1, either);
+    endcase
+  endtask
+
+  function automatic int lane_errors(int lane);
+    case (lane)
+      0: return u_check0.errors;
+      1: return u_check1.errors;
+      2: return u_check2.errors;
+      default: return u_check3.errors;
+    endcase
+  endfunction
+
+  function automatic int lane_loaded(int lane);
+    case (lane)
+      0: return u_check0.loaded;
+      1: return u_check1.loaded;
+      2: return u_check2.loaded;
+      default: return u_check3.loaded;
+    endcase
+  endfunction
+
+  function automatic int lane_mode(int lane);
+    case (lane)
+      0: return u_check0.segment_mode(0);
+      1: return u_check1.segment_mode(0);
+      2: return u_check2.segment_mode(0);
+      default: return u_check3.segment_mode(0);
+    endcase
+  endfunction
+
+  function automatic int lane_latency(int lane);
+    case (lane)
+      0: return u_check0.max_latency;
+      1: return u_check1.max_latency;
+      2: return u_check2.max_latency;
+      default: return u_check3.max_latency;
+    endcase
+  endfunction
+
+  function automatic int lane_relocks(int lane);
+    case (lane)
+      0: return u_check0.relocks;
+      1: return u_check1.relocks;
+      2: return u_check2.relocks;
+      default: return u_check3.relocks;
+    endcase
+  endfunction
+
+  function automatic longint lane_lost(int lane);
+    case (lane)
+      0: return u_check0.lost_words();
+      1: return u_check1.lost_words();
+      2: return u_check2.lost_words();
+      default: return u_check3.lost_words();
+    endcase
+  endfunction
+
+  function automatic logic [35:0] lane_word(int lane, int index);
+    case (lane)
+      0: return u_check0.input_word(index);
+      1: return u_check1.input_word(index);
+      2: return u_check2.input_word(index);
+      default: return u_check3.input_word(index);
+    endcase
+  endfunction
+
+  // ==========================================================================
+  // Run state
+  // ==========================================================================
+  string  case_name;
+  string  test_name;
+  int     errors;
+  int     cycles;
+  int     lanes_used;
+  int     bonding_case;
+  int     skew [4];
+  int     bond_effective;
+  int     play_index;
+  int     playing;
+  longint core_edge;
+  longint core_reset_edge;
+  longint first_valid [4];
+  longint last_valid [4];
+  longint valid_words [4];
+  longint east_words [4];
+  int     east_cleared [4];
+  logic [31:0] east_data_previous [4];
+  logic [2:0]  east_type_previous [4];
+  longint apb_reset_edges;
+
+  task automatic fail(string message);
+    errors++;
+    if (errors <= 30) $display("ERROR: %s", message);
+  endtask
+
+  // ==========================================================================
+  // Stream player
+  // ==========================================================================
+  // The PHY streams run on through every reset, from cycle 0 of the case.
+  always @(posedge core_clk) begin
+    logic [35:0] word;
+    core_edge++;
+    if (playing && play_index < cycles) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        word = (lane < lanes_used) ? lane_word(lane, play_index) : '0;
+        phy_valid[lane]               <= word[32];
+        phy_data[32 * lane +: 32]     <= word[31:0];
+        if (word[32]) begin
+          if (first_valid[lane] < 0) first_valid[lane] = play_index;
+          last_valid[lane] = play_index;
+          valid_words[lane]++;
+        end
+      end
+      in_present <= 1'b1;
+      in_index   <= play_index;
+      play_index++;
+    end else begin
+      phy_valid  <= '0;
+      phy_data   <= '0;
+      in_present <= 1'b0;
+      in_index   <= -1;
+    end
+  end
+
+  // ==========================================================================
+  // Monitor
+  // ==========================================================================
+  always @(posedge core_clk) begin
+    // Nothing leaves the east edge once core reset has acted
+    if (!core_rst_n && core_edge - core_reset_edge > 4 && lane_valid != '0)
+      fail($sformatf("lane_valid %b during core reset at edge %0d", lane_valid, core_edge));
+
+    for (int lane = 0; lane < 4; lane++) if (lane_valid[lane]) east_words[lane]++;
+
+    // East data holds while valid is low, and is 0 after a core reset
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!core_rst_n && core_edge - core_reset_edge > 4) east_cleared[lane] = 1;
+      if (lane_valid[lane]) east_cleared[lane] = 0;
+      if (!lane_valid[lane] && core_edge - core_reset_edge > 4) begin
+        if (east_cleared[lane] && (lane_data[32 * lane +: 32] != 0 || lane_type[3 * lane +: 3] != 0))
+          fail($sformatf("lane %0d data or flags not 0 after core reset at edge %0d", lane, core_edge));
+        if (!east_cleared[lane] && core_rst_n &&
+            (lane_data[32 * lane +: 32] != east_data_previous[lane] || lane_type[3 * lane +: 3] != east_type_previous[lane]))
+          fail($sformatf("lane %0d data or flags changed with lane_valid low at edge %0d", lane, core_edge));
+      end
+      east_data_previous[lane] = lane_data[32 * lane +: 32];
+      east_type_previous[lane] = lane_type[3 * lane +: 3];
+    end
+
+    // Bonded lanes move in step
+    for (int port = 0; port < 2; port++) begin
+      if (bond_effective[port] && core_rst_n && lane_valid[2 * port] != lane_valid[2 * port + 1])
+        fail($sformatf("port %0d bonded but lane_valid %b at edge %0d", port, lane_valid, core_edge));
+    end
+  end
+
+  // Pairing of bonded lanes: each codeword of lane 2p leaves with the same
+  // codeword of lane 2p+1 in the same cycle. Sampled on the falling edge,
+  // once the checkers have taken the rising one.
+  int delivered_previous [4];
+  always @(negedge core_clk) begin
+    for (int port = 0; port < 2; port++) begin
+      if (bond_effective[port] && checking[2 * port] && checking[2 * port + 1]) begin
+        if ((delivered_count[2 * port] != delivered_previous[2 * port]) !=
+            (delivered_count[2 * port + 1] != delivered_previous[2 * port + 1]))
+          fail($sformatf("port %0d bonded: a codeword left on one lane alone at edge %0d", port, core_edge));
+        else if (delivered_count[2 * port] != delivered_previous[2 * port] &&
+                 (last_delivered[2 * port] != last_delivered[2 * port + 1] ||
+                  last_word0_edge[2 * port] != last_word0_edge[2 * port + 1]))
+          fail($sformatf("port %0d bonded: codeword %0d paired with codeword %0d", port,
+                         last_delivered[2 * port], last_delivered[2 * port + 1]));
+      end
+    end
+    for (int lane = 0; lane < 4; lane++) delivered_previous[lane] = delivered_count[lane];
+  end
+
+  // No ready while the APB logic is in reset
+  always @(posedge apb_clk) begin
+    if (!apb_rst_n) apb_reset_edges++;
+    else apb_reset_edges = 0;
+    if (apb_reset_edges > 1 && apb_pready) fail("apb_pready high during APB reset");
+  end
+
+  // ==========================================================================
+  // APB
+  // ==========================================================================
+  longint access_start_edge;
+  longint access_end_edge;
+
+  // One transfer from the next rising edge. Ends early when the APB reset
+  // asserts (ended = 0), or fails after APB_TIMEOUT wait states.
+  task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] data,
+                            input logic [3:0] strobe, output logic [31:0] read_data, output logic error,
+                            output int waits, output int ended);
+    @(posedge apb_clk);
+    apb_psel    <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite  <= write;
+    apb_paddr   <= address;
+    apb_pwdata  <= data;
+    apb_pstrb   <= write ? strobe : 4'b0000;
+    apb_pprot   <= 3'($urandom);
+    access_start_edge = core_edge;
+    @(posedge apb_clk);
+    apb_penable <= 1'b1;
+    waits     = 0;
+    ended     = 0;
+    read_data = '0;
+    error     = 1'b0;
+    forever begin
+      @(posedge apb_clk);
+      if (!apb_rst_n) break;
+      if (apb_pready) begin
+        read_data = apb_prdata;
+        error     = apb_pslverr;
+        ended     = 1;
+        break;
+      end
+      waits++;
+      if (waits > APB_TIMEOUT) begin
+        fail($sformatf("APB access to %03h hung for %0d wait states", address, waits));
+        break;
+      end
+    end
+    apb_psel    <= 1'b0;
+    apb_penable <= 1'b0;
+    apb_pwrite  <= 1'b0;
+    access_end_edge = core_edge;
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] read_data, output logic error,
+                          output int waits);
+    int ended;
+    apb_access(1'b0, address, $urandom, 4'b0000, read_data, error, waits, ended);
+    if (!ended && apb_rst_n) fail($sformatf("read of %03h did not end", address));
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           output logic error, output int waits);
+    logic [31:0] unused;
+    int ended;
+    apb_access(1'b1, address, data, strobe, unused, error, waits, ended);
+    if (!ended && apb_rst_n) fail($sformatf("write of %03h did not end", address));
+  endtask
+
+  // Plain register access that must end without an error
+  task automatic read_register(input logic [11:0] address, output logic [31:0] value);
+    logic error;
+    int   waits;
+    apb_read(address, value, error, waits);
+    if (error) fail($sformatf("read of %03h gave PSLVERR", address));
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] value);
+    logic error;
+    int   waits;
+    apb_write(address, value, 4'b1111, error, waits);
+    if (error) fail($sformatf("write of %03h gave PSLVERR", address));
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value,
+                                 input string what);
+    logic [31:0] read_data;
+    read_register(address, read_data);
+    if ((read_data & mask) != value)
+      fail($sformatf("%s: %03h reads %08h, expected %08h under mask %08h", what, address, read_data, value, mask));
+  endtask
+
+  // ==========================================================================
+  // Counts
+  // ==========================================================================
+  longint count_base_start [4];
+  longint count_base_end [4];
+
+  // A count read must lie between the events certainly after its clear and
+  // before the read, and those that may be. Deskew drops leave no trace at
+  // the east pins, so the upper bound holds on unbonded lanes only.
+  task automatic check_count(int lane, int status);
+    logic [31:0] value;
+    logic [11:0] address;
+    logic error;
+    int   waits;
+    int   lower;
+    int   upper;
+    address = ((status == 1) ? ADDR_CORRECTED : ADDR_UNCORRECTABLE) + 12'(4 * lane);
+    apb_read(address, value, error, waits);
+    if (error) begin
+      fail($sformatf("count %03h read gave PSLVERR with the core out of reset", address));
+      return;
+    end
+    if (waits == 0 || waits > 10) fail($sformatf("count %03h read with %0d wait states", address, waits));
+    case (lane)
+      0: lower = u_check0.status_between(status, count_base_end[lane] + 1, access_start_edge - 1, 0);
+      1: lower = u_check1.status_between(status, count_base_end[lane] + 1, access_start_edge - 1, 0);
+      2: lower = u_check2.status_between(status, count_base_end[lane] + 1, access_start_edge - 1, 0);
+      default: lower = u_check3.status_between(status, count_base_end[lane] + 1, access_start_edge - 1, 0);
+    endcase
+    case (lane)
+      0: upper = u_check0.status_between(status, count_base_start[lane] - 1, access_end_edge + 1, 1);
+      1: upper = u_check1.status_between(status, count_base_start[lane] - 1, access_end_edge + 1, 1);
+      2: upper = u_check2.status_between(status, count_base_start[lane] - 1, access_end_edge + 1, 1);
+      default: upper = u_check3.status_between(status, count_base_start[lane] - 1, access_end_edge + 1, 1);
+    endcase
+    if (int'(value) < lower || (!bond_effective[lane / 2] && int'(value) > upper))
+      fail($sformatf("count %03h reads %0d, events in its window %0d to %0d", address, value, lower, upper));
+  endtask
+
+  task automatic clear_corrected(int lane);
+    logic error;
+    int   waits;
+    apb_write(ADDR_CORRECTED + 12'(4 * lane), $urandom, 4'b1111, error, waits);
+    if (error) fail($sformatf("CORRECTED[%0d] clear gave PSLVERR", lane));
+    if (waits == 0 || waits > 10) fail($sformatf("CORRECTED[%0d] clear with %0d wait states", lane, waits));
+    count_base_start[lane] = access_start_edge;
+    count_base_end[lane]   = access_end_edge;
+  endtask
+
+  // ==========================================================================
+  // Resets, relock and bonding
+  // ==========================================================================
+  int control_bond;
+  int port_skew [2];
+  int drops_allowed [4];
+
+  assign flow_break = relock_window | {drops_allowed[3][0], drops_allowed[2][0], drops_allowed[1][0], drops_allowed[0][0]};
+
+  // Latency bound and drop allowance of each lane from the effective bonding
+  task automatic configure_lanes();
+    for (int lane = 0; lane < lanes_used; lane++) begin
+      if (bond_effective[lane / 2]) begin
+        // Only the earlier lane waits for the skew
+        if (skew[lane] > skew[lane ^ 1] && port_skew[lane / 2] <= LARGEST_SKEW) lane_configure(lane, EAST_BOUND, 1);
+        else lane_configure(lane, EAST_BOUND + ((port_skew[lane / 2] > LARGEST_SKEW) ? LARGEST_SKEW : port_skew[lane / 2]), 1);
+        drops_allowed[lane] = (port_skew[lane / 2] > LARGEST_SKEW) ? 1 : 0;
+      end else begin
+        lane_configure(lane, EAST_BOUND, 0);
+        drops_allowed[lane] = 0;
+      end
+    end
+  endtask
+
+  task automatic core_reset_assert();
+    core_rst_n      = 1'b0;
+    checking        = '0;
+    core_reset_edge = core_edge;
+  endtask
+
+  // Counts and effective bonding restart with the core; the pending
+  // bonding applies at once because no lane is in codeword lock.
+  task automatic core_reset_release();
+    core_rst_n = 1'b1;
+    for (int lane = 0; lane < lanes_used; lane++) begin
+      lane_restart(lane, play_index);
+      count_base_start[lane] = core_edge;
+      count_base_end[lane]   = core_edge;
+    end
+    bond_effective = control_bond;
+    configure_lanes();
+    checking = 4'((1 << lanes_used) - 1);
+  endtask
+
+  task automatic core_reset_pulse(real length_ns);
+    core_reset_assert();
+    #(length_ns);
+    core_reset_release();
+  endtask
+
+  // APB reset alone: CONTROL clears, traffic and effective bonding stay
+  task automatic apb_reset_pulse(real length_ns);
+    apb_rst_n = 1'b0;
+    #(length_ns);
+    apb_rst_n    = 1'b1;
+    control_bond = 0;
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // Until every lane listed has delivered more codewords, or the lock bound
+  task automatic wait_deliveries(int lanes, int more, string what);
+    int target [4];
+    int done;
+    longint limit;
+    for (int lane = 0; lane < 4; lane++) target[lane] = delivered_count[lane] + more;
+    limit = core_edge + 2 * LOCK_BOUND_WORDS + more * 160;
+    done  = 0;
+    while (!done && core_edge < limit && play_index < cycles) begin
+      @(negedge core_clk);
+      if ($test$plusargs("verbose") && core_edge % 1000 == 0) show_status();
+      done = 1;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (lanes[lane] && delivered_count[lane] < target[lane]) done = 0;
+      end
+    end
+    if (!done) fail($sformatf("%s: lanes %b did not deliver %0d more codewords", what, lanes, more));
+  endtask
+
+  task automatic show_status();
+    logic [31:0] value;
+    logic        error;
+    int          waits;
+    fork
+      begin
+        apb_read(ADDR_STATUS, value, error, waits);
+        $display("edge %0d: STATUS %08h, codewords out %0d %0d %0d %0d, words out %0d %0d %0d %0d", core_edge, value,
+                 delivered_count[0], delivered_count[1], delivered_count[2], delivered_count[3],
+                 east_words[0], east_words[1], east_words[2], east_words[3]);
+      end
+    join_none
+  endtask
+
+  // Until STATUS shows codeword lock on every lane used
+  task automatic wait_locked(string what);
+    logic [31:0] value;
+    logic [3:0]  used;
+    longint      limit;
+    used  = 4'((1 << lanes_used) - 1);
+    limit = core_edge + 2 * LOCK_BOUND_WORDS;
+    do begin
+      wait_cycles(100);
+      read_register(ADDR_STATUS, value);
+    end while (value[11:8] != used && core_edge < limit && play_index < cycles);
+    if (value[11:8] != used) fail($sformatf("%s: codeword lock on lanes %b only", what, value[11:8]));
+  endtask
+
+  // RELOCK of the ports in a mask with a new requested bonding
+  task automatic relock(int ports, int bond, string what);
+    logic [31:0] value;
+    int lanes;
+    int busy_seen;
+    int relocks_before [4];
+    longint limit;
+    lanes = 0;
+    for (int port = 0; port < 2; port++) if (ports[port]) lanes |= 3 << (2 * port);
+    for (int lane = 0; lane < 4; lane++) relocks_before[lane] = lane_relocks(lane);
+    relock_window = 4'(lanes);
+    control_bond  = bond;
+    write_register(ADDR_CONTROL, 32'(bond) | (32'(ports) << 8));
+
+    busy_seen = 0;
+    limit = core_edge + RELOCK_BOUND;
+    do begin
+      read_register(ADDR_CONTROL, value);
+      if ((value[9:8] & 2'(ports)) != 0) busy_seen = 1;
+      if (value[1:0] != 2'(bond)) fail($sformatf("%s: CONTROL bonding %0d during relock, written %0d", what, value[1:0], bond));
+    end while ((value[9:8] & 2'(ports)) != 0 && core_edge < limit);
+    if (!busy_seen) fail($sformatf("%s: RELOCK never read back as busy", what));
+    if ((value[9:8] & 2'(ports)) != 0) fail($sformatf("%s: relock not over within %0d core cycles", what, RELOCK_BOUND));
+
+    for (int port = 0; port < 2; port++) if (ports[port]) bond_effective[port] = bond >> port & 1;
+    configure_lanes();
+    expect_register(ADDR_STATUS, 32'h3, 32'(bond_effective), {what, ", effective bonding"});
+
+    // Lanes whose port may pair deliver again, each first one after lock
+    for (int lane = 0; lane < 4; lane++) if (drops_allowed[lane]) lanes &= ~(1 << lane);
+    if (lanes != 0) wait_deliveries(lanes, 3, what);
+    wait_locked(what);
+    relock_window = '0;
+
+    // Each lane that delivers again went through a gap and a new lock
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lanes[lane] && lane_relocks(lane) == relocks_before[lane])
+        fail($sformatf("%s: lane %0d went on without leaving codeword lock", what, lane));
+    end
+  endtask
+
+  // ==========================================================================
+  // Start
+  // ==========================================================================
+  task automatic start_case();
+    logic [31:0] value;
+    apb_rst_n  = 1'b0;
+    core_rst_n = 1'b0;
+    checking   = '0;
+    #(100.0);
+    apb_rst_n = 1'b1;
+
+    // BOND is written while the core is in reset
+    control_bond = bonding_case;
+    write_register(ADDR_CONTROL, 32'(bonding_case));
+    expect_register(ADDR_CONTROL, 32'hFFFF_FFFF, 32'(bonding_case), "CONTROL during core reset");
+    expect_register(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS during core reset");
+
+    @(posedge core_clk);
+    #(period_ns / 4.0);
+    core_reset_release();
+    playing = 1;
+  endtask
+
+  // ==========================================================================
+  // Final checks
+  // ==========================================================================
+  task automatic check_status_locked(string what);
+    logic [31:0] value;
+    logic [3:0]  used;
+    int          mode_mask;
+    int          skew_bits;
+    used      = 4'((1 << lanes_used) - 1);
+    mode_mask = 0;
+    skew_bits = 0;
+    for (int lane = 0; lane < lanes_used; lane++) mode_mask |= lane_mode(lane) << lane;
+    for (int port = 0; port < 2; port++) if (bond_effective[port] && port_skew[port] > LARGEST_SKEW) skew_bits |= 1 << port;
+    read_register(ADDR_STATUS, value);
+    if (value[7:4] != used || value[11:8] != used)
+      fail($sformatf("%s: STATUS %08h, block and codeword lock expected on lanes %b", what, value, used));
+    if (value[15:12] != 4'(mode_mask))
+      fail($sformatf("%s: STATUS modes %b, expected %b", what, value[15:12], 4'(mode_mask)));
+    if (value[1:0] != 2'(bond_effective))
+      fail($sformatf("%s: STATUS bonding %b, expected %b", what, value[1:0], 2'(bond_effective)));
+    if (value[3:2] != 2'(skew_bits))
+      fail($sformatf("%s: STATUS skew errors %b, expected %b", what, value[3:2], 2'(skew_bits)));
+    if (value[31:16] != 0) fail($sformatf("%s: STATUS reserved bits %04h", what, value[31:16]));
+  endtask
+
+  // Counts once the link is idle and every codeword is out
+  task automatic check_counts_final();
+    for (int lane = 0; lane < lanes_used; lane++) begin
+      check_count(lane, 1);
+      check_count(lane, 2);
+    end
+  endtask
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+  task automatic check_register_map();
+    logic [31:0] value;
+    logic        error;
+    int          waits;
+    logic [11:0] unmapped [6];
+
+    // ID, with the byte address bits ignored
+    for (int offset = 0; offset < 4; offset++) begin
+      apb_read(ADDR_ID + 12'(offset), value, error, waits);
+      if (value != ID_VALUE || error || waits != 0)
+        fail($sformatf("ID at %03h: %08h, PSLVERR %0d, %0d wait states", offset, value, error, waits));
+    end
+
+    // CONTROL: reserved bits read 0, strobes honoured, RELOCK only with byte 1
+    write_register(ADDR_CONTROL, 32'hFFFF_FCFC);
+    expect_register(ADDR_CONTROL, 32'hFFFF_FFFF, 32'h0, "CONTROL reserved bits");
+    apb_write(ADDR_CONTROL, 32'h0000_0003, 4'b1110, error, waits);
+    expect_register(ADDR_CONTROL, 32'hFFFF_FFFF, 32'h0, "CONTROL write without byte 0");
+    apb_write(ADDR_CONTROL, 32'h0000_0303, 4'b0001, error, waits);
+    expect_register(ADDR_CONTROL, 32'hFFFF_FFFF, 32'h3, "CONTROL write of byte 0 alone");
+    write_register(ADDR_CONTROL, 32'(bonding_case));
+    control_bond = bonding_case;
+    expect_register(ADDR_STATUS, 32'h3, 32'(bond_effective), "effective bonding kept under codeword lock");
+
+    // ID and STATUS ignore writes, without an error or a wait state
+    apb_write(ADDR_ID, 32'h0, 4'b1111, error, waits);
+    if (error || waits != 0) fail($sformatf("write of ID: PSLVERR %0d, %0d wait states", error, waits));
+    apb_write(ADDR_STATUS, 32'hFFFF_FFFF, 4'b1111, error, waits);
+    if (error || waits != 0) fail($sformatf("write of STATUS: PSLVERR %0d, %0d wait states", error, waits));
+    expect_register(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
+    expect_register(ADDR_STATUS, 32'h3, 32'(bond_effective), "STATUS after a write");
+
+    // Unmapped addresses: PSLVERR, read data 0, no wait state, writes ignored
+    unmapped = '{12'h00C, 12'h038, 12'h03C, 12'h040, 12'h404, 12'hFFC};
+    for (int i = 0; i < 6; i++) begin
+      apb_read(unmapped[i], value, error, waits);
+      if (!error || value != 0 || waits != 0)
+        fail($sformatf("unmapped read of %03h: %08h, PSLVERR %0d, %0d wait states", unmapped[i], value, error, waits));
+      apb_write(unmapped[i], 32'hFFFF_FFFF, 4'b1111, error, waits);
+      if (!error || waits != 0)
+        fail($sformatf("unmapped write of %03h: PSLVERR %0d, %0d wait states", unmapped[i], error, waits));
+    end
+    expect_register(ADDR_CONTROL, 32'hFFFF_FFFF, 32'(bonding_case), "CONTROL after unmapped writes");
+  endtask
+
+  // Count access while the APB side sees the core in reset, and the
+  // CONTROL rules there
+  task automatic check_core_reset_access();
+    logic [31:0] value;
+    logic        error;
+    int          waits;
+    core_reset_assert();
+    #(60.0);
+    for (int lane = 0; lane < 2; lane++) begin
+      apb_read(ADDR_CORRECTED + 12'(4 * lane), value, error, waits);
+      if (!error || value != 0 || waits != 0)
+        fail($sformatf("count read in core reset: %08h, PSLVERR %0d, %0d wait states", value, error, waits));
+    end
+    apb_write(ADDR_UNCORRECTABLE, 32'h0, 4'b1111, error, waits);
+    if (!error || waits != 0) fail($sformatf("count clear in core reset: PSLVERR %0d, %0d wait states", error, waits));
+    apb_read(ADDR_DESKEW, value, error, waits);
+    if (!error || value != 0 || waits != 0)
+      fail($sformatf("deskew count read in core reset: %08h, PSLVERR %0d, %0d wait states", value, error, waits));
+    expect_register(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS in core reset");
+
+    // RELOCK is ignored in core reset, BOND is written
+    write_register(ADDR_CONTROL, 32'h0000_0300 | 32'(bonding_case ^ 1));
+    expect_register(ADDR_CONTROL, 32'hFFFF_FFFF, 32'(bonding_case ^ 1), "CONTROL written in core reset");
+    write_register(ADDR_CONTROL, 32'(bonding_case));
+    control_bond = bonding_case;
+    core_reset_release();
+  endtask
+
+  // ==========================================================================
+  // Scenarios
+  // ==========================================================================
+  function automatic int pairing_lanes();
+    int lanes;
+    lanes = 0;
+    for (int lane = 0; lane < lanes_used; lane++) if (!drops_allowed[lane]) lanes |= 1 << lane;
+    return lanes;
+  endfunction
+
+  function automatic int deskew_markers(int port, longint from_edge, longint to_edge);
+    if (port == 0) return u_check0.markers_between(from_edge, to_edge);
+    return u_check2.markers_between(from_edge, to_edge);
+  endfunction
+
+  // Deskew counts over a stretch of steady traffic: none on a port that
+  // pairs, and on a port that cannot, the codewords of both lanes dropped
+  // in turn
+  task automatic check_deskew_steady(int length, string what);
+    logic [31:0] count_before [2];
+    logic [31:0] count_after [2];
+    longint      start_edge;
+    int          periods;
+    for (int port = 0; port < 2; port++) read_register(ADDR_DESKEW + 12'(4 * port), count_before[port]);
+    start_edge = core_edge;
+    wait_cycles(length);
+    for (int port = 0; port < 2; port++) read_register(ADDR_DESKEW + 12'(4 * port), count_after[port]);
+    for (int port = 0; port < 2; port++) begin
+      if (!bond_effective[port]) begin
+        if (count_after[port] != 0) fail($sformatf("%s: port %0d unbonded with %0d deskew errors", what, port, count_after[port]));
+      end else if (port_skew[port] <= LARGEST_SKEW) begin
+        if (count_after[port] != count_before[port])
+          fail($sformatf("%s: port %0d skew %0d dropped %0d codewords in steady traffic", what, port,
+                         port_skew[port], count_after[port] - count_before[port]));
+      end else begin
+        periods = deskew_markers(port, start_edge, core_edge);
+        if (int'(count_after[port] - count_before[port]) < 2 * periods - 2 || int'(count_after[port] - count_before[port]) > 2 * periods + 2)
+          fail($sformatf("%s: port %0d skew %0d counted %0d deskew errors over %0d codeword periods", what, port,
+                         port_skew[port], count_after[port] - count_before[port], periods));
+      end
+    end
+  endtask
+
+  task automatic run_latency();
+    start_case();
+    wait_deliveries(pairing_lanes(), 3, "first lock");
+    check_register_map();
+    check_status_locked("latency case");
+  endtask
+
+  // Bonded ports relocked again and again, each time at another phase of
+  // the codeword period
+  task automatic run_bond();
+    int trial;
+    start_case();
+    wait_deliveries(pairing_lanes(), 4, "first lock");
+    wait_locked("first lock");
+    check_deskew_steady(600, "after first lock");
+    check_status_locked("bonded after reset");
+    trial = 0;
+    while (play_index + 4000 < cycles) begin
+      wait_cycles(11 * trial + 3);
+      relock(3, bonding_case, $sformatf("relock %0d", trial));
+      check_deskew_steady(300, $sformatf("relock %0d", trial));
+      check_status_locked($sformatf("relock %0d", trial));
+      trial++;
+    end
+    if (trial < 2) fail($sformatf("only %0d relocks fitted in the case", trial));
+  endtask
+
+  // Bonding requests and an APB reset alone change nothing until a relock
+  task automatic run_toggle();
+    logic [31:0] value;
+    logic        error;
+    int          waits;
+    int          ended;
+    start_case();
+    wait_deliveries(pairing_lanes(), 4, "first lock");
+
+    write_register(ADDR_CONTROL, 32'h0);
+    control_bond = 0;
+    wait_cycles(300);
+    expect_register(ADDR_STATUS, 32'h3, 32'(bond_effective), "bonding cleared under codeword lock");
+    write_register(ADDR_CONTROL, 32'(bonding_case));
+    control_bond = bonding_case;
+    wait_deliveries(pairing_lanes(), 3, "bonding toggled");
+
+    // APB reset while a count read waits on its handshake
+    fork
+      apb_access(1'b0, ADDR_CORRECTED, 32'h0, 4'b0000, value, error, waits, ended);
+      begin
+        #(25.0);
+        apb_reset_pulse(RESET_NS);
+      end
+    join
+    apb_read(ADDR_ID, value, error, waits);
+    if (value != ID_VALUE || error) fail($sformatf("first access after APB reset: ID %08h, PSLVERR %0d", value, error));
+    expect_register(ADDR_CONTROL, 32'hFFFF_FFFF, 32'h0, "CONTROL after APB reset");
+    expect_register(ADDR_STATUS, 32'h3, 32'(bond_effective), "effective bonding after APB reset");
+    wait_deliveries(pairing_lanes(), 3, "after APB reset");
+
+    relock(1, 2, "port 0 unbonded");
+    check_status_locked("port 0 unbonded");
+    relock(1, 3, "port 0 bonded again");
+    check_status_locked("port 0 bonded again");
+    relock(2, 1, "port 1 unbonded");
+    check_status_locked("port 1 unbonded");
+  endtask
+
+  // Resets alone and together at their minimum length in mid-traffic, from
+  // a random start state, then at every phase of a count handshake
+  task automatic run_resets();
+    logic [31:0] value;
+    logic        error;
+    int          waits;
+    int          ended;
+    start_case();
+    wait_deliveries(pairing_lanes(), 3, "first lock");
+
+    // Core reset alone, a count read in the first cycle after
+    core_reset_pulse(RESET_NS);
+    apb_read(ADDR_CORRECTED + 12'h8, value, error, waits);
+    if (value != 0) fail($sformatf("first count read after core reset: %08h, PSLVERR %0d", value, error));
+    expect_register(ADDR_CONTROL, 32'hFFFF_FFFF, 32'(control_bond), "CONTROL kept through core reset");
+    core_reset_pulse(RESET_NS);
+    repeat (6) @(posedge apb_clk);
+    apb_read(ADDR_CORRECTED + 12'h8, value, error, waits);
+    if (error || value != 0 || waits == 0)
+      fail($sformatf("count read 6 APB cycles after core reset: %08h, PSLVERR %0d, %0d wait states", value, error, waits));
+    wait_deliveries(pairing_lanes(), 3, "after core reset");
+    check_status_locked("after core reset");
+
+    // APB reset alone, an ID read in the first cycle after
+    apb_reset_pulse(RESET_NS);
+    apb_read(ADDR_ID, value, error, waits);
+    if (value != ID_VALUE || error) fail($sformatf("first access after APB reset: ID %08h, PSLVERR %0d", value, error));
+    expect_register(ADDR_CONTROL, 32'hFFFF_FFFF, 32'h0, "CONTROL after APB reset");
+    wait_deliveries(pairing_lanes(), 2, "after APB reset");
+    check_status_locked("after APB reset");
+
+    // Both together
+    fork
+      apb_reset_pulse(RESET_NS);
+      core_reset_pulse(RESET_NS);
+    join
+    apb_read(ADDR_ID, value, error, waits);
+    if (value != ID_VALUE || error) fail($sformatf("first access after both resets: ID %08h, PSLVERR %0d", value, error));
+    wait_deliveries(pairing_lanes(), 2, "after both resets");
+    check_status_locked("after both resets");
+
+    // APB reset at every phase of a count read
+    for (int phase = 0; phase < 40; phase += 3) begin
+      @(posedge apb_clk);
+      fork
+        apb_access(1'b0, ADDR_CORRECTED + 12'h8, 32'h0, 4'b0000, value, error, waits, ended);
+        begin
+          #(real'(phase));
+          apb_reset_pulse(RESET_NS);
+        end
+      join
+      apb_read(ADDR_ID, value, error, waits);
+      if (value != ID_VALUE || error) fail($sformatf("ID after APB reset at %0d ns: %08h, PSLVERR %0d", phase, value, error));
+    end
+
+    write_register(ADDR_CONTROL, 32'(bonding_case));
+    control_bond = bonding_case;
+    core_reset_pulse(RESET_NS);
+    wait_deliveries(pairing_lanes(), 4, "after the APB reset sweep");
+    wait_locked("after the APB reset sweep");
+    check_status_locked("after the APB reset sweep");
+  endtask
+
+  // Core reset at every phase of a count read or clear handshake, with a
+  // count read at the next APB edge, which for the later phases is the first
+  // cycle after the reset ends
+  task automatic run_reset_phases();
+    logic [31:0] value;
+    logic        error;
+    int          waits;
+    int          ended;
+    start_case();
+    wait_deliveries(pairing_lanes(), 3, "first lock");
+    for (int phase = 0; phase < 60; phase++) begin
+      @(posedge apb_clk);
+      fork
+        begin
+          apb_access(phase[0], ADDR_CORRECTED + 12'h8, 32'h0, 4'b1111, value, error, waits, ended);
+          if (!ended) fail($sformatf("count access with core reset at %0d ns did not end", phase));
+          if (error && value != 0) fail($sformatf("count access with PSLVERR returned %08h", value));
+        end
+        begin
+          #(real'(phase));
+          core_reset_pulse(RESET_NS);
+        end
+      join
+      apb_read(ADDR_CORRECTED + 12'hC, value, error, waits);
+      if (value != 0) fail($sformatf("count read after core reset at %0d ns: %08h, PSLVERR %0d", phase, value, error));
+    end
+    wait_deliveries(pairing_lanes(), 4, "after the reset sweep");
+    wait_locked("after the reset sweep");
+    check_status_locked("after the reset sweep");
+  endtask
+
+  // Register map, count reads and clears at moving phases, core-reset rules
+  task automatic run_apb();
+    start_case();
+    wait_deliveries(pairing_lanes(), 3, "first lock");
+    check_register_map();
+    for (int i = 0; i < 60 && play_index + 3500 < cycles; i++) begin
+      wait_cycles((i * 7) % 23);
+      if (i % 9 == 4) clear_corrected(2 + (i / 9) % 2);
+      else check_count(i % lanes_used, 1 + (i % 5 == 0));
+    end
+    check_deskew_steady(300, "register checks");
+    check_core_reset_access();
+    wait_deliveries(pairing_lanes(), 3, "after core reset access");
+    check_status_locked("after core reset access");
+  endtask
+
+  task automatic run_workload();
+    start_case();
+    wait_deliveries(pairing_lanes(), 3, "first lock");
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+  initial begin
+    int  worst [2];
+    int  seen [2];
+    real rate;
+    real lowest;
+    longint lost;
+
+    errors          = 0;
+    core_edge       = 0;
+    core_reset_edge = 0;
+    playing         = 0;
+    play_index      = 0;
+    bond_effective  = 0;
+    control_bond    = 0;
+    checking        = '0;
+    relock_window   = '0;
+    drops_allowed   = '{0, 0, 0, 0};
+    delivered_previous = '{0, 0, 0, 0};
+    core_rst_n      = 1'b0;
+    apb_rst_n       = 1'b0;
+    phy_data        = '0;
+    phy_valid       = '0;
+    in_present      = 1'b0;
+    in_index        = -1;
+    apb_psel        = 1'b0;
+    apb_penable     = 1'b0;
+    apb_pwrite      = 1'b0;
+    apb_paddr       = '0;
+    apb_pwdata      = '0;
+    apb_pstrb       = '0;
+    apb_pprot       = '0;
+    scan_en         = 1'b0;
+    scan_mode       = 1'b0;
+    scan_in         = '0;
+    apb_reset_edges = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      east_cleared[lane] = 1;
+      east_data_previous[lane] = '0;
+      east_type_previous[lane] = '0;
+      east_words[lane]  = 0;
+      first_valid[lane] = -1;
+      last_valid[lane]  = -1;
+      valid_words[lane] = 0;
+    end
+
+    if (!$value$plusargs("case=%s", case_name)) begin
+      $display("BENCH FAIL: no +case given");
+      $finish;
+    end
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+
+    lane_load(0, case_name);
+    lanes_used = lane_loaded(0) ? int'(u_check0.meta[3]) : 0;
+    for (int lane = 1; lane < lanes_used; lane++) lane_load(lane, case_name);
+    if (lanes_used != 4) fail($sformatf("case %s drives %0d lanes, the top needs 4", case_name, lanes_used));
+    for (int lane = 0; lane < lanes_used; lane++) if (!lane_loaded(lane)) lanes_used = 0;
+
+    if (lanes_used == 4) begin
+      cycles       = u_check0.cycles;
+      bonding_case = int'(u_check0.meta[4]) & 3;
+      for (int lane = 0; lane < 4; lane++) skew[lane] = int'(u_check0.meta[5 + lane]);
+      for (int port = 0; port < 2; port++)
+        port_skew[port] = (skew[2 * port + 1] > skew[2 * port]) ? skew[2 * port + 1] - skew[2 * port]
+                                                                : skew[2 * port] - skew[2 * port + 1];
+
+      case (test_name)
+        "latency": run_latency();
+        "bond":    run_bond();
+        "toggle":  run_toggle();
+        "resets":  run_resets();
+        "phases":  run_reset_phases();
+        "apb":     run_apb();
+        default:   run_workload();
+      endcase
+
+      // Rest of the case, then an idle link
+      while (play_index < cycles) @(posedge core_clk);
+      playing = 0;
+      wait_cycles(DRAIN_CYCLES);
+      check_status_locked("end of case");
+      check_counts_final();
+      for (int lane = 0; lane < 4; lane++) begin
+        if (drops_allowed[lane] && delivered_count[lane] != 0)
+          fail($sformatf("lane %0d delivered %0d codewords with a skew its port cannot remove", lane, delivered_count[lane]));
+        if (!drops_allowed[lane] && delivered_count[lane] == 0) fail($sformatf("lane %0d delivered nothing", lane));
+      end
+
+      // Figures
+      worst  = '{0, 0};
+      seen   = '{0, 0};
+      lowest = 1.0e9;
+      lost   = 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (!bond_effective[lane / 2]) begin
+          seen[lane_mode(lane)] = 1;
+          if (lane_latency(lane) > worst[lane_mode(lane)]) worst[lane_mode(lane)] = lane_latency(lane);
+        end
+        rate = (last_valid[lane] > first_valid[lane])
+             ? real'(valid_words[lane]) * 32.0 / (real'(last_valid[lane] - first_valid[lane] + 1) * period_ns) : 0.0;
+        if (rate < lowest) lowest = rate;
+        lost += lane_lost(lane);
+        $display("lane %0d: %0d codewords out, worst latency %0d cycles, input %0.3f Gb/s, %0d words lost",
+                 lane, delivered_count[lane], lane_latency(lane), rate, lane_lost(lane));
+      end
+      if ($test$plusargs("figures")) begin
+        if (seen[0]) $display("FIGURE east_latency_tbt3_cycles %0d", worst[0]);
+        if (seen[1]) $display("FIGURE east_latency_usb4_cycles %0d", worst[1]);
+      end
+      if (test_name == "workload") begin
+        $display("FIGURE sustained_gbps %0.3f", lowest);
+        $display("FIGURE lost_words %0d", lost);
+        if (lost != 0) fail($sformatf("%0d words lost", lost));
+      end
+    end
+
+    if (errors == 0 && lanes_used == 4 && lane_errors(0) + lane_errors(1) + lane_errors(2) + lane_errors(3) == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("BENCH FAIL: %0d bench errors, %0d stream errors", errors,
+               lane_errors(0) + lane_errors(1) + lane_errors(2) + lane_errors(3));
+      $error("top bench failed");
+    end
+    $finish;
+  end
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+  initial begin
+    longint limit_cycles;
+    if (!$value$plusargs("watchdog=%d", limit_cycles)) limit_cycles = 400000;
+    repeat (limit_cycles) @(posedge core_clk);
+    $display("BENCH FAIL: watchdog after %0d cycles", limit_cycles);
+    $finish;
+  end
+
+endmodule
