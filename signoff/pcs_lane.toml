@@ -41,3 +41,21 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the flow stitches the four core_clk chains after placement; the RTL ties scan_out to 0"
+
+# ============================================================================
+# Port budgets, derived from the top's in the specification
+# ============================================================================
+[[timing.port]]
+name      = "*"
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5
+input_ns  = [-0.150, 0.300]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name     = "phy_*"
+input_ns = [-0.150, 0.450]
+
+[[timing.port]]
+name     = "scan_in*"
+input_ns = [-0.150, 0.450]

@@ -76,3 +76,30 @@ scheme = "qualified"
 from   = ["u_count_handshake.holding"]
 reason = "the holding register is stable from the snapshot until the request falls, and is sampled after the acknowledge synchronizer"
 
+# ============================================================================
+# Port budgets in shift, and the scan ports
+# ============================================================================
+[[timing.port]]
+name     = "phy_*"
+modes    = ["shift"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name      = "lane_*"
+modes     = ["shift"]
+output_ns = [0.0, 0.500]
+load_ff   = 10
+
+[[timing.port]]
+name      = "apb_p*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name     = "scan_in*"
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name      = "scan_out*"
+output_ns = [0.0, 0.500]
