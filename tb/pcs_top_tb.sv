@@ -931,6 +931,9 @@ module pcs_top_tb;
       join
       apb_read(ADDR_ID, value, error, waits);
       if (value != ID_VALUE || error) fail($sformatf("ID after APB reset at %0d ns: %08h, PSLVERR %0d", phase, value, error));
+
+      // The cut handshake may still be returning to idle in the core domain
+      check_count(2 + phase % 2, 1);
     end
 
     write_register(ADDR_CONTROL, 32'(bonding_case));
