@@ -9,8 +9,10 @@ The plan was reviewed against the requirements before design work started, and
 each finding below was worked through a concrete case and fixed in the
 specification. Rows R1 to R8 come from the review of the plan, and rows R9 to
 R14 from working the fixed plan into the specification. The last column names
-the bench case or flow check that covers the finding. None of them has run
-yet, so every entry there is planned.
+the bench case or flow check that covers the finding, and whether it has run.
+Bench results are from ``signoff run --only lock,design,bench`` at commit
+``f81bcd1``, and layout results from the placed databases of commit
+``1c7d3c6``.
 
 The findings are listed below.
 
@@ -22,7 +24,7 @@ The findings are listed below.
      - Failing case
      - Severity
      - Fix, or reason for none
-     - Covered by (planned)
+     - Covered by
    * - R1
      - Lane 1 of a bonded port is 10 cycles behind lane 0, and bonding is
        switched on between the two lanes' starts of codeword k. Lane 1 is taken
@@ -37,8 +39,10 @@ The findings are listed below.
        that a skew beyond 24 cycles cannot be detected (Totanar-PCS Interface,
        section 9.2).
      - Top bench cases ``top_bond_skew0``, ``top_bond_skew20_21_full`` and
-       ``top_bond_skew21_20_nominal``, and a case that enables bonding at
-       every cycle of a codeword period
+       ``top_bond_skew21_20_nominal``, and relocks at about six phases of a
+       codeword period per skew (run, passes). Bonding enabled at every cycle of
+       a codeword period is not covered yet, because the bonded cases are too
+       short
    * - R2
      - A codeword that starts at bit 16 of a PHY word ends at bit 31 of its
        fiftieth word, and its last two bytes share an aligned word with the
@@ -52,7 +56,7 @@ The findings are listed below.
        Specification, section 3.2).
      - Lane bench cases ``lane_latency_tbt3`` and ``lane_latency_usb4``: gaps
        of 0 to 20 cycles after the last word and an idle link, at four
-       codeword phases
+       codeword phases (run, passes, 12 cycles)
    * - R3
      - A TBT3 block boundary is found at bit 5 and the true codeword starts at
        block 1 (bit 71). The aligner, set from the block offset alone, cuts
@@ -66,7 +70,7 @@ The findings are listed below.
        Specification, section 3.2).
      - Lane bench cases ``lane_lock_tbt3_a``, ``_b``, ``_c`` and
        ``lane_lock_usb4``: lock from every codeword start block at several
-       bit offsets
+       bit offsets (run, passes)
    * - R4
      - A TBT3 codeword has three byte errors, one of them in its last data
        byte, and is flagged uncorrectable. The next codeword is clean, but the
@@ -78,7 +82,7 @@ The findings are listed below.
        history (Totanar-PCS Interface, sections 4.1 and 5.2).
      - Lane bench case ``lane_errors_tbt3``: an uncorrectable codeword with an
        error in its last data byte, then a clean one, checking data and flags
-       of both
+       of both (run, passes)
    * - R5
      - The top's grid had rails, M6 and M8 straps, all horizontal, and M9. An
        M6 strap at 5.4 um pitch meets one rail in twenty, so most of the top's
@@ -87,7 +91,8 @@ The findings are listed below.
      - Vertical M5 straps over the top's own rows and SRAMs join the M2 rails
        and the SRAM stripes to M6 (Totanar-PCS Specification, section 9).
      - Top flow: ``check_power_grid`` on ``VDD`` and ``VSS``. Sign-off grid
-       and IR checks of ``pcs_top``
+       and IR checks of ``pcs_top``. The power-grid check of the top's grid
+       stage passes; the sign-off checks have not run
    * - R6
      - A bonded port has 30 cycles of skew, and bonding is cleared by
        software or by an APB reset alone. Moving the read pointer at once
@@ -99,7 +104,7 @@ The findings are listed below.
        domain, is reset by core reset alone and can be read (Totanar-PCS
        Interface, section 9.3).
      - Top bench: bonding toggled in mid-traffic, and an APB reset alone in
-       mid-traffic, with no loss and no change of traffic
+       mid-traffic, with no loss and no change of traffic (run ``toggle``, passes)
    * - R7
      - 24,000 cells of 0.12 um2 at 54%, plus two SRAMs with 2 um halos, leave
        room for about 3,700 padded cells (15%). The rules pad every scan flop
@@ -110,7 +115,7 @@ The findings are listed below.
        padded cell, measured from the synthesized netlist, with the halo width
        stated (Totanar-PCS Specification, section 8.1).
      - First placement of ``pcs_lane``: measured utilization against 54%, and
-       the CI floorplan check
+       the CI floorplan check (run: 53.5% of the core, 5,589 padded cells)
    * - R8
      - Resets were to assert asynchronously with every flop a scan flop, but
        the only ASAP7 flop with an asynchronous reset, ``DFFASRHQNx1``, has no
@@ -119,7 +124,8 @@ The findings are listed below.
      - The reset synchronizers' flops are the only non-scan flops, and
        ``scan_mode`` bypasses them (Totanar-PCS Specification, section 5.4).
      - Scan shift simulation of every chain. Sign-off crossing check in both
-       modes
+       modes. The shift simulation passes on the placed lane's four chains;
+       the crossing check has not run
    * - R9
      - At full valid, consecutive codewords start 16 bits apart within the
        PHY word, and in every other codeword the last four-byte group and the
@@ -133,7 +139,7 @@ The findings are listed below.
      - Lane bench cases ``lane_latency_tbt3`` and ``lane_latency_usb4`` at
        full valid, ``lane_sustained_tbt3`` and ``lane_sustained_usb4``. Unit
        bench of the decoder arrays with two-, four- and six-byte beats
-       (``unit_decoder``)
+       (``unit_decoder``). All run, all pass
    * - R10
      - The link restarts at a new codeword position while the block grid
        stays valid. Block lock holds, every codeword is then uncorrectable,
@@ -145,7 +151,7 @@ The findings are listed below.
        candidates drop block lock as well (Totanar-PCS Interface,
        section 6.3).
      - Lane bench cases ``lane_relock_tbt3``, ``lane_relock_usb4``,
-       ``lane_hunt_failure_tbt3`` and ``lane_hunt_failure_usb4``
+       ``lane_hunt_failure_tbt3`` and ``lane_hunt_failure_usb4`` (run, pass)
    * - R11
      - A bonding change needs both lanes out of codeword lock at once. If the
        two lanes lose and regain lock at different times, that moment never
@@ -157,7 +163,9 @@ The findings are listed below.
        Interface, section 9.3).
      - Top bench: relock with the bonding changed, with one lane locked and
        the other not, and with the concurrent events of Totanar-PCS
-       Interface, section 13
+       Interface, section 13. Relock with the bonding changed runs in
+       ``bond`` and ``toggle`` and passes; one lane locked and the other not,
+       and the concurrent events, are not covered yet
    * - R12
      - The top's IR analysis loaded only the top's own cells and SRAMs. The
        four partitions, most of the macro's power, drew nothing, so the top's
@@ -168,7 +176,7 @@ The findings are listed below.
        and a top analysis with an unloaded macro fails (Totanar-PCS
        Specification, section 10).
      - Sign-off IR check of ``pcs_top`` with the partition's power from its
-       own analysis, and the check that fails on a macro without load
+       own analysis, and the check that fails on a macro without load. Not run yet
    * - R13
      - The first codeword after codeword lock in TBT3 is descrambled with
        whatever history the descrambler held, so its words 0 and 1 can be
@@ -180,7 +188,7 @@ The findings are listed below.
        (Totanar-PCS Interface, section 5.2).
      - Lane bench cases ``lane_lock_tbt3_a``, ``_b``, ``_c``,
        ``lane_relock_tbt3`` and ``lane_mode_change``, checking data and flags
-       of the first codeword after each lock
+       of the first codeword after each lock (run, pass)
    * - R14
      - The top's clock reaches the partitions' clock pins later than its own
        capture registers. Hardened with a zero minimum input delay on the PHY
@@ -193,4 +201,4 @@ The findings are listed below.
        the partition (Totanar-PCS Specification, section 5.2).
      - Hold at FF in the sign-off timing of ``pcs_lane`` and in the flat
        timing across the hierarchy. Tap latencies from the top's first clock
-       tree
+       tree. Not run yet

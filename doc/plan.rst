@@ -38,7 +38,9 @@ A lane carries RS-FEC codewords back to back. A TBT3 codeword is made of
 blocks with a 2-bit header, and a USB4 codeword of blocks twice as long with a
 4-bit header in which each bit is sent twice. Both framings use the same
 Reed-Solomon code length over GF(2^8) and differ only in the first root of the
-generator, so the syndrome and magnitude constants are muxed by mode. TBT3
+generator. The syndrome array keeps accumulators for the roots alpha^0 to
+alpha^4 and reads the four of the detected mode, so no constant multiplier
+is muxed at 1 GHz, and the magnitude array selects its constants by mode. TBT3
 scrambles payload with a self-synchronizing scrambler, and USB4 with an
 additive scrambler reseeded at every codeword. Parity is computed over the
 scrambled codeword, so the receiver corrects first and descrambles afterwards,
@@ -69,7 +71,7 @@ Input stage              ``pcs_input_stage``        Registers ``phy_data`` and `
 Block lock               ``pcs_block_lock``         ``LOCK_OFFSETS`` header checkers (``pcs_lock_candidate``) against both header rules. Reports lock, offset and mode
 Aligner                  ``pcs_aligner``            Barrel shifter giving codeword-aligned beats of 2, 4 or 6 bytes
 Codeword lock            ``pcs_cw_lock``            Hunts the codeword start by zero syndromes, slips one block per failed candidate, applies the loss rules
-Syndrome array           ``pcs_syndrome``           Four GF(2^8) syndromes with the constants of the detected mode
+Syndrome array           ``pcs_syndrome``           Five GF(2^8) accumulators (roots alpha^0 to alpha^4); the detected mode reads four
 Locator array            ``pcs_locator``            Closed-form key equation for t = 2, error positions
 Magnitude array          ``pcs_magnitude``          Error values with the mode's constants
 Codeword buffer          ``pcs_cw_buffer``          Two 64x64 two-port SRAMs holding three codewords: being written, in decode, being corrected
