@@ -33,7 +33,7 @@ ci-function-top:
 # ============================================================================
 ci-flow: ci-gate ci-gate-refuses
 
-ci-gate: $(LANE_DIR)/6_place.odb
+ci-gate: $(BUILD)/pcs_lane/6_place.odb
 	@mkdir -p $(CI_DIR)
 	LEVEL=pcs_lane DATABASE=$< SDC=$(LANE_SDC) $(OPENROAD) -no_init -exit scripts/flow_gate.tcl \
 	  > $(CI_DIR)/gate.log 2>&1 || { grep -E '^gate:|Error' $(CI_DIR)/gate.log; exit 1; }
@@ -41,7 +41,7 @@ ci-gate: $(LANE_DIR)/6_place.odb
 
 # The gate must refuse a lane with a name that matches nothing, an output
 # without its budget, an SRAM off the die and a cell without its ground.
-ci-gate-refuses: $(LANE_DIR)/6_place.odb
+ci-gate-refuses: $(BUILD)/pcs_lane/6_place.odb
 	@mkdir -p $(CI_DIR)
 	@if LEVEL=pcs_lane DATABASE=$< SDC=tests/cases/flow_gate_bad/pcs_lane_func.sdc \
 	  EDIT=tests/cases/flow_gate_bad/damage.tcl $(OPENROAD) -no_init -exit scripts/flow_gate.tcl \
@@ -55,9 +55,9 @@ ci-gate-refuses: $(LANE_DIR)/6_place.odb
 # ============================================================================
 # Early sign-off: lane on its placed database, top on its netlist
 # ============================================================================
-ci-early: $(LANE_DIR)/6_place.odb $(TOP_SYNTH_DIR)/1_synth.v
-	$(SIGNOFF) run signoff/pcs_lane.toml --early $(LANE_DIR)/6_place.odb -j $(CI_CORES) --out $(CI_DIR)/pcs_lane_early
-	$(SIGNOFF) run signoff/pcs_top.toml --early $(TOP_SYNTH_DIR)/1_synth.v -j $(CI_CORES) --out $(CI_DIR)/pcs_top_early
+ci-early: $(BUILD)/pcs_lane/6_place.odb $(BUILD)/pcs_top/synth/1_synth.v
+	$(SIGNOFF) run signoff/pcs_lane.toml --early $(BUILD)/pcs_lane/6_place.odb -j $(CI_CORES) --out $(CI_DIR)/pcs_lane_early
+	$(SIGNOFF) run signoff/pcs_top.toml --early $(BUILD)/pcs_top/synth/1_synth.v -j $(CI_CORES) --out $(CI_DIR)/pcs_top_early
 
 # ============================================================================
 # Floorplan and scan targets
