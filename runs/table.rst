@@ -1,0 +1,40 @@
+===========
+Run Table
+===========
+
+The lane's back-end runs are listed below, one row a stage. Slacks are the
+flow's own, worst over the slow and fast corners; the sign-off row is
+``signoff run --only timing,layout`` on the same database. Overflow is the
+global router's, DRC the detailed router's violation count, and area the
+standard-cell area without fill and taps.
+
+======== =================== ========== =========== ========== ========== ===== ============
+Run      Stage               WNS (ps)   TNS (ps)    Hold (ps)  Overflow   DRC   Area (um2)
+======== =================== ========== =========== ========== ========== ===== ============
+1        Clock tree          -20.0      -156.0      -78.7      --         --    3023.3
+1        Global route        -4.4       -5.1        -39.0      0          --    3022.0
+1        Detailed route      9.6        0.0         -43.4      --         0     3022.0
+2        Clock tree          -20.0      -156.0      -78.7      --         --    3023.3
+2        Global route        -4.5       -4.8        -29.5      0          --    3022.1
+2        Detailed route      7.6        0.0         -42.7      --         0     3022.1
+2        Final               7.6        0.0         -42.7      --         --    3022.1
+2        Sign-off            -108.7     --          -46.4      --         0     3022.1
+3        Clock tree          -36.4      -215.1      -93.1      --         --    3022.6
+3        Global route        0.2        0.0         -32.3      0          --    3021.5
+3        Detailed route      14.0       0.0         -44.7      --         0     3021.5
+3        Final               14.0       0.0         -44.7      --         --    3021.5
+3        Sign-off            15.0       --          -50.3      --         0     3021.5
+4        Clock tree          -20.0      -156.0      -92.9      --         --    3022.6
+4        Global route        -5.2       -7.8        -39.8      0          --    3022.0
+4        Detailed route      9.0        0.0         -43.5      --         0     3022.0
+4        Final               9.0        0.0         -43.5      --         --    3022.0
+======== =================== ========== =========== ========== ========== ===== ============
+
+Run 1 was built stage by stage with the tree's default non-default rule; run 2
+was the first through ``make route-lane``, with no tree rule and the trunk
+routed again on M4 and M5. Run 3 buffered the scan outputs, gave the scan
+inputs the functional view only, and padded the trunk cells. Run 4 is run 3
+without the padding, from the scripts as they stand. SLVT fell from 23.2% to
+0.1% of cells in the final stage of runs 2 to 4. The records Lane
+Clock Tree and SRAM Clock, Lane Clock Trunk Layers and Lane Input Port Hold
+give the causes.
