@@ -79,7 +79,9 @@
       "+test=resets +case=top_sustained +verilator+rand+reset+2 +verilator+seed+11",
       "+test=phases +case=top_bond_skew0",
       "+test=apb +case=top_sustained",
-      "+test=workload +case=top_sustained"
+      "+test=workload +case=top_sustained",
+      "+test=sweep +case=top_lock_sweep_a",
+      "+test=sweep +case=top_lock_sweep_b"
     ]
   },
   "spec": "doc/interface.rst",

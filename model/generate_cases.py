@@ -256,6 +256,13 @@ def top_sustained(seed, codewords):
     return top_case(settings, codewords, "nominal", 1, seed, error_step=8)
 
 
+def top_lock_sweep(modes, first_starts, seed, codewords):
+    # Each lane at its own bit phase, so that word skips move every lane
+    # through the offsets of its phase
+    settings = [top.LaneSetting(modes[number], first_starts[number]) for number in range(4)]
+    return top_case(settings, codewords, "full", 0, seed, error_step=8)
+
+
 # ==============================================================================
 # Case list
 # ==============================================================================
@@ -301,6 +308,10 @@ CASES = [
      lambda: top_bonded((TBT3, TBT3, USB4, USB4), (21, 0, 0, 20), "nominal", 180, 1600)),
     ("top_sustained", "Four lanes at 165 valid cycles in 256, both modes, port 0 bonded",
      lambda: top_sustained(1700, 185)),
+    ("top_lock_sweep_a", "USB4 on lanes 0 and 1, TBT3 on lanes 2 and 3, unbonded, every cycle valid",
+     lambda: top_lock_sweep((USB4, USB4, TBT3, TBT3), (1001, 350, 1203, 62), 1800, 1400)),
+    ("top_lock_sweep_b", "TBT3 on lanes 0 and 1, USB4 on lanes 2 and 3, unbonded, every cycle valid",
+     lambda: top_lock_sweep((TBT3, TBT3, USB4, USB4), (777, 130, 1299, 500), 1900, 1400)),
 ]
 
 

@@ -50,6 +50,7 @@ module pcs_stream_checker (
   int latency_bound = 15;
   int require_burst = 1;
   int first_either  = 0;
+  int open_until_relock = 0;
 
   // ==========================================================================
   // Tracking state
@@ -343,6 +344,12 @@ module pcs_stream_checker (
     seq_break    = 1;
   endtask
 
+  // Without a lock_gained input, the first codeword found after a relock
+  // gap ends the open period of a link restart
+  task automatic close_on_relock(int enable_close);
+    open_until_relock = enable_close;
+  endtask
+
   task automatic fail(string message);
     errors++;
     if (errors <= 30) $display("ERROR: lane %0d: %s", lane_number, message);
@@ -406,6 +413,13 @@ module pcs_stream_checker (
         seq_break = 1;
         return;
       end
+      // A frame whose last word was dropped at the pins can still decode to
+      // the listed codeword when the loss falls in its parity
+      if (found >= 0 && marker_edge[found] < 0 && restart_open) begin
+        unlisted++;
+        seq_break = 1;
+        return;
+      end
       if (found < 0) begin
         fail($sformatf("codeword delivered at edge %0d matches no transmitted codeword after %0d", word0_edge, last_index));
         if (latest_marker > last_index && latest_marker >= floor_index) report_mismatch(latest_marker, alternative);
@@ -424,6 +438,7 @@ module pcs_stream_checker (
       fail($sformatf("codeword %0d: latency %0d cycles, bound %0d", found, latency, latency_bound));
 
     if (relock_open && alternative != 0) relocks++;
+    if (relock_open && alternative != 0 && open_until_relock != 0) restart_open = 0;
     relock_open = 0;
     if (first_index < 0) first_index = found;
     last_index = found;

@@ -173,6 +173,33 @@ module pcs_top_tb;
     endcase
   endtask
 
+  task automatic lane_link_restart(int lane);
+    case (lane)
+      0: u_check0.link_restart();
+      1: u_check1.link_restart();
+      2: u_check2.link_restart();
+      default: u_check3.link_restart();
+    endcase
+  endtask
+
+  task automatic lane_close_on_relock(int lane);
+    case (lane)
+      0: u_check0.close_on_relock(1);
+      1: u_check1.close_on_relock(1);
+      2: u_check2.close_on_relock(1);
+      default: u_check3.close_on_relock(1);
+    endcase
+  endtask
+
+  function automatic int lane_unlisted(int lane);
+    case (lane)
+      0: return u_check0.unlisted;
+      1: return u_check1.unlisted;
+      2: return u_check2.unlisted;
+      default: return u_check3.unlisted;
+    endcase
+  endfunction
+
   function automatic int lane_errors(int lane);
     case (lane)
       0: return u_check0.errors;
@@ -473,6 +500,9 @@ module pcs_top_tb;
       2: upper = u_check2.status_between(status, count_base_start[lane] - 1, access_end_edge + 1, 1);
       default: upper = u_check3.status_between(status, count_base_start[lane] - 1, access_end_edge + 1, 1);
     endcase
+    // Old-grid frames delivered after a word skip decode as uncorrectable,
+    // or as corrected about one time in three, and are counted
+    upper += lane_unlisted(lane);
     if (int'(value) < lower || (!bond_effective[lane / 2] && int'(value) > upper))
       fail($sformatf("count %03h reads %0d, events in its window %0d to %0d", address, value, lower, upper));
   endtask
@@ -991,6 +1021,69 @@ module pcs_top_tb;
     check_status_locked("after core reset access");
   endtask
 
+  // One valid word dropped on every lane moves each block grid by 32 bits,
+  // so the old offset sees bad headers. Block lock falls within 64 headers,
+  // and over 33 skips every lane relocks once at each offset of its bit phase.
+  task automatic skip_words(int count);
+    @(negedge core_clk);
+    play_index += count;
+    relock_window = 4'((1 << lanes_used) - 1);
+    for (int lane = 0; lane < lanes_used; lane++) lane_link_restart(lane);
+  endtask
+
+  // STATUS polled until block and codeword lock have read 0 on every lane,
+  // each lane by 64 of its headers plus the crossing and a read
+  task automatic expect_lock_loss(string what);
+    logic [31:0] value;
+    logic [3:0]  used;
+    logic [3:0]  lost;
+    logic [3:0]  late;
+    longint      start_edge;
+    int          limit [4];
+    used       = 4'((1 << lanes_used) - 1);
+    lost       = '0;
+    late       = '0;
+    start_edge = core_edge;
+    for (int lane = 0; lane < 4; lane++) limit[lane] = 64 * (lane_mode(lane) ? 132 : 66) / 32 + 100;
+    do begin
+      read_register(ADDR_STATUS, value);
+      for (int lane = 0; lane < lanes_used; lane++) begin
+        if (!value[4 + lane] && !value[8 + lane] && !late[lane]) lost[lane] = 1'b1;
+        if (!lost[lane] && !late[lane] && access_start_edge - start_edge > longint'(limit[lane])) begin
+          late[lane] = 1'b1;
+          fail($sformatf("%s: lane %0d still in block lock %0d cycles after the skip (STATUS %08h)", what, lane,
+                         access_start_edge - start_edge, value));
+        end
+      end
+    end while ((lost | late) != used);
+  endtask
+
+  task automatic run_sweep();
+    int          trial;
+    int          relocks_before [4];
+    start_case();
+    for (int lane = 0; lane < lanes_used; lane++) lane_close_on_relock(lane);
+    wait_deliveries(pairing_lanes(), 3, "first lock");
+    check_status_locked("first lock");
+    trial = 0;
+    while (trial < 34 && play_index + 3000 < cycles) begin
+      wait_cycles((17 * trial) % 50);
+      for (int lane = 0; lane < 4; lane++) relocks_before[lane] = lane_relocks(lane);
+      skip_words(1);
+      expect_lock_loss($sformatf("skip %0d", trial));
+      wait_deliveries(pairing_lanes(), 2, $sformatf("skip %0d", trial));
+      wait_locked($sformatf("skip %0d", trial));
+      relock_window = '0;
+      check_status_locked($sformatf("skip %0d", trial));
+      for (int lane = 0; lane < lanes_used; lane++) begin
+        if (lane_relocks(lane) == relocks_before[lane])
+          fail($sformatf("skip %0d: lane %0d went on without a new codeword lock", trial, lane));
+      end
+      trial++;
+    end
+    if (trial < 33) fail($sformatf("only %0d skips fitted in the case", trial));
+  endtask
+
   task automatic run_workload();
     start_case();
     wait_deliveries(pairing_lanes(), 3, "first lock");
@@ -1071,6 +1164,7 @@ module pcs_top_tb;
         "resets":  run_resets();
         "phases":  run_reset_phases();
         "apb":     run_apb();
+        "sweep":   run_sweep();
         default:   run_workload();
       endcase
 
