@@ -28,6 +28,7 @@ Run      Stage               WNS (ps)   TNS (ps)    Hold (ps)  Overflow   DRC   
 4        Global route        -5.2       -7.8        -39.8      0          --    3022.0
 4        Detailed route      9.0        0.0         -43.5      --         0     3022.0
 4        Final               9.0        0.0         -43.5      --         --    3022.0
+4        Sign-off            9.1        --          -47.5      --         0     3022.0
 ======== =================== ========== =========== ========== ========== ===== ============
 
 Run 1 was built stage by stage with the tree's default non-default rule; run 2

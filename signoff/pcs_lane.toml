@@ -10,8 +10,8 @@ design  = "designs/pcs_lane.json"
 # ============================================================================
 [files]
 synth = "build/pcs_lane/synth/1_synth.v"
-odb   = "build/pcs_lane/route/6_final.odb"
-gds   = "build/pcs_lane/route/6_final.gds"
+odb   = "build/pcs_lane/final.odb"
+gds   = "build/pcs_lane/final.gds"
 
 # ============================================================================
 # Modes

@@ -10,8 +10,8 @@ design  = "designs/pcs_top.json"
 # ============================================================================
 [files]
 synth = "build/pcs_top/synth/1_synth.v"
-odb   = "build/pcs_top/route/6_final.odb"
-gds   = "build/pcs_top/route/6_final.gds"
+odb   = "build/pcs_top/final.odb"
+gds   = "build/pcs_top/final.gds"
 
 # ============================================================================
 # Modes
@@ -35,9 +35,9 @@ model = ["sim/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "pcs_lane"
-lef  = "build/pcs_lane/abstract/pcs_lane.lef"
-lib  = { typical = "build/pcs_lane/abstract/pcs_lane.lib" }
-gds  = "build/pcs_lane/route/6_final.gds"
+lef  = "build/pcs_lane/views/pcs_lane.lef"
+lib  = { slow = "build/pcs_lane/views/pcs_lane_ss.lib", typical = "build/pcs_lane/views/pcs_lane_tt.lib", fast = "build/pcs_lane/views/pcs_lane_ff.lib" }
+gds  = "build/pcs_lane/final.gds"
 
 # ============================================================================
 # Scan
