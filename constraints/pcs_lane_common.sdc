@@ -48,18 +48,19 @@ set core_reference [at_mean_arrival core_clk]
 # PHY inputs, west edge
 set phy_inputs [get_ports {phy_data phy_valid}]
 set_input_delay {*}$core_reference -max 450 $phy_inputs
-# Negative minimum: the partition's registers can trail the top's by the whole
-# 150 ps trunk to this partition's clock pin, so hold repair happens in here.
-set_input_delay {*}$core_reference -min -150 $phy_inputs
+# Negative minimum: the top balances this partition's registers against its
+# own, and they may trail the top's registers by at most L = 75 ps at any
+# corner, so hold repair for that skew happens in here, where the data arrives.
+set_input_delay {*}$core_reference -min -75 $phy_inputs
 
 # Controls from the top's registers
 set top_inputs [get_ports {core_rst_n cw_hold}]
 set_input_delay {*}$core_reference -max 300 $top_inputs
-set_input_delay {*}$core_reference -min -150 $top_inputs
+set_input_delay {*}$core_reference -min -75 $top_inputs
 
 # Scan chain inputs, from the top's port or the partition below
 set_input_delay {*}$core_reference -max 450 [get_ports scan_in]
-set_input_delay {*}$core_reference -min -150 [get_ports scan_in]
+set_input_delay {*}$core_reference -min -75 [get_ports scan_in]
 
 # Outputs to the top's capture registers, east edge
 set east_outputs [get_ports {out_data out_valid out_type out_cw_start stat_* scan_out}]

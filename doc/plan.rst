@@ -218,20 +218,24 @@ Ports                                   Max       Min       Load
 ======================================= ========= ========= ============
 
 The partition's budgets are derived from the top. Its clock pin sits at the
-end of the top's clock trunk, so its registers can trail the top's capture and
-launch registers by the trunk latency, called L here. The partition's minimum
-input delay on ``phy_data``, ``phy_valid``, ``core_rst_n``, ``cw_hold`` and
-``scan_in`` is therefore minus L, so that the hold buffers for those paths are
-placed inside the partition, where the data arrives, and not in the top's
-channels.
+end of the top's clock trunk, and the top's tree is balanced so that the
+partition's registers are clocked with the top's own. The skew that remains
+between the two levels, called L here, lets the partition's registers trail
+the top's capture and launch registers. The partition's minimum input delay on
+``phy_data``, ``phy_valid``, ``core_rst_n``, ``cw_hold`` and ``scan_in`` is
+therefore minus L, so that the hold buffers for those paths are placed inside
+the partition, where the data arrives, and not in the top's channels.
 
 .. note::
 
-   L is the budgeted latency from the top's ``core_clk`` port to the clock pin
-   of each partition, equal for all four. The planning figure held in the
-   partition's constraints is 150 ps. It is set by the constraints of the top
-   and confirmed at the top's first clock tree, and the partition's minimum
-   input delays follow it.
+   L is 75 ps at every corner. The first plan held 150 ps, the whole trunk
+   latency, as if the top's tree were not balanced against the partitions.
+   With that figure the PHY inputs needed about 180 ps of delay at FF, which
+   delay cells cannot give within the 450 ps maximum at SS (run record Lane
+   Input Port Hold). The top's clock tree must keep the partitions' mean
+   register arrival within 75 ps after the top's own at each corner, which
+   the top's sign-off on the partition views and flat timing across the
+   hierarchy check.
 
 The partition's other budgets are listed below, against its own clock.
 
@@ -248,9 +252,9 @@ Ports                                         Max       Min       Load
 
 ``core_clk`` enters at the south edge. Its trunk runs north through the top's
 strip east of the partitions and taps each partition's clock pin on the
-partition's east edge, with the four taps balanced to L. The partition builds
-its own tree from its pin. Clock nets from the root to the inputs of the last
-buffer stage route on M4 and M5 in the partition and on M6 and M7 at the top
+partition's east edge, with the four taps balanced to each other. The partition
+builds its own tree from its pin. Clock nets from the root to the inputs of the
+last buffer stage route on M4 and M5 in the partition and on M6 and M7 at the top
 (section 11). ``apb_clk`` serves only the register block at the south end of
 the strip.
 

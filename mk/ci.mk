@@ -5,7 +5,7 @@
 CI_DIR     := $(BUILD)/ci
 CI_CORES   ?= 4
 SIGNOFF    ?= signoff
-FUNCTION   := lock,design,bench,mutants
+FUNCTION   := lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-model ci-function ci-function-lane ci-function-top ci-flow ci-gate ci-gate-refuses ci-early ci-floorplan
 

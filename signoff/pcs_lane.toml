@@ -49,13 +49,13 @@ reason = "the flow stitches the four core_clk chains after placement; the RTL ti
 name      = "*"
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 5
-input_ns  = [-0.150, 0.300]
+input_ns  = [-0.075, 0.300]
 output_ns = [0.0, 0.500]
 
 [[timing.port]]
 name     = "phy_*"
-input_ns = [-0.150, 0.450]
+input_ns = [-0.075, 0.450]
 
 [[timing.port]]
 name     = "scan_in*"
-input_ns = [-0.150, 0.450]
+input_ns = [-0.075, 0.450]
