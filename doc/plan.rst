@@ -398,8 +398,38 @@ scan chains and the core reset copies between partitions, and no logic.
 
 .. note::
 
-   The die outline follows the measured partition at the first placement and
-   is added to the limits at RTL freeze.
+   The die outline follows the measured partition at the first placement.
+   The outline held from RTL freeze is derived in section 8.3.
+
+8.3 Outline at RTL Freeze
+-------------------------
+
+The outline below is derived from the frozen RTL by the floorplan scripts of
+both levels, from the lane's measured cell area at the 54% starting
+utilization. The partition's figures are those of its floorplan stage.
+
+=============================================== =========================================== ============
+Term                                            Derivation                                  Result
+=============================================== =========================================== ============
+Lane standard cells                             measured in the synthesized netlist         2,774.9 um2
+Lane padding                                    5,589 padded cells x 0.029 um2              163.0 um2
+Lane cell rows at 54%                           (2,774.9 + 163.0) / 0.54                    5,440.5 um2
+Lane SRAMs with halos                           2 x (8.36 + 4) x (28.0 + 4) um              791.0 um2
+Lane core                                       116.640 x 53.460 um                         6,235.6 um2
+Lane partition                                  core with 2.16 um margins                   120.960 x 57.780 um
+Partition pitch                                 57.78 + 10 um, up to whole 2.16 um steps    69.12 um
+Channel between partitions                      69.12 - 57.78 (at most 12 um)               11.34 um
+Partition column                                3 x 69.12 + 57.78, up to 2.16 um steps      265.68 um
+Column width                                    120.96 + 2 um halo, up to 0.432 um steps    123.12 um
+Die height                                      column and 2.16 um at each end              270.000 um
+Die width                                       270 / 1.5, strip up to 0.432 um steps       180.144 um
+Strip east of the column                        180.144 - 4.32 - 123.12                     52.704 um
+Die area                                        180.144 x 270.000 um                        48,638.9 um2
+=============================================== =========================================== ============
+
+The die is 1.499 times as tall as it is wide. The lane core is 4 um2 over the
+sum of its terms, because its width and height are whole multiples of the
+0.432 um site and track pitch and of two 0.27 um rows.
 
 9. Power Grid and Routing Layers
 ================================

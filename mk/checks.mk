@@ -20,6 +20,12 @@ TOP_FINAL_DB   ?= $(BUILD)/pcs_top/final.odb
 # the routed one exists.
 LANE_SCAN_DB   ?= $(firstword $(wildcard $(LANE_FINAL_DB)) $(LANE_PLACED_DB))
 TOP_SCAN_DB    ?= $(firstword $(wildcard $(TOP_FINAL_DB)) $(TOP_PLACED_DB))
+# Figures come from the routed database once it exists, with the tree built.
+LANE_FIGURES_DB ?= $(firstword $(wildcard $(LANE_FINAL_DB)) $(LANE_PLACED_DB))
+TOP_FIGURES_DB  ?= $(firstword $(wildcard $(TOP_FINAL_DB)) $(TOP_PLACED_DB))
+LANE_FIGURES_SPEF ?= $(if $(wildcard $(LANE_FINAL_DB)),$(wildcard $(FLAT_LANE_SPEF_SLOW)))
+TOP_FIGURES_SPEF  ?= $(if $(wildcard $(TOP_FINAL_DB)),$(wildcard $(FLAT_TOP_SPEF_SLOW)))
+TOP_BLOCK_LIB   ?= $(firstword $(wildcard $(BUILD)/pcs_lane/views/pcs_lane_ss.lib) $(BUILD)/pcs_lane/abstract/pcs_lane.lib)
 
 FLAT_TOP_NETLIST    ?= $(BUILD)/pcs_top/final.v
 FLAT_LANE_NETLIST   ?= $(BUILD)/pcs_lane/final.v
@@ -83,11 +89,11 @@ check-padding-top:
 	$(call run_check,padding_top,LEVEL=pcs_top RULES=padding DATABASE=$(TOP_PLACED_DB) $(OPENROAD) -exit -no_init scripts/check_rules.tcl)
 
 check-figures-lane:
-	$(call run_check,figures_lane,LEVEL=pcs_lane DATABASE=$(LANE_PLACED_DB) SDC=constraints/pcs_lane_func.sdc $(OPENROAD) -exit -no_init scripts/report_figures.tcl)
+	$(call run_check,figures_lane,LEVEL=pcs_lane DATABASE=$(LANE_FIGURES_DB) SPEF=$(LANE_FIGURES_SPEF) SDC=constraints/pcs_lane_func.sdc $(OPENROAD) -exit -no_init scripts/report_figures.tcl)
 
 check-figures-top:
-	$(call run_check,figures_top,LEVEL=pcs_top DATABASE=$(TOP_PLACED_DB) SDC=constraints/pcs_top_func.sdc \
-	  BLOCK_LIBS=$(BUILD)/pcs_lane/abstract/pcs_lane.lib $(OPENROAD) -exit -no_init scripts/report_figures.tcl)
+	$(call run_check,figures_top,LEVEL=pcs_top DATABASE=$(TOP_FIGURES_DB) SPEF=$(TOP_FIGURES_SPEF) SDC=constraints/pcs_top_func.sdc \
+	  BLOCK_LIBS=$(TOP_BLOCK_LIB) $(OPENROAD) -exit -no_init scripts/report_figures.tcl)
 
 # ============================================================================
 # Scan shift

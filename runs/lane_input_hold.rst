@@ -60,3 +60,22 @@ Meeting both checks on the PHY inputs needs a wider window in the
 constraints, for example a minimum input delay nearer -100 ps, which the
 top's trunk to this partition must then be held to. The constraints do not
 belong to the back end, and the miss stands until they change.
+
+4. Budget Change
+================
+
+The plan's level skew L was lowered from 150 ps to 75 ps (Totanar-PCS
+Specification, section 5.2), because the top's tree is balanced against the
+partitions' views and leaves far less than the whole trunk latency between
+the two levels. With the partition's minimum input delay at -75 ps, run 5 of
+the run table met hold at the clock tree (+12.2 ps) and after routing. The
+full sign-off run on run 5 passed slack at every corner and mode:
+
+.. code-block:: text
+
+   setup_slack_ns=0.027824 hold_slack_ns=0.004799 timed_endpoints=7458
+
+The top's clock tree on the routed lane views put the partitions' registers
+between -15.8 and +12.6 ps of the top's mean arrival at both corners, inside
+the 75 ps that the budget allows. Flat timing across the hierarchy has not
+been run on this pair yet.

@@ -29,13 +29,20 @@ Run      Stage               WNS (ps)   TNS (ps)    Hold (ps)  Overflow   DRC   
 4        Detailed route      9.0        0.0         -43.5      --         0     3022.0
 4        Final               9.0        0.0         -43.5      --         --    3022.0
 4        Sign-off            9.1        --          -47.5      --         0     3022.0
+5        Clock tree          3.7        0.0         12.2       --         --    3006.4
+5        Global route        13.7       0.0         11.3       0          --    3006.4
+5        Detailed route      53.9       0.0         8.7        --         0     3006.4
+5        Final               27.8       0.0         8.6        --         --    3006.4
 ======== =================== ========== =========== ========== ========== ===== ============
 
 Run 1 was built stage by stage with the tree's default non-default rule; run 2
 was the first through ``make route-lane``, with no tree rule and the trunk
 routed again on M4 and M5. Run 3 buffered the scan outputs, gave the scan
 inputs the functional view only, and padded the trunk cells. Run 4 is run 3
-without the padding, from the scripts as they stand. SLVT fell from 23.2% to
+without the padding. Run 5 is the first with the partition's minimum input
+delay at -75 ps (level skew L of the plan, section 5.2), built from an empty
+build folder by ``make route-lane views-lane gds-lane`` at commit ``841bb74``;
+the whole lane took 21 minutes on 8 threads. SLVT fell from 23.2% to
 0.1% of cells in the final stage of runs 2 to 4. The records Lane
 Clock Tree and SRAM Clock, Lane Clock Trunk Layers and Lane Input Port Hold
 give the causes.
