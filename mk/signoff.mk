@@ -12,9 +12,8 @@ signoff-lane: route-lane views-lane gds-lane
 signoff-top: signoff-lane route-top gds-top
 	$(SIGNOFF) run signoff/pcs_top.toml -j 8
 
-# Each runs even when an earlier one fails, so every miss is seen
+# Every check runs even when an earlier one fails, so each miss is seen, and
+# the target fails if any of them did.
 own-checks: signoff-top
-	-$(MAKE) check-rules-lane check-rules-top
-	-$(MAKE) check-figures-lane check-figures-top
-	-$(MAKE) check-scan-lane check-scan-top
-	-$(MAKE) check-reset-x check-flat-timing
+	$(MAKE) -k check-rules-lane check-rules-top check-figures-lane check-figures-top \
+	  check-scan-lane check-scan-top check-reset-x check-flat-timing

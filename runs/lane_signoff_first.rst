@@ -43,3 +43,30 @@ clock tree, the SRAM clock buffers and the ICG branches. The cause is not yet
 found; a race between the SRAM clock pins and the registers that feed them is
 the first suspect, since the first wrong word comes out of the codeword
 buffer.
+
+3. Cause of the Gate Simulation Failure
+=======================================
+
+The failure was traced to the lane bench. Its drive task assigned the PHY
+inputs right after ``@(posedge core_clk)``, on the edge that samples them.
+Verilator 5.046 let a flop see such a value when it folds the input logic
+into its own sample. In the synthesized netlist ``word_valid`` (D is
+``core_rst_n & phy_valid``) is a ``DFFHQNx1`` and read the new
+``phy_valid``, so it took valid in the same cycle as ``word_data``. From the
+first scan netlist onwards the flop is an ``SDFHx1``, whose next state uses D
+twice, so the AND stays a separate signal that is sampled before it is
+recomputed, and valid came a cycle after its data:
+
+============================ ======================================
+Netlist                      Gate simulation (12 runs, 4 starts)
+============================ ======================================
+Synthesized                  passes
+After scan replacement       fails, as on the final netlist
+Placed                       fails
+Final                        fails
+============================ ======================================
+
+The clock tree, the SRAM clock buffers, the hold cells and the SRAM model
+play no part, since the scan netlist fails before any of them exists. The
+bench now changes its inputs a quarter period after the edge, and every gate
+simulation run passes on the final netlist of run 5.

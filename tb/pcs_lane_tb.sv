@@ -290,6 +290,10 @@ module pcs_lane_tb;
     in_present <= present;
     in_index   <= index;
     @(posedge core_clk);
+    // Inputs change a quarter period after the edge, as from the top's
+    // launch registers. Verilator can let a flop see a value assigned on its
+    // own sampling edge, and the scan netlists then capture a cycle apart.
+    #(period_ns / 4.0);
   endtask
 
   task automatic play(int index);
