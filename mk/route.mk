@@ -81,3 +81,14 @@ $(LANE_VIEWS)/pcs_lane_%.lib: $(LANE_DIR)/final.odb flow/pcs_lane/views.tcl $(LA
 route-lane: $(LANE_DIR)/final.odb
 gds-lane: $(LANE_DIR)/final.gds
 views-lane: $(LANE_VIEW_FILES) $(LANE_DIR)/final.gds
+
+# ============================================================================
+# Pictures of the routed levels
+# ============================================================================
+$(BUILD)/%/reports/final.png: $(BUILD)/%/final.odb flow/common/layout_image.py
+	@mkdir -p $(@D)
+	$(KLAYOUT) -zz -r flow/common/layout_image.py -rd def=$(BUILD)/$*/final.def \
+	  -rd lefs="$(PICTURE_LEFS) $(wildcard $(BUILD)/pcs_lane/views/pcs_lane.lef)" -rd png=$@
+
+.PHONY: pictures
+pictures: $(LANE_DIR)/reports/final.png $(TOP_DIR)/reports/final.png

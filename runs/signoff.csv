@@ -1,0 +1,17 @@
+name,figure,value
+pcs_lane,bench_lane_latency_tbt3_cycles,12
+pcs_lane,bench_lane_latency_usb4_cycles,12
+pcs_lane,bench_lost_words,0
+pcs_lane,bench_sustained_gbps,20.625
+pcs_lane,cell_area_um2,3006.41
+pcs_lane,core_area_um2,6235.57
+pcs_lane,die_area_um2,6989.07
+pcs_lane,excepted_endpoints,0
+pcs_lane,exceptions,2
+pcs_lane,hold_slack_ns,0.004799
+pcs_lane,period_ns,1
+pcs_lane,power_mw,20.4681
+pcs_lane,setup_slack_ns,0.027824
+pcs_lane,synth_cells,24718
+pcs_lane,timed_endpoints,7458
+pcs_lane,wire_length_um,121731
