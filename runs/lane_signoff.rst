@@ -6,7 +6,7 @@ Lane Sign-off Pass
 ======
 
 ``signoff run signoff/pcs_lane.toml`` was run with every group on run 5 of
-the run table (layout from commit ``841bb74``, bench from ``01f90cd``), after one run with ``--record`` that wrote ``runs/signoff.csv``.
+the run table (layout from commit ``841bb74``, bench from ``d2da829``), after one run with ``--record`` that wrote ``runs/signoff.csv``.
 The verdict was:
 
 .. code-block:: text
