@@ -37,10 +37,6 @@ set_timing_derate -late  1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 
-# The lane partition's abstract is characterized at one typical corner, so it
-# takes 10% each way as well.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */pcs_lane]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells */pcs_lane]
 
 # ============================================================================
 # Drive and load

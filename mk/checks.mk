@@ -80,7 +80,7 @@ check-rules-lane:
 	$(call run_check,rules_lane,LEVEL=pcs_lane DATABASE=$(LANE_FINAL_DB) $(OPENROAD) -exit -no_init scripts/check_rules.tcl)
 
 check-rules-top:
-	$(call run_check,rules_top,LEVEL=pcs_top DATABASE=$(TOP_FINAL_DB) $(OPENROAD) -exit -no_init scripts/check_rules.tcl)
+	$(call run_check,rules_top,LEVEL=pcs_top DATABASE=$(TOP_FINAL_DB) BLOCK_LIBS=$(TOP_BLOCK_LIB) $(OPENROAD) -exit -no_init scripts/check_rules.tcl)
 
 check-padding-lane:
 	$(call run_check,padding_lane,LEVEL=pcs_lane RULES=padding DATABASE=$(LANE_PLACED_DB) $(OPENROAD) -exit -no_init scripts/check_rules.tcl)

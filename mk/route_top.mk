@@ -5,7 +5,7 @@
 OPENROAD    ?= openroad
 KLAYOUT     ?= klayout
 FLOW_HOME   ?= /opt/orfs/flow
-TOP_THREADS ?= 4
+TOP_THREADS ?= 8
 
 # ============================================================================
 # Partition views

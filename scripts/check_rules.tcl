@@ -175,16 +175,51 @@ proc tree_output {iterm} {
   return NULL
 }
 
+# A partition's LEF marks its clock pin as a signal, so a partition pin is a
+# clock sink only where the partition's timing view (BLOCK_LIBS) declares a
+# clock. A partition without a view leaves the rule unmeasured.
+if {[info exists ::env(BLOCK_LIBS)]} {
+  foreach lib $::env(BLOCK_LIBS) {
+    read_liberty $lib
+  }
+}
+set partition_clock_pins [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name   [$master getName]
+  if {![$master isBlock] || ![string match pcs_* $name] || [dict exists $partition_clock_pins $name]} {
+    continue
+  }
+  set clock_pins {}
+  foreach lib_pin [get_lib_pins -quiet $name/*] {
+    if {[get_property $lib_pin is_clock]} {
+      lappend clock_pins [get_name $lib_pin]
+    }
+  }
+  dict set partition_clock_pins $name $clock_pins
+}
+
 proc is_clock_sink {iterm} {
   set mterm  [$iterm getMTerm]
   set master [$mterm getMaster]
-  return [expr {[$mterm getSigType] eq "CLOCK" || ([$master isBlock] && [string match pcs_* [$master getName]])}]
+  if {[dict exists $::partition_clock_pins [$master getName]]} {
+    return [expr {[$mterm getName] in [dict get $::partition_clock_pins [$master getName]]}]
+  }
+  return [expr {[$mterm getSigType] eq "CLOCK"}]
 }
 
 if {"trunk" in $rules} {
   set min_level [[$tech findLayer $trunk_layer] getRoutingLevel]
   set access    [expr {round($pin_access_um * $dbu)}]
   set trunk_nets {}
+  dict for {name clock_pins} $partition_clock_pins {
+    if {[llength $clock_pins] == 0} {
+      puts "rules: trunk cannot be measured, no timing view names a clock pin of $name"
+      lappend failed trunk
+    } else {
+      puts "rules: $name clock pin [join $clock_pins {, }] from its timing view"
+    }
+  }
 
   foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {

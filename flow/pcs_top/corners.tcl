@@ -14,3 +14,8 @@ read_liberty -corner fast $::env(LANE_FAST_LIB)
 puts "views: lane slow $::env(LANE_SLOW_LIB), fast $::env(LANE_FAST_LIB)"
 
 source flow/common/queries.tcl
+
+# Shift mode, with the scan controls held by its case analysis
+proc read_shift_view {} {
+  read_sdc $::env(SHIFT_SDC)
+}

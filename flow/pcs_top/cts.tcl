@@ -16,6 +16,59 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ============================================================================
+# PHY inputs
+# ============================================================================
+# Each PHY port faces its partition's west pin across the west gap. Global
+# placement buffers every input port, and those buffers stand in the strip,
+# so each PHY bit would cross the partition twice. They are taken out, with
+# any repair buffer behind them, and the nets are kept from repair, because
+# the partition's view holds its own hold repair for these inputs.
+set phy_buffers 0
+set phy_nets    0
+foreach bterm [$block getBTerms] {
+  if {![string match phy_* [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  while {1} {
+    set buffers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend buffers [$iterm getInst]
+      }
+    }
+    if {[llength $buffers] == 0} {
+      break
+    }
+    foreach buffer $buffers {
+      set output [[$buffer findITerm Y] getNet]
+      set loads {}
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      odb::dbInst_destroy $buffer
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      odb::dbNet_destroy $output
+      incr phy_buffers
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] || [$master getName] ne $partition_master} {
+      error "cts: [$bterm getName] drives [[$iterm getInst] getName], not a partition pin"
+    }
+  }
+  $net setDoNotTouch 1
+  incr phy_nets
+}
+puts "cts: $phy_buffers PHY buffers removed, $phy_nets PHY nets join the partition pins directly"
+
+# ============================================================================
 # Macro clock pins
 # ============================================================================
 # The tree builder would put the deskew SRAMs and the partitions on one macro
@@ -51,10 +104,14 @@ puts "cts: [llength $sram_clock_pins] SRAM and [llength $lane_clock_pins] partit
 # ============================================================================
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
+# The tree's default rule doubles the spacing of its root nets, which left
+# jogs below the trunk layers beside their pins, so the tree is built
+# without it.
 clock_tree_synthesis \
   -buf_list   $clock_buffers \
   -root_buf   $clock_root_buffer \
   -sink_clustering_enable \
+  -apply_ndr  none \
   -repair_clock_nets
 
 # ============================================================================
@@ -143,39 +200,60 @@ foreach sram [instances_of $sram_master] {
 # Each partition's registers sit a view's insertion delay (its clock tree
 # path) behind its clock pin, at least as deep as the top's own register
 # tree. The partitions therefore hang on a short branch taken from the clock
-# port: one buffer at the port and one beside each partition's clock pin.
+# port. A buffer at the port drives one at the column's middle, which drives
+# one buffer for each pair of partitions, level between their clock pins, so
+# that every partition sees the same wire.
 set branch_master [[ord::get_db] findMaster $clock_root_buffer]
-set port_box      [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
-set branch_root   [odb::dbInst_create $block $branch_master clkbuf_lane_root]
-set branch_net    [odb::dbNet_create $block clknet_lane_root]
-$branch_net setSigType CLOCK
-[$branch_root findITerm A] connect $clock_net
-[$branch_root findITerm Y] connect $branch_net
-$branch_root setLocation [$port_box xMin] [expr {[$port_box yMax] + 2 * $halo}]
-$branch_root setPlacementStatus PLACED
-
-foreach iterm $lane_clock_pins {
-  set lane   [$iterm getInst]
-  set name   [string map {/ _} [$lane getName]]
-  set buffer [odb::dbInst_create $block $branch_master clkbuf_lane_$name]
+proc branch_buffer {name input x y} {
+  set block  [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $::branch_master clkbuf_lane_$name]
   set net    [odb::dbNet_create $block clknet_lane_$name]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $branch_net
+  [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  set pin_box [$iterm getBBox]
-  $buffer setLocation [expr {[[$lane getBBox] xMax] + 2 * $halo}] [$pin_box yMin]
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
   $buffer setPlacementStatus PLACED
-  puts "cts: [$lane getName] clocked by [$buffer getName]"
+  return $buffer
+}
+
+# The port lies below the partition column, so the root stands at the start
+# of the strip's first row.
+lassign [lindex [lsort -integer -index 1 [lmap row [$block getRows] {list [[$row getBBox] xMin] [[$row getBBox] yMin]}]] 0] root_x root_y
+set branch_root [branch_buffer root $clock_net $root_x $root_y]
+
+set lane_pin_y {}
+foreach iterm $lane_clock_pins {
+  lappend lane_pin_y [[$iterm getBBox] yMin]
+}
+set branch_x [expr {[[[[lindex $lane_clock_pins 0] getInst] getBBox] xMax] + 2 * $halo}]
+set middle_y [expr {([tcl::mathfunc::min {*}$lane_pin_y] + [tcl::mathfunc::max {*}$lane_pin_y]) / 2}]
+set branch_middle [branch_buffer middle [[$branch_root findITerm Y] getNet] $branch_x $middle_y]
+
+set pair 0
+foreach {first second} $lane_clock_pins {
+  set pins [lsearch -all -inline -not [list $first $second] {}]
+  set pair_y 0
+  foreach iterm $pins {
+    set pair_y [expr {$pair_y + [[$iterm getBBox] yMin] / double([llength $pins])}]
+  }
+  set buffer [branch_buffer pair_$pair [[$branch_middle findITerm Y] getNet] $branch_x $pair_y]
+  foreach iterm $pins {
+    $iterm connect [[$buffer findITerm Y] getNet]
+    puts "cts: [[$iterm getInst] getName] clocked by [$buffer getName]"
+  }
+  incr pair
 }
 
 # ============================================================================
 # Balance against the partitions
 # ============================================================================
-# The view gives each partition's registers a clock tree path of min to max
-# behind the pin; the middle of that range is taken as their arrival. The
-# top's register tree is then delayed by a chain of tree buffers at its root
-# until its mean arrival meets the partitions' at the slow corner.
+# A partition's registers sit behind its clock pin by the clock tree path of
+# its view for that corner, taken at the middle of its min and max. They must
+# trail the mean of the top's registers by at most the partition's hold
+# budget at every corner, and lead it by no more than its setup budget
+# allows. A chain of tree buffers goes in front of the register tree's root
+# while the partitions are late, or in front of the partition branch while
+# they are early, until the spread over partitions and corners is centred.
 proc view_insertion_delay {view} {
   set channel [open $view]
   set text    [read $channel]
@@ -183,31 +261,55 @@ proc view_insertion_delay {view} {
   set delays {}
   foreach kind {min max} {
     set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $kind]
-    regexp $pattern $text -> delay
+    if {![regexp $pattern $text -> delay]} {
+      error "cts: $view has no $kind clock tree path"
+    }
     lappend delays $delay
   }
   return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2.0}]
 }
 
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+# Rising clock arrival at a pin in one corner, midway between early and late
+proc corner_arrival {pin corner} {
+  sta::redirect_string_begin
+  report_arrival -scene $corner -digits 3 $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "cts: no core_clk arrival at [get_full_name $pin] in $corner"
   }
-  return [expr {$sum / [llength $pins]}]
+  return [expr {($early + $late) / 2.0}]
+}
+
+set view_delays [dict create \
+  slow [view_insertion_delay $::env(LANE_SLOW_LIB)] \
+  fast [view_insertion_delay $::env(LANE_FAST_LIB)]]
+
+# Partition register arrival less the top's mean, by corner and partition
+proc partition_offsets {stage} {
+  global view_delays partition_master
+  set offsets {}
+  dict for {corner view_delay} $view_delays {
+    set mean [mean_clock_arrival core_clk $corner]
+    set line {}
+    foreach lane [instances_of $partition_master] {
+      set arrival [expr {[corner_arrival [get_pins [$lane getName]/core_clk] $corner] + $view_delay}]
+      lappend offsets [expr {$arrival - $mean}]
+      lappend line [format %.1f [expr {$arrival - $mean}]]
+    }
+    puts [format "%s %s, top registers at %.1f ps, partition registers %s ps from them (view %.1f ps)" \
+      $stage $corner $mean [join $line {, }] $view_delay]
+  }
+  return $offsets
+}
+
+proc offset_centre {offsets} {
+  return [expr {([tcl::mathfunc::min {*}$offsets] + [tcl::mathfunc::max {*}$offsets]) / 2.0}]
 }
 
 set ::clock_tree_built 1
 read_functional_view
 estimate_parasitics -placement
-
-set register_clock_pins [all_registers -clock core_clk -clock_pins]
-set lane_pins        [get_pins [lmap iterm $lane_clock_pins {string cat [[$iterm getInst] getName] /core_clk}]]
-set insertion_delay  [view_insertion_delay $::env(LANE_SLOW_LIB)]
-set lane_target      [expr {[mean_arrival $lane_pins] + $insertion_delay}]
-set register_arrival [mean_arrival $register_clock_pins]
-puts [format "cts: partition registers at %.1f ps (pins and %.1f ps of view), top registers at %.1f ps" \
-  $lane_target $insertion_delay $register_arrival]
+set offsets [partition_offsets "cts: before balance,"]
 
 set register_side {}
 foreach iterm [$clock_net getITerms] {
@@ -215,24 +317,41 @@ foreach iterm [$clock_net getITerms] {
     lappend register_side [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   }
 }
+set branch_side [get_pins [$branch_root getName]/A]
+
+# Delay stages stand beside the branch root.
+set stage_x [expr {$root_x / double($dbu)}]
+set stage_y [expr {$root_y / double($dbu)}]
 set delay_master [lindex $clock_buffers 0]
+set centre       [offset_centre $offsets]
+set direction    [expr {$centre > 0 ? "register" : "partition"}]
 set delay_stages 0
 set step 0.0
-while {$lane_target - $register_arrival > $step / 2 && $delay_stages < 40} {
-  set previous $register_arrival
-  set stage [insert_buffer -buffer_cell $delay_master -net core_clk -load_pins $register_side \
-    -location [list [expr {[$port_box xMin] / double($dbu)}] [expr {[$port_box yMax] / double($dbu) + 4.0}]] \
-    -buffer_name clkdly_core_clk_$delay_stages -net_name clknet_dly_core_clk_$delay_stages]
-  set register_side [get_pins [get_full_name $stage]/A]
+while {abs($centre) > $step / 2 && $delay_stages < 20} {
+  set previous $centre
+  if {$direction eq "register"} {
+    set loads $register_side
+    set name  core_clk_$delay_stages
+  } else {
+    set loads $branch_side
+    set name  lane_$delay_stages
+  }
+  set stage [insert_buffer -buffer_cell $delay_master -net core_clk -load_pins $loads \
+    -location [list $stage_x $stage_y] -buffer_name clkdly_$name -net_name clknet_dly_$name]
   [[[$block findInst [get_full_name $stage]] findITerm Y] getNet] setSigType CLOCK
+  if {$direction eq "register"} {
+    set register_side [get_pins [get_full_name $stage]/A]
+  } else {
+    set branch_side [get_pins [get_full_name $stage]/A]
+  }
   incr delay_stages
   estimate_parasitics -placement
-  set register_arrival [mean_arrival $register_clock_pins]
-  set lane_target [expr {[mean_arrival $lane_pins] + $insertion_delay}]
-  set step [expr {$register_arrival - $previous}]
+  set offsets [partition_offsets "cts: $delay_stages $direction stages,"]
+  set centre  [offset_centre $offsets]
+  set step    [expr {abs($centre - $previous)}]
 }
-puts [format "cts: %d %s stages at the register root, top registers at %.1f ps, partition registers at %.1f ps" \
-  $delay_stages $delay_master $register_arrival $lane_target]
+puts [format "cts: %d %s stages in front of the %s side, partition registers %.1f to %.1f ps from the top's mean" \
+  $delay_stages $delay_master $direction [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 
 # ============================================================================
 # Timing with the built trees
@@ -243,17 +362,6 @@ set ::clock_tree_built 1
 read_functional_view
 estimate_parasitics -placement
 report_stage "cts: built"
-
-# Partition clock pins against the top's registers, with the views' latency
-proc report_partition_balance {stage} {
-  set lane_arrivals {}
-  foreach lane [instances_of $::partition_master] {
-    set pin [get_pins [$lane getName]/core_clk]
-    lappend lane_arrivals [format %.1f [get_property $pin arrival_max_rise]]
-  }
-  puts "$stage partition clock pin arrivals (slow, max) [join $lane_arrivals {, }] ps"
-}
-report_partition_balance "cts: built,"
 report_clock_skew -include_internal_latency -digits 1
 report_clock_latency -include_internal_latency -digits 1
 
@@ -280,9 +388,8 @@ repair_timing -hold -hold_margin $hold_margin_cts
 report_stage "cts: shift mode"
 read_functional_view
 
-# Hold buffers on the PHY nets drive the wire across the partition column,
-# and their slew costs those inputs setup, so slew is mended and setup
-# repaired once more.
+# Delay cells from hold repair load nets that setup repair had sized, so
+# slew is mended and setup repaired once more.
 repair_design
 repair_timing -setup -setup_margin $setup_margin_cts -repair_tns 100
 report_stage "cts: setup again"
@@ -296,7 +403,7 @@ optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 report_stage "cts: repaired"
-report_partition_balance "cts: repaired,"
+partition_offsets "cts: repaired,"
 
 set report_dir $build_dir/reports
 file mkdir $report_dir

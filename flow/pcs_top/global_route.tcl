@@ -62,7 +62,6 @@ puts "grt: [count_low_guides $trunk_nets] trunk guides below [lindex [split $clo
 
 check_placement -verbose
 global_connect
-check_antennas -report_file $report_dir/8_antennas.rpt
 
 # ============================================================================
 # Reports
@@ -80,5 +79,54 @@ foreach corner {slow fast} {
     puts [format "grt: %s %s WNS %.1f ps" $corner $check [get_property [lindex $path 0] slack]]
   }
 }
+
+# ============================================================================
+# Trunk routing
+# ============================================================================
+# The router leaves the clock layer range on some trunk nets. The repaired
+# design is therefore routed again in two passes: the trunk alone, with the
+# signal range narrowed to the trunk layers while every other net is held
+# out as special, then every other net with the full range while the trunk
+# is held out. Each pass keeps the guides of the nets it skips.
+proc hold_out {nets} {
+  foreach net $nets {
+    $net setSpecial
+  }
+}
+
+proc release {nets} {
+  foreach net $nets {
+    $net clearSpecial
+  }
+}
+
+set block [ord::get_db_block]
+set trunk_nets [mark_trunk_nets "grt: before trunk routing,"]
+set other_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && $net ni $trunk_nets} {
+    lappend other_nets $net
+  }
+}
+
+hold_out $other_nets
+set_routing_layers -signal $clock_trunk_layers -clock $clock_trunk_layers
+global_route -congestion_report_file $report_dir/8_congestion_trunk.rpt
+release $other_nets
+puts "grt: trunk alone, [count_low_guides $trunk_nets] trunk guides below [lindex [split $clock_trunk_layers -] 0] away from pins"
+
+hold_out $trunk_nets
+set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
+global_route -congestion_report_file $report_dir/8_congestion_final.rpt -verbose
+release $trunk_nets
+
+set unguided 0
+foreach net [concat $trunk_nets $other_nets] {
+  if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unguided
+  }
+}
+puts "grt: after trunk routing, [count_low_guides $trunk_nets] trunk guides below [lindex [split $clock_trunk_layers -] 0] away from pins, $unguided nets without guides"
+check_antennas -report_file $report_dir/8_antennas.rpt
 
 write_db $build_dir/8_global_route.odb

@@ -4,11 +4,9 @@
 
 # A net is trunk when it belongs to a network followed forward from an input
 # port through buffers, inverters and clock gates, and drives a further stage
-# of it or a partition pin. This is the rule script's reading. The lane's
-# abstract marks none of its pins as a clock, so every partition pin counts
-# as a clock sink, and the PHY, scan input and scan control nets into the
-# partitions are held to M6 and M7 as well. The PHY nets cross the partition
-# column on those layers in any case.
+# of it or a macro's clock pin, SRAM or partition. This is the rule script's
+# reading. The lane's LEF marks its clock pin as a signal, so that pin is
+# found in the lane's timing view.
 proc is_tree_stage {iterm} {
   set inst [$iterm getInst]
   if {![regexp {^(BUF|HB|INV|CKINV|ICG)} [[$inst getMaster] getName]]} {
@@ -30,8 +28,21 @@ proc is_partition_pin {iterm} {
   return [expr {[$master isBlock] && [$master getName] eq $::partition_master}]
 }
 
+set partition_clock_pins {}
+foreach lib_pin [get_lib_pins $partition_master/*] {
+  if {[get_property $lib_pin is_clock]} {
+    lappend partition_clock_pins [get_name $lib_pin]
+  }
+}
+if {[llength $partition_clock_pins] == 0} {
+  error "trunk: the view of $partition_master names no clock pin"
+}
+
 proc is_clock_sink {iterm} {
-  return [expr {[[$iterm getMTerm] getSigType] eq "CLOCK" || [is_partition_pin $iterm]}]
+  if {[is_partition_pin $iterm]} {
+    return [expr {[[$iterm getMTerm] getName] in $::partition_clock_pins}]
+  }
+  return [expr {[[$iterm getMTerm] getSigType] eq "CLOCK"}]
 }
 
 proc find_trunk_nets {} {
@@ -56,7 +67,7 @@ proc find_trunk_nets {} {
       foreach iterm [$net getITerms] {
         if {[is_clock_sink $iterm]} {
           set reaches_sink 1
-          if {[is_partition_pin $iterm]} {
+          if {[[[$iterm getInst] getMaster] isBlock]} {
             dict set drives_stage $net 1
           }
         }
