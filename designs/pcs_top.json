@@ -81,7 +81,8 @@
       "+test=apb +case=top_sustained",
       "+test=workload +case=top_sustained",
       "+test=sweep +case=top_lock_sweep_a",
-      "+test=sweep +case=top_lock_sweep_b"
+      "+test=sweep +case=top_lock_sweep_b",
+      "+test=relock +case=top_relock"
     ]
   },
   "spec": "doc/interface.rst",

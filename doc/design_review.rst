@@ -40,9 +40,12 @@ The findings are listed below.
        section 9.2).
      - Top bench cases ``top_bond_skew0``, ``top_bond_skew20_21_full`` and
        ``top_bond_skew21_20_nominal``, and relocks at about six phases of a
-       codeword period per skew (run, passes). Bonding enabled at every cycle of
-       a codeword period is not covered yet, because the bonded cases are too
-       short
+       codeword period per skew (run, passes). Run ``relock`` on case
+       ``top_relock`` writes the relock that bonds both ports, and the one that
+       unbonds them, at each of the 99 core cycles of two codeword periods, on
+       a port without skew and a port with 20 cycles of skew. Pairing, data,
+       flags, the deskew count and the first codeword after each relock are
+       checked (run passes)
    * - R2
      - A codeword that starts at bit 16 of a PHY word ends at bit 31 of its
        fiftieth word, and its last two bytes share an aligned word with the
@@ -164,8 +167,17 @@ The findings are listed below.
      - Top bench: relock with the bonding changed, with one lane locked and
        the other not, and with the concurrent events of Totanar-PCS
        Interface, section 13. Relock with the bonding changed runs in
-       ``bond`` and ``toggle`` and passes; one lane locked and the other not,
-       and the concurrent events, are not covered yet
+       ``bond`` and ``toggle`` and passes. Run ``relock`` on case
+       ``top_relock`` relocks port 0 with lane 1's PHY silent and with lane 1
+       losing block lock during the relock, and covers a CONTROL write, a
+       count clear and read, both ports at once, RELOCK through byte lane 1
+       alone, and an APB or core reset during a relock. The run first failed:
+       after an APB reset during a relock, RELOCK0 read 1 for one APB cycle
+       when the core domain ended the sequence, because the acknowledge was
+       sent for a request that had already fallen. The relock now ends without
+       an acknowledge in that case, and the run passes. A relock of a bonded
+       port with skew can drop one codeword, which Totanar-PCS Interface,
+       section 9.3 now states
    * - R12
      - The top's IR analysis loaded only the top's own cells and SRAMs. The
        four partitions, most of the macro's power, drew nothing, so the top's

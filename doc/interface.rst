@@ -414,7 +414,10 @@ Writing 1 to CONTROL.RELOCK[p] starts a relock of port p, in the steps below.
 4. The completion crosses back, and RELOCK[p] returns to 0.
 
 RELOCK[p] reads 1 from the write until step 4. The sequence ends at most 200
-core cycles after the request reaches the core domain. The lanes then hunt for
+core cycles after the request reaches the core domain. On a bonded port with
+skew, ``cw_hold`` can reach the lanes between their codeword starts. The
+earlier lane's codeword is then already in correction while its partner is
+held, so it is dropped and counted in DESKEW_ERRORS[p], at most once a relock. The lanes then hunt for
 codeword lock again from their kept block lock. The two ports relock
 independently.
 

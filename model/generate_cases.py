@@ -263,6 +263,21 @@ def top_lock_sweep(modes, first_starts, seed, codewords):
     return top_case(settings, codewords, "full", 0, seed, error_step=8)
 
 
+def top_relock(seed, codewords):
+    # Port 0 TBT3 without skew, its two lanes with corrected codewords at the
+    # same indices so that they slip together in a hunt. Port 1 USB4 with
+    # lane 3 20 cycles late and no errors, so that each of its lanes locks on
+    # the first candidate after a relock.
+    settings = [top.LaneSetting(TBT3, 900), top.LaneSetting(TBT3, 900),
+                top.LaneSetting(USB4, 413), top.LaneSetting(USB4, 413, 20)]
+    lead = max(LEAD_CODEWORDS.values())
+    port_errors = sparse_errors(lead, codewords, 16, seed)
+    errors = [port_errors, dict(port_errors), {}, {}]
+    lanes = top.build_lanes(settings, codewords, valid="full", errors=errors, bonding=2, seed=seed)
+    top.check_bonded_pairs(lanes, 3, settings)
+    return lanes, 2
+
+
 # ==============================================================================
 # Case list
 # ==============================================================================
@@ -312,6 +327,8 @@ CASES = [
      lambda: top_lock_sweep((USB4, USB4, TBT3, TBT3), (1001, 350, 1203, 62), 1800, 1400)),
     ("top_lock_sweep_b", "TBT3 on lanes 0 and 1, USB4 on lanes 2 and 3, unbonded, every cycle valid",
      lambda: top_lock_sweep((TBT3, TBT3, USB4, USB4), (777, 130, 1299, 500), 1900, 1400)),
+    ("top_relock", "Port 0 TBT3 skew 0, port 1 USB4 skew 20, port 1 bonded, every cycle valid",
+     lambda: top_relock(2000, 3100)),
 ]
 
 

@@ -286,6 +286,8 @@ module pcs_top_tb;
   logic [31:0] east_data_previous [4];
   logic [2:0]  east_type_previous [4];
   longint apb_reset_edges;
+  logic [3:0]  lane_silent;
+  logic [3:0]  lane_drop;
 
   task automatic fail(string message);
     errors++;
@@ -302,6 +304,11 @@ module pcs_top_tb;
     if (playing && play_index < cycles) begin
       for (int lane = 0; lane < 4; lane++) begin
         word = (lane < lanes_used) ? lane_word(lane, play_index) : '0;
+        if (lane_silent[lane]) word = '0;
+        if (lane_drop[lane] && word[32]) begin
+          word            = '0;
+          lane_drop[lane] = 1'b0;
+        end
         phy_valid[lane]               <= word[32];
         phy_data[32 * lane +: 32]     <= word[31:0];
         if (word[32]) begin
@@ -520,9 +527,13 @@ module pcs_top_tb;
   // ==========================================================================
   // Resets, relock and bonding
   // ==========================================================================
-  int control_bond;
-  int port_skew [2];
-  int drops_allowed [4];
+  int     control_bond;
+  int     port_skew [2];
+  int     drops_allowed [4];
+  int     bond_pending [2];
+  longint pending_edge [2];
+  longint relock_write_edge;
+  int     relock_busy_seen;
 
   assign flow_break = relock_window | {drops_allowed[3][0], drops_allowed[2][0], drops_allowed[1][0], drops_allowed[0][0]};
 
@@ -550,7 +561,8 @@ module pcs_top_tb;
   // Counts and effective bonding restart with the core; the pending
   // bonding applies at once because no lane is in codeword lock.
   task automatic core_reset_release();
-    core_rst_n = 1'b1;
+    core_rst_n   = 1'b1;
+    bond_pending = '{-1, -1};
     for (int lane = 0; lane < lanes_used; lane++) begin
       lane_restart(lane, play_index);
       count_base_start[lane] = core_edge;
@@ -614,16 +626,18 @@ module pcs_top_tb;
 
   // Until STATUS shows codeword lock on every lane used
   task automatic wait_locked(string what);
+    wait_lanes_locked(4'((1 << lanes_used) - 1), what);
+  endtask
+
+  task automatic wait_lanes_locked(logic [3:0] lanes, string what);
     logic [31:0] value;
-    logic [3:0]  used;
     longint      limit;
-    used  = 4'((1 << lanes_used) - 1);
     limit = core_edge + 2 * LOCK_BOUND_WORDS;
     do begin
       wait_cycles(100);
       read_register(ADDR_STATUS, value);
-    end while (value[11:8] != used && core_edge < limit && play_index < cycles);
-    if (value[11:8] != used) fail($sformatf("%s: codeword lock on lanes %b only", what, value[11:8]));
+    end while ((value[11:8] & lanes) != lanes && core_edge < limit && play_index < cycles);
+    if ((value[11:8] & lanes) != lanes) fail($sformatf("%s: codeword lock on lanes %b only", what, value[11:8]));
   endtask
 
   // RELOCK of the ports in a mask with a new requested bonding
@@ -639,6 +653,7 @@ module pcs_top_tb;
     relock_window = 4'(lanes);
     control_bond  = bond;
     write_register(ADDR_CONTROL, 32'(bond) | (32'(ports) << 8));
+    relock_write_edge = access_end_edge;
 
     busy_seen = 0;
     limit = core_edge + RELOCK_BOUND;
@@ -665,6 +680,194 @@ module pcs_top_tb;
       if (lanes[lane] && lane_relocks(lane) == relocks_before[lane])
         fail($sformatf("%s: lane %0d went on without leaving codeword lock", what, lane));
     end
+  endtask
+
+  // ==========================================================================
+  // Relock steps
+  // ==========================================================================
+  // The bench takes a relocked port's new bonding at the first cycle in
+  // which neither east lane is valid, once any codeword already in
+  // correction at the hold must have started to leave. Words that leave
+  // after that are first codewords after the new lock, so the pairing check
+  // covers them. HOLD_CYCLES allows for the request synchronizer and the
+  // registers between the CONTROL write and the lanes' hold.
+  localparam int HOLD_CYCLES = 8;
+  localparam int QUIET_DELAY = HOLD_CYCLES + EAST_BOUND + LARGEST_SKEW;
+
+  always @(posedge core_clk) begin
+    for (int port = 0; port < 2; port++) begin
+      if (bond_pending[port] >= 0 && core_edge >= pending_edge[port] + QUIET_DELAY &&
+          !lane_valid[2 * port] && !lane_valid[2 * port + 1]) begin
+        bond_effective[port] = bond_pending[port][0];
+        bond_pending[port]   = -1;
+        configure_lanes();
+      end
+    end
+  end
+
+  // Word 0 edge of each lane's first codeword after a relock ends
+  longint relock_done_edge;
+  int     watch_count [4];
+  longint first_out_edge [4];
+
+  always @(negedge core_clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (watch_count[lane] >= 0 && delivered_count[lane] != watch_count[lane]) begin
+        first_out_edge[lane] = last_word0_edge[lane];
+        watch_count[lane]    = -1;
+      end
+    end
+  end
+
+  // The relock window of the port's lanes is low across one edge first, so
+  // that the checkers take the coming gap as a new one.
+  task automatic relock_begin(int ports, int bond);
+    logic [3:0] lanes;
+    lanes = '0;
+    for (int port = 0; port < 2; port++) if (ports[port]) lanes |= 4'(3 << (2 * port));
+    @(negedge core_clk);
+    relock_window &= ~lanes;
+    @(negedge core_clk);
+    relock_window |= lanes;
+    control_bond = bond;
+    write_register(ADDR_CONTROL, 32'(bond) | (32'(ports) << 8));
+    relock_write_edge = access_end_edge;
+    relock_busy_seen  = 0;
+    for (int port = 0; port < 2; port++) begin
+      if (ports[port]) begin
+        bond_pending[port] = bond >> port & 1;
+        pending_edge[port] = access_end_edge;
+      end
+    end
+  endtask
+
+  task automatic check_relock_busy(int ports, string what);
+    logic [31:0] value;
+    read_register(ADDR_CONTROL, value);
+    if ((value[9:8] & 2'(ports)) != 2'(ports)) fail($sformatf("%s: CONTROL %08h, RELOCK not busy", what, value));
+    else relock_busy_seen = 1;
+    if (value[1:0] != 2'(control_bond) || value[31:10] != 0 || value[7:2] != 0)
+      fail($sformatf("%s: CONTROL %08h during the relock, bonding requested %0d", what, value, control_bond));
+  endtask
+
+  // Until RELOCK of the ports reads 0. A read that starts after the bound
+  // and still reads busy fails.
+  task automatic relock_end(int ports, string what);
+    logic [31:0] value;
+    do begin
+      read_register(ADDR_CONTROL, value);
+      if ((value[9:8] & 2'(ports)) != 0) begin
+        relock_busy_seen = 1;
+        if (access_start_edge > relock_write_edge + RELOCK_BOUND) begin
+          fail($sformatf("%s: relock not over within %0d core cycles", what, RELOCK_BOUND));
+          break;
+        end
+      end
+      if (value[1:0] != 2'(control_bond))
+        fail($sformatf("%s: CONTROL bonding %0d during relock, requested %0d", what, value[1:0], control_bond));
+    end while ((value[9:8] & 2'(ports)) != 0);
+    if (!relock_busy_seen) fail($sformatf("%s: RELOCK never read back as busy", what));
+    for (int port = 0; port < 2; port++) begin
+      if (ports[port] && bond_pending[port] >= 0)
+        fail($sformatf("%s: port %0d east lanes never quiet during the relock", what, port));
+    end
+    relock_done_edge = access_end_edge;
+    for (int lane = 0; lane < 4; lane++) begin
+      watch_count[lane]    = delivered_count[lane];
+      first_out_edge[lane] = -1;
+    end
+    expect_register(ADDR_STATUS, 32'h3, 32'(bond_effective), {what, ", effective bonding"});
+  endtask
+
+  // Relock with the new bonding taken when the port goes quiet, then each
+  // lane of the relocked ports through a gap and a new lock
+  task automatic relock_at_quiet(int ports, int bond, string what);
+    int lanes;
+    int relocks_before [4];
+    lanes = 0;
+    for (int port = 0; port < 2; port++) if (ports[port]) lanes |= 3 << (2 * port);
+    for (int lane = 0; lane < 4; lane++) relocks_before[lane] = lane_relocks(lane);
+    relock_begin(ports, bond);
+    relock_end(ports, what);
+    for (int lane = 0; lane < 4; lane++) if (drops_allowed[lane]) lanes &= ~(1 << lane);
+    if (lanes != 0) wait_deliveries(lanes, 2, what);
+    relock_window = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lanes[lane] && lane_relocks(lane) == relocks_before[lane])
+        fail($sformatf("%s: lane %0d went on without leaving codeword lock", what, lane));
+    end
+  endtask
+
+  // Until STATUS under a mask reads a value
+  task automatic wait_status(logic [31:0] mask, logic [31:0] expected, int limit, string what);
+    logic [31:0] value;
+    longint      end_edge;
+    end_edge = core_edge + limit;
+    do read_register(ADDR_STATUS, value);
+    while ((value & mask) != expected && core_edge < end_edge);
+    if ((value & mask) != expected)
+      fail($sformatf("%s: STATUS %08h after %0d cycles, expected %08h under mask %08h", what, value, limit, expected, mask));
+  endtask
+
+  // After an APB reset during a relock, CONTROL reads the cleared request
+  // with RELOCK at 0 until the relock must be over
+  task automatic expect_relock_clear(int ports, string what);
+    logic [31:0] value;
+    do begin
+      read_register(ADDR_CONTROL, value);
+      if ((value[9:8] & 2'(ports)) != 0 || value[1:0] != 2'(control_bond))
+        fail($sformatf("%s: CONTROL reads %08h %0d cycles after the RELOCK write, expected %08h", what, value,
+                       access_end_edge - relock_write_edge, control_bond));
+    end while (access_start_edge < relock_write_edge + RELOCK_BOUND);
+  endtask
+
+  task automatic read_deskew(int port, output logic [31:0] value);
+    read_register(ADDR_DESKEW + 12'(4 * port), value);
+  endtask
+
+  function automatic int lane_markers(int lane, longint from_edge, longint to_edge);
+    case (lane)
+      0: return u_check0.markers_between(from_edge, to_edge);
+      1: return u_check1.markers_between(from_edge, to_edge);
+      2: return u_check2.markers_between(from_edge, to_edge);
+      default: return u_check3.markers_between(from_edge, to_edge);
+    endcase
+  endfunction
+
+  // A bonded port with one lane in codeword lock and the other out of block
+  // lock: each codeword of the locked lane is dropped and counted, nothing
+  // leaves the port, and the skew status is set. A codeword is dropped
+  // between 20 cycles and the east bound plus the largest skew after its
+  // last bit, which sets the range of markers that the count must match.
+  task automatic check_lone_lane(int port, int lane, int length, string what);
+    localparam int DROP_LAG = EAST_BOUND + LARGEST_SKEW + 1;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    logic [31:0] value;
+    longint      words_before;
+    longint      first_start;
+    longint      first_end;
+    int          least;
+    int          most;
+    wait_status(32'(1 << (8 + lane)), 32'(1 << (8 + lane)), 2 * LOCK_BOUND_WORDS, {what, ", codeword lock"});
+    read_deskew(port, count_before);
+    first_start  = access_start_edge;
+    first_end    = access_end_edge;
+    words_before = east_words[2 * port] + east_words[2 * port + 1];
+    wait_cycles(length);
+    read_deskew(port, count_after);
+    least = lane_markers(lane, first_end - 20, access_start_edge - DROP_LAG);
+    most  = lane_markers(lane, first_start - DROP_LAG, access_end_edge - 20);
+    $display("%s: %0d deskew errors, %0d to %0d codewords of lane %0d", what, count_after - count_before, least, most, lane);
+    if (int'(count_after - count_before) < least || int'(count_after - count_before) > most)
+      fail($sformatf("%s: port %0d counted %0d deskew errors over %0d to %0d codewords of lane %0d", what, port,
+                     count_after - count_before, least, most, lane));
+    if (east_words[2 * port] + east_words[2 * port + 1] != words_before)
+      fail($sformatf("%s: %0d words left port %0d", what, east_words[2 * port] + east_words[2 * port + 1] - words_before, port));
+    read_register(ADDR_STATUS, value);
+    if (!value[2 + port] || !value[8 + lane] || value[4 + (lane ^ 1)] || value[port] != 1'b1)
+      fail($sformatf("%s: STATUS %08h, expected port %0d bonded with skew status, lane %0d alone in lock", what,
+                     value, port, lane));
   endtask
 
   // ==========================================================================
@@ -1084,6 +1287,305 @@ module pcs_top_tb;
     if (trial < 33) fail($sformatf("only %0d skips fitted in the case", trial));
   endtask
 
+  // Relock of port 0 while lane 1's PHY is silent, then the events that can
+  // meet a relock: a count clear or read, a second CONTROL write, a lane
+  // losing block lock, both ports at once, an APB reset and a core reset
+  task automatic run_relock_events();
+    logic [31:0] value;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    logic        error;
+    int          waits;
+    int          relocks_before [4];
+    int          alone_seen;
+    int          lost_seen;
+    longint      drop_edge;
+
+    // Lane 1 silent from the start, port 0 unbonded and port 1 bonded
+    lane_silent = 4'b0010;
+    start_case();
+    wait_deliveries(4'b1101, 3, "first lock, lane 1 silent");
+    wait_lanes_locked(4'b1101, "first lock, lane 1 silent");
+    expect_register(ADDR_STATUS, 32'h0000_DFFF, 32'h0000_CDD2, "lane 1 silent");
+
+    // BOND0 alone waits while lane 0 holds codeword lock
+    write_register(ADDR_CONTROL, 32'h3);
+    control_bond = 3;
+    wait_deliveries(4'b0001, 6, "BOND0 requested, lane 1 silent");
+    expect_register(ADDR_STATUS, 32'h3, 32'h2, "BOND0 requested with lane 0 in codeword lock");
+
+    // RELOCK0 with one lane locked and the other silent, and a count clear
+    // and read while it runs
+    relock_begin(1, 3);
+    check_relock_busy(1, "relock, lane 1 silent");
+    clear_corrected(0);
+    check_count(0, 1);
+    relock_end(1, "relock, lane 1 silent");
+    check_lone_lane(0, 0, 400, "port 0 bonded, lane 1 silent");
+
+    // RELOCK0 written again with BOND0 cleared while the relock runs: the
+    // second RELOCK is ignored and the request at the idle cycle applies
+    for (int lane = 0; lane < 4; lane++) relocks_before[lane] = lane_relocks(lane);
+    relock_begin(1, 3);
+    write_register(ADDR_CONTROL, 32'h0000_0102);
+    control_bond    = 2;
+    bond_pending[0] = 0;
+    check_relock_busy(1, "second CONTROL write during the relock");
+    relock_end(1, "BOND0 cleared during the relock");
+    expect_register(ADDR_STATUS, 32'hF, 32'h2, "port 0 unbonded by the relock, skew status cleared");
+    wait_deliveries(4'b0001, 3, "lane 0 unbonded after the relock");
+    relock_window[0] = 1'b0;
+    if (lane_relocks(0) == relocks_before[0]) fail("lane 0 went on without leaving codeword lock");
+    for (int i = 0; i < 5; i++) begin
+      wait_cycles(40);
+      expect_register(ADDR_CONTROL, 32'hFFFF_FFFF, 32'h0000_0002, "no second relock from the ignored RELOCK0");
+    end
+
+    // A later BOND0 change waits again, and the unbonded port drops nothing
+    write_register(ADDR_CONTROL, 32'h3);
+    control_bond = 3;
+    apb_write(ADDR_DESKEW, $urandom, 4'b1111, error, waits);
+    if (error || waits == 0 || waits > 10) fail($sformatf("DESKEW_ERRORS[0] clear: PSLVERR %0d, %0d wait states", error, waits));
+    wait_deliveries(4'b0001, 6, "BOND0 requested after the relock");
+    expect_register(ADDR_STATUS, 32'h3, 32'h2, "BOND0 requested after the relock, lane 0 in codeword lock");
+    read_deskew(0, value);
+    if (value != 0) fail($sformatf("port 0 unbonded counted %0d deskew errors after the clear", value));
+    write_register(ADDR_CONTROL, 32'h2);
+    control_bond = 2;
+
+    // Lane 1's PHY starts in mid-stream
+    @(negedge core_clk);
+    lane_silent = '0;
+    wait_deliveries(4'b0010, 3, "lane 1 after its PHY starts");
+    relock_window = '0;
+    wait_locked("lane 1 after its PHY starts");
+    check_status_locked("lane 1 after its PHY starts");
+
+    // RELOCK0 to bonded, with lane 1 losing block lock while it runs and a
+    // count read alongside. Lane 0 relocks alone and its codewords drop
+    // until lane 1 is back.
+    for (int lane = 0; lane < 4; lane++) relocks_before[lane] = lane_relocks(lane);
+    read_deskew(0, count_before);
+    relock_begin(1, 3);
+    wait_cycles(10);
+    lane_drop[1] = 1'b1;
+    drop_edge    = core_edge;
+    check_relock_busy(1, "relock with lane 1 losing lock");
+    check_count(1, 1);
+    lost_seen = 0;
+    do begin
+      read_register(ADDR_STATUS, value);
+      if (!value[5]) lost_seen = 1;
+    end while (!lost_seen && core_edge < drop_edge + 64 * 66 / 32 + 100);
+    if (!lost_seen) fail("lane 1 kept block lock after a lost word");
+    relock_end(1, "relock with lane 1 losing lock");
+    alone_seen = 0;
+    do begin
+      read_register(ADDR_STATUS, value);
+      if (value[9:8] == 2'b01 && !value[5] || value[9:8] == 2'b10 && !value[4]) alone_seen = 1;
+    end while (!alone_seen && value[9:8] != 2'b11 && core_edge < drop_edge + 2 * LOCK_BOUND_WORDS);
+    wait_deliveries(4'b0011, 3, "port 0 bonded after lane 1 relocked");
+    relock_window = '0;
+    wait_locked("port 0 bonded after lane 1 relocked");
+    check_status_locked("port 0 bonded after lane 1 relocked");
+    read_deskew(0, count_after);
+    $display("relock with lane 1 losing lock: one lane seen alone in lock %0d, %0d deskew errors", alone_seen,
+             count_after - count_before);
+    if (alone_seen && count_after == count_before) fail("one lane in codeword lock alone on a bonded port, no drop counted");
+    if (int'(count_after - count_before) > lane_markers(0, relock_write_edge, core_edge) + 2)
+      fail($sformatf("port 0 counted %0d deskew errors over %0d codewords", count_after - count_before,
+                     lane_markers(0, relock_write_edge, core_edge)));
+    for (int lane = 0; lane < 2; lane++) begin
+      if (lane_relocks(lane) == relocks_before[lane]) fail($sformatf("lane %0d went on without leaving codeword lock", lane));
+    end
+    check_deskew_steady(300, "port 0 bonded again");
+
+    // Both ports at once, port 1 unbonded, then RELOCK1 through byte lane 1
+    // alone, whose BOND bits are not written
+    relock_at_quiet(3, 1, "both ports, port 1 unbonded");
+    check_status_locked("both ports, port 1 unbonded");
+    for (int lane = 0; lane < 4; lane++) relocks_before[lane] = lane_relocks(lane);
+    relock_window |= 4'b1100;
+    apb_write(ADDR_CONTROL, 32'h0000_0202, 4'b0010, error, waits);
+    if (error || waits != 0) fail($sformatf("RELOCK1 write: PSLVERR %0d, %0d wait states", error, waits));
+    relock_write_edge = access_end_edge;
+    relock_busy_seen  = 0;
+    bond_pending[1]   = 0;
+    pending_edge[1]   = access_end_edge;
+    check_relock_busy(2, "RELOCK1 through byte lane 1");
+    relock_end(2, "RELOCK1 through byte lane 1");
+    wait_deliveries(4'b1100, 3, "RELOCK1 through byte lane 1");
+    relock_window = '0;
+    for (int lane = 2; lane < 4; lane++) begin
+      if (lane_relocks(lane) == relocks_before[lane]) fail($sformatf("lane %0d went on without leaving codeword lock", lane));
+    end
+    check_status_locked("RELOCK1 through byte lane 1");
+    relock_at_quiet(2, 3, "port 1 bonded again");
+    check_status_locked("port 1 bonded again");
+
+    // APB reset during a relock of port 0: the sequence finishes and
+    // applies the cleared request. Port 1 keeps its bonding under lock.
+    for (int lane = 0; lane < 4; lane++) relocks_before[lane] = lane_relocks(lane);
+    relock_begin(1, 3);
+    bond_pending[0] = 0;
+    wait_cycles(10);
+    apb_reset_pulse(RESET_NS);
+    apb_read(ADDR_ID, value, error, waits);
+    if (value != ID_VALUE || error) fail($sformatf("first access after APB reset: ID %08h, PSLVERR %0d", value, error));
+    expect_relock_clear(1, "APB reset during a relock");
+    wait_status(32'h3, 32'h2, RELOCK_BOUND, "APB reset during a relock");
+    if (bond_pending[0] >= 0) fail("APB reset during a relock: port 0 east lanes never quiet");
+    wait_deliveries(4'b0011, 3, "port 0 after APB reset during a relock");
+    relock_window = '0;
+    for (int lane = 0; lane < 2; lane++) begin
+      if (lane_relocks(lane) == relocks_before[lane]) fail($sformatf("lane %0d went on without leaving codeword lock", lane));
+    end
+    wait_cycles(200);
+    check_status_locked("port 1 kept bonded with BOND1 cleared by APB reset");
+
+    // APB reset at other phases of a relock of the unbonded port 0
+    for (int trial = 0; trial < 24; trial++) begin
+      for (int lane = 0; lane < 4; lane++) relocks_before[lane] = lane_relocks(lane);
+      wait_cycles((trial * 17) % 50);
+      relock_begin(1, 0);
+      wait_cycles(10 + (trial * 7) % 40);
+      apb_reset_pulse(RESET_NS);
+      expect_relock_clear(1, $sformatf("APB reset during a relock, trial %0d", trial));
+      wait_deliveries(4'b0011, 2, $sformatf("APB reset during a relock, trial %0d", trial));
+      relock_window = '0;
+      for (int lane = 0; lane < 2; lane++) begin
+        if (lane_relocks(lane) == relocks_before[lane])
+          fail($sformatf("APB reset during a relock, trial %0d: lane %0d went on without leaving codeword lock", trial, lane));
+      end
+    end
+    check_status_locked("APB resets during relocks");
+    write_register(ADDR_CONTROL, 32'h2);
+    control_bond = 2;
+
+    // Core reset during a relock of port 1, with RELOCK written while the
+    // APB side sees the core in reset
+    relock_begin(2, 3);
+    wait_cycles(10);
+    fork
+      begin
+        core_reset_assert();
+        #(300.0);
+        core_reset_release();
+      end
+      begin
+        #(30.0);
+        expect_register(ADDR_CONTROL, 32'hFFFF_FFFF, 32'h3, "RELOCK once the APB side sees core reset");
+        expect_register(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS in core reset during a relock");
+        write_register(ADDR_CONTROL, 32'h0000_0301);
+        control_bond = 1;
+        expect_register(ADDR_CONTROL, 32'hFFFF_FFFF, 32'h1, "RELOCK written during core reset");
+        if (core_rst_n) fail("bench: CONTROL accesses outlasted the core reset");
+      end
+    join
+    relock_window = '0;
+    for (int i = 0; i < 4; i++) begin
+      repeat (5) @(posedge apb_clk);
+      expect_register(ADDR_CONTROL, 32'hFFFF_FFFF, 32'h1, "CONTROL after core reset during a relock");
+    end
+    wait_deliveries(4'b1111, 3, "after core reset during a relock");
+    wait_locked("after core reset during a relock");
+    check_status_locked("after core reset during a relock");
+  endtask
+
+  // Bonding enabled and cleared by a relock written at every core cycle of
+  // two codeword periods of each port's earlier lane. Both ports relock
+  // together. The skew-0 port must drop nothing, and the skew-20 port at
+  // most the one codeword whose partner the hold or the new lock cut off.
+  localparam int PHASES = 99;
+
+  // The release comes before RELOCK reads 0. The candidate starts within a
+  // codeword period of it and ends one period later, and a drop in pairing
+  // costs one more.
+  localparam int FIRST_OUT_BOUND = 3 * 50 + EAST_BOUND + LARGEST_SKEW;
+
+  int phase_seen [2][2][PHASES];
+
+  function automatic int case_phase(int port, longint at_edge);
+    longint index;
+    longint origin;
+    index  = at_edge + longint'(play_index) - core_edge;
+    origin = (port == 0) ? longint'(u_check0.marker_cycle[0]) : longint'(u_check2.marker_cycle[0]);
+    return int'(((index - origin) % PHASES + PHASES) % PHASES);
+  endfunction
+
+  function automatic int phases_missing();
+    int missing;
+    missing = 0;
+    for (int bond = 0; bond < 2; bond++)
+      for (int port = 0; port < 2; port++)
+        for (int phase = 0; phase < PHASES; phase++) if (!phase_seen[bond][port][phase]) missing++;
+    return missing;
+  endfunction
+
+  // Until an APB edge from which a CONTROL write ends on a phase of port 0
+  // not yet covered
+  task automatic wait_for_phase(int bonded);
+    int     write_cycles;
+    longint limit;
+    write_cycles = 3 * int'(APB_PERIOD_NS / period_ns);
+    limit        = core_edge + 20 * PHASES;
+    do @(posedge apb_clk);
+    while (phase_seen[bonded][0][case_phase(0, core_edge + write_cycles)] && core_edge < limit);
+  endtask
+
+  task automatic run_bond_phases();
+    logic [31:0] count_before [2];
+    logic [31:0] count_after [2];
+    int          bonded;
+    int          trial;
+    int          drops [2];
+    longint      longest_first_out;
+    for (int bond = 0; bond < 2; bond++)
+      for (int port = 0; port < 2; port++)
+        for (int phase = 0; phase < PHASES; phase++) phase_seen[bond][port][phase] = 0;
+    relock_at_quiet(3, 0, "both ports unbonded for the phase sweep");
+    check_status_locked("both ports unbonded for the phase sweep");
+    for (int port = 0; port < 2; port++) read_deskew(port, count_before[port]);
+    $display("phase sweep from case cycle %0d", play_index);
+    drops = '{0, 0};
+    longest_first_out = 0;
+    trial = 0;
+    while (phases_missing() != 0 && play_index + 2000 < cycles) begin
+      bonded = (trial % 2 == 0) ? 1 : 0;
+      wait_for_phase(bonded);
+      relock_at_quiet(3, bonded ? 3 : 0, $sformatf("phase trial %0d", trial));
+      for (int port = 0; port < 2; port++) phase_seen[bonded][port][case_phase(port, relock_write_edge)] = 1;
+
+      // Port 1 has no errors, so each lane locks on its first candidate
+      // after the release and at most one codeword is dropped in pairing
+      for (int lane = 2; lane < 4; lane++) begin
+        if (first_out_edge[lane] < 0 || first_out_edge[lane] - relock_done_edge > longint'(FIRST_OUT_BOUND))
+          fail($sformatf("phase trial %0d: lane %0d first codeword %0d cycles after the relock, bound %0d", trial, lane,
+                         first_out_edge[lane] - relock_done_edge, FIRST_OUT_BOUND));
+        if (first_out_edge[lane] - relock_done_edge > longest_first_out) longest_first_out = first_out_edge[lane] - relock_done_edge;
+      end
+      check_status_locked($sformatf("phase trial %0d", trial));
+      for (int port = 0; port < 2; port++) read_deskew(port, count_after[port]);
+      if (count_after[0] != count_before[0])
+        fail($sformatf("phase trial %0d: port 0 without skew counted %0d deskew errors", trial, count_after[0] - count_before[0]));
+      if (count_after[1] - count_before[1] > 1)
+        fail($sformatf("phase trial %0d: port 1 counted %0d deskew errors in one relock", trial, count_after[1] - count_before[1]));
+      if (count_after[1] != count_before[1]) drops[bonded]++;
+      count_before = count_after;
+      trial++;
+    end
+    if (phases_missing() != 0)
+      fail($sformatf("phase sweep: %0d port, direction and phase triples not reached in %0d relocks", phases_missing(), trial));
+    $display("phase sweep: %0d relocks up to case cycle %0d, every phase of both ports in both directions", trial, play_index);
+    $display("phase sweep: port 1 dropped one codeword in %0d relocks to unbonded and %0d to bonded", drops[0], drops[1]);
+    $display("phase sweep: port 1 first codeword at most %0d cycles after RELOCK read 0", longest_first_out);
+  endtask
+
+  task automatic run_relock();
+    run_relock_events();
+    run_bond_phases();
+  endtask
+
   task automatic run_workload();
     start_case();
     wait_deliveries(pairing_lanes(), 3, "first lock");
@@ -1110,6 +1612,12 @@ module pcs_top_tb;
     relock_window   = '0;
     drops_allowed   = '{0, 0, 0, 0};
     delivered_previous = '{0, 0, 0, 0};
+    lane_silent     = '0;
+    lane_drop       = '0;
+    bond_pending    = '{-1, -1};
+    pending_edge    = '{0, 0};
+    relock_busy_seen = 0;
+    watch_count     = '{-1, -1, -1, -1};
     core_rst_n      = 1'b0;
     apb_rst_n       = 1'b0;
     phy_data        = '0;
@@ -1165,6 +1673,7 @@ module pcs_top_tb;
         "phases":  run_reset_phases();
         "apb":     run_apb();
         "sweep":   run_sweep();
+        "relock":  run_relock();
         default:   run_workload();
       endcase
 

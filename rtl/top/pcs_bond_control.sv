@@ -205,10 +205,13 @@ module pcs_bond_control (
           end
         end
         RELOCK_HOLD: begin
+          // An APB reset in the hold clears the request, and the relock
+          // then ends without an acknowledge, which would be a single-cycle
+          // pulse into the APB domain.
           if (apply_ready) begin
-            relock_state <= RELOCK_DONE;
+            relock_state <= relock_request ? RELOCK_DONE : RELOCK_IDLE;
             cw_hold      <= 1'b0;
-            relock_ack   <= 1'b1;
+            relock_ack   <= relock_request;
           end
         end
         RELOCK_DONE: begin
