@@ -37,7 +37,14 @@ LANE_ROUTE_SDC   := $(LANE_SDC_FILES)
 $(eval $(call route_stage,pcs_lane,7_cts,flow/common/cts.tcl,$(LANE_DIR)/6_place.odb $(LANE_ROUTE_SDC),$(LANE_ROUTE_ENV)))
 $(eval $(call route_stage,pcs_lane,8_global_route,flow/common/global_route.tcl,$(LANE_DIR)/7_cts.odb $(LANE_ROUTE_SDC),$(LANE_ROUTE_ENV)))
 $(eval $(call route_stage,pcs_lane,9_detail_route,flow/common/detail_route.tcl,$(LANE_DIR)/8_global_route.odb $(LANE_ROUTE_SDC),$(LANE_ROUTE_ENV)))
-$(eval $(call route_stage,pcs_lane,final,flow/common/finish.tcl,$(LANE_DIR)/9_detail_route.odb $(LANE_ROUTE_SDC),$(LANE_ROUTE_ENV)))
+# The clock trunk is routed again as an ECO, in two passes of a route and a
+# check, each in its own session, since the router keeps its obstructions for
+# the rest of a session.
+$(eval $(call route_stage,pcs_lane,9_1_trunk_route,flow/common/trunk_route.tcl,$(LANE_DIR)/9_detail_route.odb $(LANE_ROUTE_SDC),$(LANE_ROUTE_ENV) INPUT_DB=$(LANE_DIR)/9_detail_route.odb OUTPUT_DB=$(LANE_DIR)/9_1_trunk_route.odb))
+$(eval $(call route_stage,pcs_lane,9_2_trunk_check,flow/common/trunk_check.tcl,$(LANE_DIR)/9_1_trunk_route.odb $(LANE_ROUTE_SDC),$(LANE_ROUTE_ENV) INPUT_DB=$(LANE_DIR)/9_1_trunk_route.odb OUTPUT_DB=$(LANE_DIR)/9_2_trunk_check.odb))
+$(eval $(call route_stage,pcs_lane,9_3_trunk_repair,flow/common/trunk_route.tcl,$(LANE_DIR)/9_2_trunk_check.odb $(LANE_ROUTE_SDC),$(LANE_ROUTE_ENV) TRUNK_REPAIR=1 INPUT_DB=$(LANE_DIR)/9_2_trunk_check.odb OUTPUT_DB=$(LANE_DIR)/9_3_trunk_repair.odb))
+$(eval $(call route_stage,pcs_lane,9_4_trunk_check,flow/common/trunk_check.tcl,$(LANE_DIR)/9_3_trunk_repair.odb $(LANE_ROUTE_SDC),$(LANE_ROUTE_ENV) INPUT_DB=$(LANE_DIR)/9_3_trunk_repair.odb OUTPUT_DB=$(LANE_DIR)/9_4_trunk_check.odb))
+$(eval $(call route_stage,pcs_lane,final,flow/common/finish.tcl,$(LANE_DIR)/9_4_trunk_check.odb $(LANE_ROUTE_SDC),$(LANE_ROUTE_ENV)))
 
 # ============================================================================
 # GDS

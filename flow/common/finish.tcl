@@ -5,12 +5,12 @@
 source flow/$::env(LEVEL)/settings.tcl
 set thread_count $::env(THREADS)
 source flow/common/backend.tcl
-read_db $build_dir/9_detail_route.odb
+read_db $build_dir/9_4_trunk_check.odb
 
 set ::clock_tree_built 1
 read_functional_view
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/9_detail_route.spef
+  read_spef -corner $corner $build_dir/9_4_trunk_check.spef
 }
 report_stage "finish: routed"
 
