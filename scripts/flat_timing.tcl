@@ -42,12 +42,24 @@ if {[llength $lane_cells] == 0} {
   puts "FAIL flat_timing $top: no instance of $lane"
   exit 1
 }
-foreach corner {slow fast} {
-  set suffix [string toupper $corner]
-  read_spef -corner $corner $::env(TOP_SPEF_$suffix)
-  foreach cell $lane_cells {
-    read_spef -corner $corner -path [get_full_name $cell] $::env(LANE_SPEF_$suffix)
+# The kit has one set of extraction rules, so each level's SPEF is the same at
+# both corners and is read once for both. A read with -corner replaces what
+# earlier reads gave that corner, which would leave only the last copy.
+proc spef_body {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  return [regsub {\*DATE "[^"]*"} $text {}]
+}
+foreach level {TOP LANE} {
+  if {[spef_body $::env(${level}_SPEF_SLOW)] ne [spef_body $::env(${level}_SPEF_FAST)]} {
+    puts "FAIL flat_timing $top: [string tolower $level] SPEF differs between the corners"
+    exit 1
   }
+}
+read_spef $::env(TOP_SPEF_SLOW)
+foreach cell $lane_cells {
+  read_spef -path [get_full_name $cell] $::env(LANE_SPEF_SLOW)
 }
 set lane_names {}
 foreach cell $lane_cells {
@@ -58,8 +70,34 @@ puts "flat_timing: [llength $lane_cells] instances of $lane: [join [lsort $lane_
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
+# A driver with no load, such as a tree's dummy load or an unused SRAM bit,
+# has no parasitics to annotate.
 set unannotated 0
-regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
+set listed [regexp {Found (\d+) unannotated drivers} $annotation]
+foreach line [lrange [split $annotation \n] 1 end] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  set pins [get_pins -quiet $name]
+  if {[llength $pins] > 0} {
+    set net [get_nets -quiet -of_objects $pins]
+  } else {
+    set net [get_nets -quiet $name]
+  }
+  if {[llength $net] == 0} {
+    continue
+  }
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  set out_ports [get_ports -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $loads] + [llength $out_ports] > 0} {
+    incr unannotated
+  }
+}
+if {!$listed} {
+  puts "FAIL flat_timing $top: no parasitic annotation report"
+  exit 1
+}
 puts "FIGURE flat_unannotated_drivers $unannotated"
 set max_unannotated [expr {[info exists ::env(MAX_UNANNOTATED)] ? $::env(MAX_UNANNOTATED) : 0}]
 
