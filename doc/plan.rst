@@ -376,7 +376,11 @@ own logic fills the strip east of the column. The APB block sits at the south
 end of the strip next to its pins. Level with each partition sit that lane's
 capture registers, deskew SRAM and east output registers, and the bonding
 control of each port sits level with the boundary between its two partitions.
-The top's outline is derived below from the partition estimate.
+A band of rows between the core's west edge and the column holds the PHY
+port buffers, so that each PHY bit goes from its pin to its partition's west
+pin through one buffer and never crosses the partition. The band is 15.12 um
+wide, because rows under 14 um beside a macro get no well taps. The top's
+outline is derived below from the partition estimate.
 
 =============================================== =========================================== =========
 Term                                            Derivation                                  um
@@ -384,12 +388,12 @@ Term                                            Derivation                      
 Partition column                                4 x 58.9 + 3 x 10                           265.4
 Die height                                      column and 2.3 um at each end               270
 Die width                                       270 / 1.5                                   180
-West gap                                        PHY pin escape                              2.0
-Strip east of the column                        180 - 2.0 - 124.0                           54
+PHY buffer band                                 rows west of the column                     15.1
+Strip east of the column                        180 - 4.3 - 15.1 - 124.0                    36.6
 =============================================== =========================================== =========
 
 The top's own cells need about 4,400 um2 (12,000 cells at 0.12 um2 with 30%
-padded, at 54%, plus four deskew SRAMs with halos at 396 um2 each), about 30%
+padded, at 54%, plus four deskew SRAMs with halos at 396 um2 each), about 45%
 of the strip. The strip is sized by the die's aspect ratio rather than by
 area. The room left is used by the 128 bits of lane data and flags crossing
 from west to east with a fifth of the M7 tracks withheld, and by the padding
@@ -420,10 +424,11 @@ Lane partition                                  core with 2.16 um margins       
 Partition pitch                                 57.78 + 10 um, up to whole 2.16 um steps    69.12 um
 Channel between partitions                      69.12 - 57.78 (at most 12 um)               11.34 um
 Partition column                                3 x 69.12 + 57.78, up to 2.16 um steps      265.68 um
-Column width                                    120.96 + 2 um halo, up to 0.432 um steps    123.12 um
+PHY buffer band                                 35 sites of 0.432 um                        15.120 um
+Column width                                    15.12 + 120.96 + 2 um, up to 0.432 um steps 138.240 um
 Die height                                      column and 2.16 um at each end              270.000 um
 Die width                                       270 / 1.5, strip up to 0.432 um steps       180.144 um
-Strip east of the column                        180.144 - 4.32 - 123.12                     52.704 um
+Strip east of the column                        180.144 - 4.32 - 138.24                     37.584 um
 Die area                                        180.144 x 270.000 um                        48,638.9 um2
 =============================================== =========================================== ============
 

@@ -71,8 +71,25 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb flow/common/gds.py $(TOP_LANE_GDS)
 	@grep '^gds:' $(TOP_DIR)/gds.log
 
 # ============================================================================
+# Hand-off views
+# ============================================================================
+# One session a corner, each with the partition's view of that corner.
+TOP_VIEWS      := $(TOP_DIR)/views
+TOP_VIEW_FILES := $(foreach corner,ss tt ff,$(TOP_VIEWS)/pcs_top_$(corner).lib)
+
+$(TOP_VIEWS)/pcs_top_%.lib: $(TOP_DIR)/final.odb flow/pcs_top/views.tcl $(TOP_SDC_FILES) $(LANE_VIEW_DIR)/pcs_lane_%.lib
+	@mkdir -p $(@D)
+	@echo "route: pcs_top views $*"
+	@LEVEL=pcs_top CORNER=$* THREADS=$(TOP_THREADS) FLOW_HOME=$(FLOW_HOME) SDC=$(TOP_SDC) \
+	  LANE_LIB=$(LANE_VIEW_DIR)/pcs_lane_$*.lib \
+	  $(OPENROAD) -no_init -exit flow/pcs_top/views.tcl > $(TOP_DIR)/views_$*.log 2>&1 \
+	  || { tail -30 $(TOP_DIR)/views_$*.log; exit 1; }
+	@grep '^views:' $(TOP_DIR)/views_$*.log || true
+
+# ============================================================================
 # Entry points
 # ============================================================================
-.PHONY: route-top gds-top
+.PHONY: route-top gds-top views-top
 route-top: $(TOP_DIR)/final.odb
 gds-top: $(TOP_DIR)/final.gds
+views-top: $(TOP_VIEW_FILES) $(TOP_DIR)/final.gds

@@ -9,7 +9,7 @@ signoff: signoff-lane signoff-top own-checks
 signoff-lane: route-lane views-lane gds-lane
 	$(SIGNOFF) run signoff/pcs_lane.toml -j 8
 
-signoff-top: signoff-lane route-top gds-top
+signoff-top: signoff-lane route-top gds-top views-top
 	$(SIGNOFF) run signoff/pcs_top.toml -j 8
 
 # Every check runs even when an earlier one fails, so each miss is seen, and

@@ -33,6 +33,8 @@ Run      Stage               WNS (ps)   TNS (ps)    Hold (ps)  Overflow   DRC   
 5        Global route        13.7       0.0         11.3       0          --    3006.4
 5        Detailed route      53.9       0.0         8.7        --         0     3006.4
 5        Final               27.8       0.0         8.6        --         --    3006.4
+6        Trunk ECO           54.6       0.0         8.8        --         0     3006.4
+6        Final               28.0       0.0         8.8        --         --    3006.4
 ======== =================== ========== =========== ========== ========== ===== ============
 
 Run 1 was built stage by stage with the tree's default non-default rule; run 2
@@ -42,7 +44,9 @@ inputs the functional view only, and padded the trunk cells. Run 4 is run 3
 without the padding. Run 5 is the first with the partition's minimum input
 delay at -75 ps (level skew L of the plan, section 5.2), built from an empty
 build folder by ``make route-lane views-lane gds-lane`` at commit ``841bb74``;
-the whole lane took 21 minutes on 8 threads. SLVT fell from 23.2% to
+the whole lane took 21 minutes on 8 threads. Run 6 is run 5 with the clock
+trunk routed again by the ECO stages (commit ``e02af86``), which take the
+trunk wire below M4 from 14.3 um to 0. SLVT fell from 23.2% to
 0.1% of cells in the final stage of runs 2 to 4. The records Lane
 Clock Tree and SRAM Clock, Lane Clock Trunk Layers and Lane Input Port Hold
 give the causes.

@@ -95,13 +95,15 @@ if {[info exists partition_master]} {
     }
     foreach inst [$block getInsts] {
       set box [$inst getBBox]
-      if {![[$inst getMaster] isBlock] && [$box xMin] < [$below xMax] \
+      if {![[$inst getMaster] isBlock] && [$box xMin] < [$below xMax] && [$box xMax] > [$below xMin] \
           && [$box yMax] > [$below yMax] && [$box yMin] < [$above yMin]} {
         lappend problems "[$inst getName] lies in the channel under [[lindex $lanes $i] getName]"
       }
     }
   }
-  if {[llength $lanes] > 0 && [[[lindex $lanes 0] getBBox] xMin] != [$core xMin]} {
+  # Only the PHY buffer band lies between the column and the core's west edge
+  set band [expr {[info exists phy_band] ? round($phy_band * $dbu) : 0}]
+  if {[llength $lanes] > 0 && [[[lindex $lanes 0] getBBox] xMin] != [$core xMin] + $band} {
     lappend problems "the partition column is not on the west edge of the core"
   }
   verdict outline $problems [format "die %.2f times as tall as wide, %d partitions" $aspect [llength $lanes]]

@@ -63,7 +63,7 @@ reason = "APB-domain levels (requested bonding, relock request, count request) i
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["capture_block_lock", "capture_cw_lock", "capture_mode", "skew_error", "bond_effective", "relock_ack", "count_ack"]
+from   = ["u_capture*.block_lock", "u_capture*.cw_lock", "u_capture*.mode", "u_bond*.skew_error", "u_bond*.bond_effective", "u_bond*.relock_ack", "u_count_handshake.ack"]
 reason = "core-domain status levels and handshake acknowledges into APB-domain two-flop synchronizers"
 
 [[crossing]]
@@ -103,3 +103,16 @@ input_ns = [0.0, 0.400]
 [[timing.port]]
 name      = "scan_out*"
 output_ns = [0.0, 0.500]
+
+# ============================================================================
+# Unread inputs
+# ============================================================================
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot", "apb_pstrb[2]", "apb_pstrb[3]"]
+reason = "registers are word aligned, so the byte offset is ignored; protection is ignored and only byte lanes 0 and 1 write a field (Totanar-PCS Interface, section 10)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "write data bits of reserved fields, which writes ignore; bits 0, 1, 8 and 9 are the only writable fields (Totanar-PCS Interface, section 10)"

@@ -18,18 +18,31 @@ set dbu   [$block getDbUnitsPerMicron]
 # ============================================================================
 # PHY inputs
 # ============================================================================
-# Each PHY port faces its partition's west pin across the west gap. Global
-# placement buffers every input port, and those buffers stand in the strip,
-# so each PHY bit would cross the partition twice. They are taken out, with
-# any repair buffer behind them, and the nets are kept from repair, because
-# the partition's view holds its own hold repair for these inputs.
-set phy_buffers 0
-set phy_nets    0
+# Each PHY port drives its port buffer in the band west of the column, and
+# the buffer drives the partition's west pin. Global placement can leave a
+# buffer in the strip and repair can add more behind it, so each PHY bit
+# would cross the partition twice. The port buffer goes back into the band
+# beside its pin, any buffer behind it is taken out, and both nets are kept
+# from repair, because the partition's view holds its own hold repair.
+set band_x    [expr {round(($core_margin + 0.5) * $dbu)}]
+set phy_moved 0
+set phy_extra 0
 foreach bterm [$block getBTerms] {
   if {![string match phy_* [$bterm getName]]} {
     continue
   }
-  set net [$bterm getNet]
+  set port_net [$bterm getNet]
+  set loads {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    error "cts: [$bterm getName] does not drive exactly one port buffer"
+  }
+  set port_buffer [[lindex $loads 0] getInst]
+  set net [[$port_buffer findITerm Y] getNet]
   while {1} {
     set buffers {}
     foreach iterm [$net getITerms] {
@@ -42,31 +55,117 @@ foreach bterm [$block getBTerms] {
     }
     foreach buffer $buffers {
       set output [[$buffer findITerm Y] getNet]
-      set loads {}
+      set buffer_loads {}
       foreach iterm [$output getITerms] {
         if {[$iterm isInputSignal]} {
-          lappend loads $iterm
+          lappend buffer_loads $iterm
         }
       }
       odb::dbInst_destroy $buffer
-      foreach iterm $loads {
+      foreach iterm $buffer_loads {
         $iterm disconnect
         $iterm connect $net
       }
       odb::dbNet_destroy $output
-      incr phy_buffers
+      incr phy_extra
     }
   }
   foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {![$master isBlock] || [$master getName] ne $partition_master} {
-      error "cts: [$bterm getName] drives [[$iterm getInst] getName], not a partition pin"
+    if {[$iterm isInputSignal]} {
+      set master [[$iterm getInst] getMaster]
+      if {![$master isBlock] || [$master getName] ne $partition_master} {
+        error "cts: [$bterm getName] reaches [[$iterm getInst] getName], not a partition pin"
+      }
     }
   }
+  set pin_y [[[lindex [$bterm getBPins] 0] getBBox] yCenter]
+  $port_buffer setLocation $band_x $pin_y
+  $port_buffer setPlacementStatus PLACED
+  $port_net setDoNotTouch 1
   $net setDoNotTouch 1
-  incr phy_nets
+  incr phy_moved
 }
-puts "cts: $phy_buffers PHY buffers removed, $phy_nets PHY nets join the partition pins directly"
+puts "cts: $phy_moved PHY port buffers in the band, $phy_extra buffers behind them removed"
+
+# ============================================================================
+# Scan chain ends
+# ============================================================================
+# Stitching keeps a synchronizer's first stage off the end of a chain, but it
+# looks only at the cell that drives D, and the stage's synchronous reset gate
+# or a repair buffer on a long crossing hides the source. Synchronizers are
+# pcs_sync_bit instances, whose first flop is stage1, so a chain found ending
+# on one swaps its last two flops.
+proc is_first_stage_flop {inst} {
+  return [string match *sync*/stage1* [$inst getName]]
+}
+
+foreach bterm [$block getBTerms] {
+  if {![string match scan_out* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set end_net [$bterm getNet]
+  lassign [net_driver $end_net] kind driver
+  set port_buffer ""
+  if {$kind eq "pin" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set port_buffer [$driver getInst]
+    set end_net [[$port_buffer findITerm A] getNet]
+    lassign [net_driver $end_net] kind driver
+  }
+  if {$kind ne "pin" || ![is_scan_flop [$driver getInst]]} {
+    continue
+  }
+  set last [$driver getInst]
+  if {![is_first_stage_flop $last]} {
+    continue
+  }
+  set last_in [[$last findITerm SI] getNet]
+  lassign [net_driver $last_in] kind driver
+  set previous [$driver getInst]
+  if {$kind ne "pin" || ![is_scan_flop $previous] || [is_first_stage_flop $previous]} {
+    puts "cts: [$bterm getName] ends on [$last getName], and the flop before it cannot take its place"
+    continue
+  }
+  set before_net [[$previous findITerm SI] getNet]
+  [$previous findITerm SI] disconnect
+  [$last findITerm SI] disconnect
+  [$last findITerm SI] connect $before_net
+  [$previous findITerm SI] connect $end_net
+  if {$port_buffer ne ""} {
+    [$port_buffer findITerm A] disconnect
+    [$port_buffer findITerm A] connect $last_in
+  } else {
+    $bterm disconnect
+    $bterm connect $last_in
+  }
+  puts "cts: [$bterm getName] ended on [$last getName], now on [$previous getName]"
+}
+
+# ============================================================================
+# Output port buffers
+# ============================================================================
+# The RTL ties the APB chain's scan output low, so placement gave it no port
+# buffer. Every output still driven straight by a flop gets one beside its pin.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  lassign [net_driver $net] kind driver
+  if {$kind ne "pin" || [[[$driver getInst] getMaster] isBlock] || [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set name   [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] output_$name]
+  set output [odb::dbNet_create $block port_$name]
+  $bterm disconnect
+  $bterm connect $output
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [$box xCenter] [expr {max([$box yMax], [[$block getCoreArea] yMin])}]
+  $buffer setPlacementStatus PLACED
+  puts "cts: [$bterm getName] buffered by [$buffer getName]"
+}
 
 # ============================================================================
 # Macro clock pins

@@ -55,7 +55,7 @@ puts [format "floorplan: cells %.1f um2, padding %.1f um2 (%d cells), SRAMs with
 set lane_pitch    [expr {ceil(($lane_height + $partition_channel) / 2.16) * 2.16}]
 set column_height [expr {([llength $lanes] - 1) * $lane_pitch + $lane_height}]
 set core_height   [expr {ceil($column_height / 2.16) * 2.16}]
-set column_width  [expr {ceil(($lane_width + $sram_halo) / 0.432) * 0.432}]
+set column_width  [expr {$phy_band + ceil(($lane_width + $sram_halo) / 0.432) * 0.432}]
 set strip_width   [expr {ceil($strip_area / $core_height / 0.432) * 0.432}]
 # The outline target usually sets the strip, wider than its cells need, which
 # leaves room for the 128 bits of lane data that cross it.
@@ -82,7 +82,7 @@ puts [format "floorplan: die %.3f x %.3f um (height %.2f times width), strip %.3
 # ============================================================================
 # Lane origins sit on the 2.16 um grid, so the partitions' rows and tracks
 # line up with the top's.
-set lane_x $core_margin
+set lane_x [expr {$core_margin + $phy_band}]
 set index 0
 foreach lane $lanes {
   set lane_y [expr {$core_margin + $index * $lane_pitch}]
@@ -121,19 +121,22 @@ foreach sram $srams lane $lanes {
 # Keep-outs
 # ============================================================================
 # The partition column, its channels included, holds no rows of the top.
-# Every row is rebuilt to start at the strip.
+# Every row is rebuilt as a piece in the PHY buffer band and one in the strip.
+set column_x1 [expr {round(($core_margin + $phy_band) * $dbu)}]
 set column_x2 [expr {round(($core_margin + $column_width) * $dbu)}]
 set site_dbu  [$site getWidth]
 foreach row [$block getRows] {
   set box    [$row getBBox]
   set origin [expr {[$box xMin] + int(ceil(double($column_x2 - [$box xMin]) / $site_dbu)) * $site_dbu}]
   set sites  [expr {([$box xMax] - $origin) / $site_dbu}]
+  set band   [expr {($column_x1 - [$box xMin]) / $site_dbu}]
   set name   [$row getName]
   set orient [$row getOrient]
   odb::dbRow_destroy $row
+  odb::dbRow_create $block ${name}_band $site [$box xMin] [$box yMin] $orient HORIZONTAL $band $site_dbu
   odb::dbRow_create $block $name $site $origin [$box yMin] $orient HORIZONTAL $sites $site_dbu
 }
-odb::dbBlockage_create $block 0 0 $column_x2 [expr {round($die_height * $dbu)}]
+odb::dbBlockage_create $block $column_x1 0 $column_x2 [expr {round($die_height * $dbu)}]
 
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 

@@ -24,6 +24,9 @@ set core_utilization   0.54
 set utilization_floor  0.0
 set utilization_ceiling 0.72
 set core_margin        2.16
+# Rows west of the partition column hold the PHY port buffers. Rows under
+# 14 um beside a macro get no well taps, so the band is wider than its cells need.
+set phy_band           15.12
 set padding_sites      1
 set padding_min_pins   5
 set sram_master        fakeregfile_64x64
