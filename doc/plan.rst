@@ -448,16 +448,20 @@ Level    Layer    Direction  Use
 Lane     M1, M2   Horizontal Followpin rails in every row
 Lane     M5       Vertical   Straps 0.12 um wide at 5.4 um pitch, joining the M2 rails and the SRAMs' M4 supply stripes. They are the partition's supply pins
 Top      M1, M2   Horizontal Followpin rails in the top's own rows
-Top      M5       Vertical   Straps at 5.4 um pitch over the top's own rows and SRAMs, joining the M2 rails and the deskew SRAMs' M4 stripes to M6
+Top      M5       Vertical   Straps 0.12 um wide at 2.7 um pitch over the top's own rows and SRAMs, joining the M2 rails and the deskew SRAMs' M4 stripes to M6
 Top      M6       Horizontal Straps at 5.4 um pitch across the whole die, joining the partitions' M5 straps and the top's own M5 straps
 Top      M7       Vertical   No strap. Via stacks from M6 to M8, placed off the reserved tracks
-Top      M8       Horizontal Straps across the die
-Top      M9       Vertical   Straps across the die, the macro's supply pins
+Top      M8       Horizontal Straps 0.288 um wide at 10.8 um pitch across the die, over every second M6 pair
+Top      M9       Vertical   Straps 1.6 um wide at 10.8 um pitch across the die, the macro's supply pins
 ======== ======== ========== ===================================================================
 
 A horizontal M6 strap at 5.4 um pitch meets only one rail in twenty, so the
 top's rails and the deskew SRAMs' stripes need the vertical M5 straps to reach
-the grid. The M8 and M9 pitches are set by the top's first IR analysis.
+the grid. The M5, M8 and M9 pitches were set by the top's first IR analysis.
+With M5 at 5.4 um and M8 and M9 at 21.6 um, one M5 strap of each net crossed
+a deskew SRAM, and the drop reached 4.15% at the SRAMs and 3.0% at the north
+partition against the top's 2.0%. With the pitches halved it is 1.34% (run
+record Top Sign-off).
 
 10. IR-Drop Budget
 ==================

@@ -166,3 +166,14 @@ section 3, within the budget at both corners. The remaining trunk wire of
 section 4 is open. The partition's own derate of 10% in the top's
 constraints, written for a one-corner abstract, still applies to the
 per-corner views.
+
+7. Later Changes
+================
+
+Sign-off wants a buffer at every switching port, and the run without PHY
+port buffers failed it on 133 ports. The PHY port buffers were therefore put
+back, in a 15.12 um band of rows between the core's west edge and the
+partition column, so that each PHY bit still goes from its pin to its
+partition's west pin without crossing the partition. The partition's 10%
+derate was taken out of the top's constraints. Runs A and B of the run
+record Top Sign-off follow from there.

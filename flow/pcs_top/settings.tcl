@@ -60,21 +60,21 @@ set rail_width         0.018
 set supply_pin_layer   M9
 set m5_width           0.12
 set m5_spacing         0.072
-set m5_pitch           5.4
+set m5_pitch           2.7
 set m5_offset          1.0
 set m6_width           0.288
 set m6_spacing         0.096
 set m6_pitch           5.4
 set m6_offset          0.513
-# M8 doubles every fourth M6 pair, so that the two meet only in via stacks
+# M8 doubles every second M6 pair, so that the two meet only in via stacks
 set m8_width           0.288
 set m8_spacing         0.096
-set m8_pitch           21.6
-set m8_offset          11.313
+set m8_pitch           10.8
+set m8_offset          5.913
 set stack_pitch        1.6
 set m9_width           1.6
 set m9_spacing         0.4
-set m9_pitch           21.6
+set m9_pitch           10.8
 
 # ============================================================================
 # Tapcells
