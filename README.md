@@ -9,68 +9,82 @@ lanes of a bonded port into one 64-bit stream and holds status and error
 counts behind an APB4 port. The lane partition `pcs_lane` is hardened once and
 placed four times inside the top `pcs_top`.
 
-![pcs_lane routed](runs/pcs_lane_final.png)
+<img src="runs/pcs_top_final.png" alt="pcs_top routed" width="300">
 
 The specification is in `doc/` (Totanar-PCS Specification, Interface and
 Integration Notes, and the design review table).
 
 ## Targets and results
 
-The figures below come from the runs named beside them. Placement figures are
-at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 30 ps setup uncertainty,
-scan flops and clock gates. Sign-off figures are from `signoff run` on the
-routed lane (run 4 of `runs/table.rst`). Paths through the codeword and
-deskew SRAMs rest on their typical-only model, and top figures on the lane's
-placed abstract, so both are estimates.
+Both levels are signed off: `signoff run` gives SIGNOFF PASS for `pcs_lane`
+(lane run 6 of `runs/table.rst`, layout from commit `e02af86`) and for
+`pcs_top` (top run B of `runs/pcs_top_signoff.rst`, commit `fc9eb70`).
+Timing is at SS (0.63 V, 100 C) for setup and at FF for hold, with 5% OCV,
+extracted parasitics, scan flops and clock gates. Paths through the codeword
+and deskew SRAMs, and the power and IR figures, rest on the SRAM's
+typical-only model, so they are estimates.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Lane latency, TBT3 and USB4 | at most 15 cycles | 12 and 12 | lane bench, `a7a128a` |
-| East latency, unbonded lane, TBT3 and USB4 | at most 23 cycles | 17 and 17 | top bench, `a7a128a` |
-| Sustained rate per lane, lowest lane | at least 20.625 Gb/s | 20.625 | workload runs, `a7a128a` |
-| Lost words | 0 | 0 | workload runs, `a7a128a` |
-| Mutants caught, lane (all, control) | 85%, 70% | 100%, 75% | `make ci-function-lane`, `a7a128a` |
-| Mutants caught, top (all, control) | 85%, 70% | 86.7%, 75% | `make ci-function-top`, `a7a128a` |
-| Lane cells (estimate 24,000, ceiling 48,000) | | 23,450 placed | `make place-lane`, `1c7d3c6` |
-| Top's own cells (estimate 12,000) | | 4,809 placed | `make place-top`, `1c7d3c6` |
-| Placed setup slack at SS, lane and top | no worse than -50 ps | +139.0 ps and +136.4 ps | `make place`, `1c7d3c6` |
-| Lane setup slack, sign-off at SS | at least 0 | +9.1 ps (estimate) | lane run 4, `ed0f7b1` |
-| Lane hold slack, sign-off at FF | at least 0 | -47.5 ps on 37 PHY inputs | lane run 4, `ed0f7b1` |
-| Lane DRC, LVS, equivalence | clean | pass | lane run 4, `ed0f7b1` |
-| Lane partition outline | 54% start utilization | 120.96 x 57.78 um, 53.5% of the core | `make place-lane`, `1c7d3c6` |
-| Die outline | about 1.5:1 | 180.14 x 270.00 um | `make place-top`, `1c7d3c6` |
-| SLVT share, lane and top | at most 32% | 0.1% routed, 23.0% placed | lane run 4; `make place-top` |
-| Clock trunk wire below M4 (lane) / M6 (top) | 0 | 49.7 um / 176 um | `make check-rules-*`, `a1d70d7` |
-| Signal wire on reserved M7 tracks (top) | 0 | 0 | `make check-rules-top`, `a1d70d7` |
-| Top setup slack on the routed lane views | at least 0 | -589.5 ps | top run, `a1d70d7` |
+| Lane latency, TBT3 and USB4 | at most 15 cycles | 12 and 12 | lane sign-off, `e02af86` |
+| East latency, unbonded lane, TBT3 and USB4 | at most 23 cycles | 17 and 17 | top sign-off, `fc9eb70` |
+| Sustained rate per lane, lowest lane | at least 20.625 Gb/s | 20.625 | both sign-offs |
+| Lost words | 0 | 0 | both sign-offs |
+| Mutants caught, lane (all, control) | 85%, 70% | 96.7%, 75% | lane sign-off, `e02af86` |
+| Mutants caught, top (all, control) | 85%, 70% | 86.7%, 75% | top sign-off, `fc9eb70` |
+| Coverage, lines and branches, lane and top | 90% | 100%, 100%; 97.6%, 96.8% | both sign-offs |
+| Lane setup and hold slack | at least 0 | +28.0 ps, +6.8 ps | lane sign-off, `e02af86` |
+| Top setup and hold slack, on the lane's views | at least 0 | +100.4 ps, +7.2 ps | top sign-off, `fc9eb70` |
+| Flat timing across the hierarchy, setup at SS and hold at FF | at least 0 | +28.0 ps, +4.5 ps (boundary +57.0, +16.1) | `make check-flat-timing`, `fc9eb70` |
+| DRC, LVS, equivalence, gate simulation, both levels | clean | pass | both sign-offs |
+| Static IR drop, lane and top (estimate) | 1.0%, 2.0% | 0.78%, 1.34% | both sign-offs |
+| Power under the sustained workload (estimate) | | 20.5 mW lane, 113.0 mW macro | both sign-offs |
+| Lane cells (estimate 24,000, ceiling 48,000) | | 24,861 routed | `make check-figures-lane`, `e02af86` |
+| Top's own cells (estimate 12,000) | | 5,719 routed | `make check-figures-top`, `fc9eb70` |
+| Lane partition outline | 54% start utilization | 120.96 x 57.78 um | `make place-lane`, `841bb74` |
+| Die outline | about 1.5:1 | 180.144 x 270.000 um (48,638.9 um2) | `make place-top`, `fc9eb70` |
+| SLVT share, lane and top | at most 32% | 0.0%, 19.8% | `make check-figures-*` |
+| Clock trunk wire below M4 (lane) / M6 (top) | 0 | 0 / 6.9 um | `make check-rules-*` |
+| Signal wire on reserved M7 tracks, padding violations | 0 | 0, 0 | `make check-rules-top` |
+| Scan shift through every chain, lane and top | pass | pass | `make check-scan-top`, `fc9eb70` |
 
-The top's own logic is about 4,800 cells, not the 12,000 of the estimate: the
-capture, deskew, bonding, output and register logic that the specification
-asks for synthesizes to that size, and nothing was added to reach the
-estimate.
+The top's own logic is about 5,700 cells, not the 12,000 of the estimate:
+the capture, deskew, bonding, output and register logic that the
+specification asks for synthesizes to that size, and nothing was added to
+reach the estimate.
 
 ## What is closed and what is open
 
+RTL freeze is declared at commit `02802fd`, the last RTL change (the relock
+acknowledge after an APB reset, found by the top bench). The outline that it
+holds is derived in the specification, section 8.3. Later RTL changes need a
+reason from a report, a review or a failing test.
+
 Closed:
-- RTL of both levels, the reference model and its vectors, and both benches:
-  `signoff run --only lock,design,bench,mutants` passes at both levels, and
-  coverage passes at both (100% and 97.6% of lines).
-- Both levels placed at full size on the designed floorplan at 1.0 GHz,
-  within the placed-timing target at SS. The CI flow gate, early sign-off and
-  floorplan check pass.
-- The lane routed to GDS with no router violation, passing placement,
-  routing, grid, electrical, clocks, equivalence, DRC and LVS in sign-off.
+- Both levels from RTL to GDS and hand-off views by `make`, each with
+  SIGNOFF PASS in every mode (func and shift) at every corner.
+- Flat timing across the hierarchy, the scan shift through every chain, the
+  four-state reset simulation, the lane's trunk, padding and reserved-track
+  rules, and the SLVT share, with each project check seen to fail on its
+  bad input (`make check-selftest`).
+- Coverage and mutants in CI at both levels.
 
-Open, each listed in `signoff/pending` with its figure and cause:
-- Lane hold at FF on the PHY inputs, and the lane's final netlist failing the
-  zero-delay gate simulation (so power and IR drop are not measured).
-- Clock trunk wire below the trunk layers at both levels.
-- The top: timing on the routed lane views, its sign-off run, flat timing
-  across the hierarchy and the scan shift of the routed top.
-- Bonding enabled at every cycle of a codeword period is exercised only at
-  about six phases per skew (doc/design_review.rst, R1).
+Open, each listed in `signoff/pending`:
+- The top's clock trunk has 6.9 um of wire below M6 on 13 nets. The lane's
+  trunk ECO stages, which reached 0 there, are not applied to the top yet.
+- `make check-floorplan-top` fails because the partitions' 2 um west halo,
+  inside the PHY buffer band, has no placement blockage. No cell lies in it.
 
-The design is not signed off.
+Known weaknesses:
+- Surviving mutants remain at both levels (listed in each sign-off report);
+  they have not yet been given sharper tests.
+- Relock phases are swept at full valid only, and at skews of 0 and 20
+  cycles (doc/design_review.rst, R1 and R11).
+- The flat-timing self-test did not catch a fault in which only the last
+  partition copy received parasitics; the fault was found by reading the
+  unannotated count on the real design.
+- `make signoff` has been run here in its parts on this tree, not once as a
+  whole from a clean checkout.
 
 ## Use
 
@@ -89,6 +103,9 @@ platform in `$FLOW_HOME`. Other entry points:
 | `make synth` | synthesize both levels |
 | `make place` | both levels through placement, with pictures |
 | `make checks`, `make check-selftest` | the project's own checks, and each on its bad input |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off |
+| `make route-lane views-lane`, `make route-top views-top` | each level to GDS with its hand-off views (LEF, Liberty at SS, TT and FF, netlist, SDC, SPEF) |
+| `make pictures` | pictures of both routed levels |
+| `make check-flat-timing`, `make check-scan-top`, `make check-rules-top` | flat timing, scan shift and the layout rules on the routed levels |
+| `make signoff` | every level from a clean checkout to GDS, then the sign-off and the project's checks |
 
 `build/` holds every result and is never committed.
