@@ -188,7 +188,10 @@ The findings are listed below.
        and a top analysis with an unloaded macro fails (Totanar-PCS
        Specification, section 10).
      - Sign-off IR check of ``pcs_top`` with the partition's power from its
-       own analysis, and the check that fails on a macro without load. Not run yet
+       own analysis, and the check that fails on a macro without load. The
+       top's sign-off loaded each partition with its measured 20.5 mW and read
+       4.15% on the first grid and 1.34% with the M5, M8 and M9 pitches halved
+       (run record Top Sign-off). The check on an unloaded macro was not run
    * - R13
      - The first codeword after codeword lock in TBT3 is descrambled with
        whatever history the descrambler held, so its words 0 and 1 can be
@@ -207,10 +210,12 @@ The findings are listed below.
        pins, the partition needs no hold repair, and the missing hold buffers
        end up in the top's channels or fail at FF.
      - Minor
-     - The latency from the top's ``core_clk`` port to the four partition
-       clock pins is budgeted equal, and the partition is hardened with its
-       minimum input delay at minus that latency, so hold buffers go inside
-       the partition (Totanar-PCS Specification, section 5.2).
+     - The four partition clock pins are balanced against the top's
+       registers, and the partition is hardened with its minimum input delay
+       at minus the remaining level skew, so hold buffers go inside the
+       partition (Totanar-PCS Specification, section 5.2).
      - Hold at FF in the sign-off timing of ``pcs_lane`` and in the flat
-       timing across the hierarchy. Tap latencies from the top's first clock
-       tree. Not run yet
+       timing across the hierarchy. The top's tree is balanced so that the
+       partitions' registers stand within a few ps of the top's, and the
+       budget is minus 75 ps of level skew. Lane sign-off hold +6.8 ps at FF,
+       flat hold +4.5 ps at FF, +16.1 ps on boundary paths (run, pass)
