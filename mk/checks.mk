@@ -191,4 +191,6 @@ check-selftest: $(CHECKS)/rules_bad.odb $(CHECKS)/rules_clean.odb $(CHECKS)/scan
 	$(call expect_failure,reset_x,vvp -n $(RESET_X)/lane_bad.vvp)
 	$(call expect_pass,flat_timing,$(call FLAT_SMALL,$(FLAT_CASE)/good.sdc))
 	$(call expect_failure,flat_timing,$(call FLAT_SMALL,$(FLAT_CASE)/bad.sdc))
+	@patch -s -o - scripts/flat_timing.tcl $(FLAT_CASE)/single_copy.patch > $(FLAT_WORK)/flat_timing_single_copy.tcl
+	$(call expect_failure,flat_timing_single_copy,$(subst scripts/flat_timing.tcl,$(FLAT_WORK)/flat_timing_single_copy.tcl,$(call FLAT_SMALL,$(FLAT_CASE)/good.sdc)))
 	$(call expect_failure,flat_timing_spef,$(call FLAT_TIMING,flat_top,flat_lane,$(FLAT_WORK)/flat_top.v,$(FLAT_WORK)/flat_lane.v,$(FLAT_WORK)/flat_top.spef,$(FLAT_WORK)/missing.spef,$(FLAT_WORK)/flat_lane.spef,$(FLAT_WORK)/flat_lane.spef,$(FLAT_CASE)/good.sdc))

@@ -91,7 +91,8 @@ $(BUILD)/%/reports/6_place.png: $(BUILD)/%/6_place.odb flow/common/layout_image.
 # ============================================================================
 # Entry points
 # ============================================================================
-.PHONY: place place-lane place-top check-floorplan check-floorplan-lane check-floorplan-top check-floorplan-refuses
+.PHONY: place place-lane place-top check-floorplan check-floorplan-lane check-floorplan-top check-floorplan-refuses \
+        check-floorplan-refuses-top
 place: place-lane place-top
 
 place-lane: $(LANE_DIR)/6_place.odb $(LANE_DIR)/reports/6_place.png
@@ -114,3 +115,15 @@ check-floorplan-refuses: $(LANE_DIR)/6_place.odb
 	    || { echo "check_floorplan: broken $$check not found"; exit 1; }; \
 	done
 	@echo "check_floorplan: broken floorplan refused"
+
+# At the top, the checker must refuse the partition column's blockage cut back
+# to the partitions' west edge, which leaves their halo open.
+check-floorplan-refuses-top: $(TOP_DIR)/6_place.odb
+	@if LEVEL=pcs_top DATABASE=$< EDIT=tests/cases/check_floorplan_top_bad.tcl \
+	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(TOP_DIR)/check_floorplan_bad.log 2>&1; then \
+	  echo "check_floorplan: broken top floorplan passed"; exit 1; fi
+	@grep -q "^edit: column blockage" $(TOP_DIR)/check_floorplan_bad.log \
+	  || { echo "check_floorplan: top edit found no column blockage"; exit 1; }
+	@grep -q "check: keep-outs FAIL" $(TOP_DIR)/check_floorplan_bad.log \
+	  || { echo "check_floorplan: open halo not found"; exit 1; }
+	@echo "check_floorplan: open halo refused"

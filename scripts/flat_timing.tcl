@@ -73,6 +73,10 @@ set annotation [sta::redirect_string_end]
 # A driver with no load, such as a tree's dummy load or an unused SRAM bit,
 # has no parasitics to annotate.
 set unannotated 0
+set per_copy [dict create]
+foreach name $lane_names {
+  dict set per_copy $name 0
+}
 set listed [regexp {Found (\d+) unannotated drivers} $annotation]
 foreach line [lrange [split $annotation \n] 1 end] {
   set name [string trim $line]
@@ -92,6 +96,11 @@ foreach line [lrange [split $annotation \n] 1 end] {
   set out_ports [get_ports -quiet -of_objects $net -filter "direction == output"]
   if {[llength $loads] + [llength $out_ports] > 0} {
     incr unannotated
+    foreach copy $lane_names {
+      if {[string match "$copy/*" $name]} {
+        dict incr per_copy $copy
+      }
+    }
   }
 }
 if {!$listed} {
@@ -99,6 +108,19 @@ if {!$listed} {
   exit 1
 }
 puts "FIGURE flat_unannotated_drivers $unannotated"
+
+# Every copy reads the same SPEF, so each must be left with the same drivers
+# unannotated. A copy that lost its parasitics shows here even where the
+# total stays under the limit.
+set copy_counts [lsort -unique [dict values $per_copy]]
+if {[llength $copy_counts] > 1} {
+  set counts {}
+  dict for {copy count} $per_copy {
+    lappend counts "$copy $count"
+  }
+  puts "FAIL flat_timing $top: lane copies annotated unequally ([join $counts {, }] drivers without parasitics)"
+  exit 1
+}
 set max_unannotated [expr {[info exists ::env(MAX_UNANNOTATED)] ? $::env(MAX_UNANNOTATED) : 0}]
 
 set ::clock_tree_built 1

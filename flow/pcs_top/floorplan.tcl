@@ -140,7 +140,16 @@ odb::dbBlockage_create $block $column_x1 0 $column_x2 [expr {round($die_height *
 
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 
+# Each partition's halo reaches into the band. Its blockage is taken from the
+# placed instance, so the band rows beside the channels keep their end cells.
 set halo [expr {round($sram_halo * $dbu)}]
+foreach lane $lanes {
+  set box [$lane getBBox]
+  odb::dbBlockage_create $block \
+    [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+
 foreach sram $srams {
   set box [$sram getBBox]
   odb::dbBlockage_create $block \
