@@ -52,7 +52,7 @@
       "+case=lane_lock_tbt3_a,lane_lock_tbt3_b",
       "+case=lane_lock_tbt3_c,lane_lock_usb4",
       "+test=lock +case=lane_hunt_failure_tbt3,lane_sustained_tbt3",
-      "+test=lock +case=lane_hunt_failure_usb4,lane_sustained_usb4,lane_errors_usb4,lane_mode_change +lock_segment=1",
+      "+test=lock +case=lane_hunt_failure_usb4,lane_sustained_usb4,lane_errors_usb4,lane_mode_change +lock_segment=1 +lock_trials=99",
       "+case=lane_errors_tbt3,lane_errors_usb4",
       "+case=lane_relock_tbt3,lane_relock_usb4",
       "+case=lane_hunt_failure_tbt3,lane_hunt_failure_usb4",

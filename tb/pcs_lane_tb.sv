@@ -16,6 +16,14 @@ module pcs_lane_tb;
   localparam int DRAIN_CYCLES  = 64;
   localparam int HOLD_EXIT     = LATENCY_BOUND + 1;
 
+  // Block hunt as built (LOCK_OFFSETS of pcs_lane)
+  localparam int LOCK_OFFSETS  = 33;
+  localparam int CANDIDATES    = 198;
+  localparam int GOOD_TO_LOCK  = 64;
+  localparam int HUNT_ROUNDS   = 3;
+  localparam int LOAD_DELAYS   = 5;
+  localparam int REPORT_DELAYS = 9;
+
   // Block hunt at the smallest LOCK_OFFSETS (8): 25 groups of candidates,
   // each group given up to 64 headers of the longer USB4 block, then 64 good
   // headers at the true offset. The codeword hunt is bounded case by case.
@@ -152,6 +160,151 @@ module pcs_lane_tb;
   endtask
 
   // ==========================================================================
+  // Block hunt model
+  // ==========================================================================
+  // The hunt rules give the cycle of the 64th good header that wins block
+  // lock after a reset. The cycles from the last failing header to the next
+  // group load, and from the winning header to stat_block_lock, are not
+  // specified. Each is taken as a fixed delay (0 to 4 and 0 to 8 cycles), and
+  // every lock of a run must fit one and the same pair of delays.
+  int     hunt_word [$];
+  int     hunt_start;
+  int     hunt_prediction [LOAD_DELAYS];
+  logic   hunt_fit [LOAD_DELAYS][REPORT_DELAYS];
+  logic   hunt_pending;
+  int     hunt_clock;
+  int     hunt_checked;
+  int     hunt_skipped;
+
+  function automatic logic hunt_bit(int n);
+    logic [35:0] word;
+    word = u_check.input_word(hunt_word[n / 32]);
+    return word[n % 32];
+  endfunction
+
+  function automatic logic header_good(int usb4, int n);
+    if (usb4 == 0) return hunt_bit(n) != hunt_bit(n + 1);
+    return hunt_bit(n) == hunt_bit(n + 1) && hunt_bit(n + 2) == hunt_bit(n + 3) && hunt_bit(n) != hunt_bit(n + 2);
+  endfunction
+
+  // First valid word at or after a case cycle
+  function automatic int hunt_word_from(int cycle);
+    int low;
+    int high;
+    int middle;
+    low  = 0;
+    high = hunt_word.size();
+    while (low < high) begin
+      middle = (low + high) / 2;
+      if (hunt_word[middle] < cycle) low = middle + 1;
+      else high = middle;
+    end
+    return low;
+  endfunction
+
+  // Case cycle in which a candidate loaded at a case cycle fails or passes,
+  // -1 if the words run out first
+  function automatic int candidate_outcome(int candidate, int load_cycle, output logic passed);
+    int usb4;
+    int offset;
+    int block;
+    int length;
+    int first_bit;
+    int header;
+    int last_bit;
+    usb4      = (candidate >= 66) ? 1 : 0;
+    offset    = usb4 ? candidate - 66 : candidate;
+    block     = usb4 ? 132 : 66;
+    length    = usb4 ? 4 : 2;
+    passed    = 1'b0;
+    first_bit = 32 * hunt_word_from(load_cycle);
+    header    = (first_bit > offset) ? (first_bit - offset + block - 1) / block : 0;
+    last_bit  = 0;
+    for (int good = 0; good < GOOD_TO_LOCK; good++) begin
+      last_bit = offset + (header + good) * block + length - 1;
+      if (last_bit / 32 >= hunt_word.size()) return -1;
+      if (!header_good(usb4, last_bit - length + 1)) return hunt_word[last_bit / 32];
+    end
+    passed = 1'b1;
+    return hunt_word[last_bit / 32];
+  endfunction
+
+  // Case cycle of the winning header, or -1 if the words run out first
+  function automatic int predict_block_lock(int load_delay);
+    int   base;
+    int   load_cycle;
+    int   lock;
+    int   group_end;
+    int   outcome;
+    int   unknown;
+    logic passed;
+    base       = 0;
+    load_cycle = hunt_start;
+    for (int group = 0; group < HUNT_ROUNDS * ((CANDIDATES + LOCK_OFFSETS - 1) / LOCK_OFFSETS); group++) begin
+      lock      = -1;
+      group_end = -1;
+      unknown   = 0;
+      for (int candidate = base; candidate < base + LOCK_OFFSETS && candidate < CANDIDATES; candidate++) begin
+        outcome = candidate_outcome(candidate, load_cycle, passed);
+        if (outcome < 0) unknown = 1;
+        else if (passed && (lock < 0 || outcome < lock)) lock = outcome;
+        else if (!passed && outcome > group_end) group_end = outcome;
+      end
+      if (lock >= 0) return lock;
+      if (unknown) return -1;
+      load_cycle = group_end + 1 + load_delay;
+      base       = (base + LOCK_OFFSETS >= CANDIDATES) ? 0 : base + LOCK_OFFSETS;
+    end
+    return -1;
+  endfunction
+
+  // Called with the release of reset, the word at start being the first
+  // at the pins; stop ends the words of this link start
+  task automatic plan_block_hunt(int start, int stop);
+    hunt_word.delete();
+    hunt_start = start;
+    for (int index = start; index < stop && index < u_check.cycles; index++) begin
+      if (u_check.input_word(index)[32]) hunt_word.push_back(index);
+    end
+    hunt_pending = 1'b1;
+    for (int delay = 0; delay < LOAD_DELAYS; delay++) begin
+      hunt_prediction[delay] = predict_block_lock(delay);
+      if (hunt_prediction[delay] < 0) hunt_pending = 1'b0;
+    end
+    if (!hunt_pending) hunt_skipped++;
+  endtask
+
+  function automatic int hunt_latest();
+    int latest;
+    latest = -1;
+    for (int delay = 0; delay < LOAD_DELAYS; delay++) begin
+      for (int report = 0; report < REPORT_DELAYS; report++) begin
+        if (hunt_fit[delay][report] && hunt_prediction[delay] + report > latest) latest = hunt_prediction[delay] + report;
+      end
+    end
+    return latest;
+  endfunction
+
+  task automatic check_block_hunt();
+    int fits;
+    fits = 0;
+    for (int delay = 0; delay < LOAD_DELAYS; delay++) begin
+      for (int report = 0; report < REPORT_DELAYS; report++) begin
+        if (hunt_prediction[delay] + report != hunt_clock) hunt_fit[delay][report] = 1'b0;
+        if (hunt_fit[delay][report]) fits++;
+      end
+    end
+    if (fits == 0) begin
+      fail($sformatf("%s: block lock at case cycle %0d, the hunt from case cycle %0d wins at %0d to %0d for load delays 0 to %0d",
+                     case_name, hunt_clock, hunt_start, hunt_prediction[0], hunt_prediction[LOAD_DELAYS - 1], LOAD_DELAYS - 1));
+      for (int delay = 0; delay < LOAD_DELAYS; delay++) begin
+        for (int report = 0; report < REPORT_DELAYS; report++) hunt_fit[delay][report] = 1'b1;
+      end
+    end
+    hunt_checked++;
+  endtask
+
+  // ==========================================================================
   // Monitor
   // ==========================================================================
   always @(posedge core_clk) begin
@@ -166,7 +319,20 @@ module pcs_lane_tb;
         fail($sformatf("output active in reset at edge %0d", edge_count));
     end
 
+    hunt_clock = (in_index >= 0) ? in_index : hunt_clock + 1;
+
     if (checking) begin
+      // Block lock time against the hunt rules
+      if (hunt_pending && stat_block_lock && !block_previous) begin
+        check_block_hunt();
+        hunt_pending = 1'b0;
+      end
+      if (hunt_pending && hunt_clock > hunt_latest()) begin
+        fail($sformatf("%s: no block lock by case cycle %0d, the hunt from case cycle %0d wins at %0d to %0d for load delays 0 to %0d",
+                       case_name, hunt_clock, hunt_start, hunt_prediction[0], hunt_prediction[LOAD_DELAYS - 1], LOAD_DELAYS - 1));
+        hunt_pending = 1'b0;
+      end
+
       // Mode of each delivered codeword, steady under block lock
       if (u_check.delivered != delivered_seen) begin
         delivered_seen = u_check.delivered;
@@ -312,8 +478,9 @@ module pcs_lane_tb;
   endtask
 
   task automatic assert_reset();
-    core_rst_n <= 1'b0;
-    checking   <= 1'b0;
+    core_rst_n   <= 1'b0;
+    checking     <= 1'b0;
+    hunt_pending  = 1'b0;
   endtask
 
   // Release with the word at index next at the pins
@@ -377,6 +544,7 @@ module pcs_lane_tb;
     assert_reset();
     idle(RESET_CYCLES);
     release_reset(0);
+    plan_block_hunt(0, (u_check.segment_count() > 1) ? u_check.segment_start(1) : u_check.cycles);
 
     segment    = 1;
     reset_low  = 0;
@@ -394,6 +562,7 @@ module pcs_lane_tb;
         end
         if (reset_low && index == u_check.segment_start(segment) - 4) begin
           release_reset(index);
+          plan_block_hunt(index, (segment + 1 < u_check.segment_count()) ? u_check.segment_start(segment + 1) : u_check.cycles);
           reset_low = 0;
         end
         if (index == u_check.segment_start(segment)) begin
@@ -425,6 +594,7 @@ module pcs_lane_tb;
           index++;
         end
         release_reset(index);
+        plan_block_hunt(index, (segment < u_check.segment_count()) ? u_check.segment_start(segment) : u_check.cycles);
         events++;
         next_event = index + 2500 + 23 * events;
       end
@@ -480,6 +650,7 @@ module pcs_lane_tb;
         index++;
       end
       release_reset(start);
+      plan_block_hunt(start, last);
 
       delivered_before = u_check.delivered;
       while (u_check.delivered < delivered_before + 2 && index < last) begin
@@ -506,6 +677,11 @@ module pcs_lane_tb;
     reset_edge     = 0;
     hold_rise_edge = 0;
     hold_seen_edge = -1000;
+    hunt_pending   = 1'b0;
+    hunt_clock     = 0;
+    for (int delay = 0; delay < LOAD_DELAYS; delay++) begin
+      for (int report = 0; report < REPORT_DELAYS; report++) hunt_fit[delay][report] = 1'b1;
+    end
     checking       = 1'b0;
     lock_previous  = 1'b0;
     reset_previous = 1'b0;
@@ -556,6 +732,8 @@ module pcs_lane_tb;
       last_valid          = -1;
       valid_words         = 0;
       for (int i = 0; i < u_check.segment_count(); i++) mode_seen[u_check.segment_mode(i)] = 1;
+      hunt_checked        = 0;
+      hunt_skipped        = 0;
 
       if (test_name == "lock") run_lock_sweep(lock_segment, lock_trials);
       else play_case();
@@ -563,6 +741,9 @@ module pcs_lane_tb;
       for (int m = 0; m < 2; m++) begin
         if (u_check.max_latency_mode[m] > worst_latency[m]) worst_latency[m] = u_check.max_latency_mode[m];
       end
+      if (hunt_checked == 0) fail($sformatf("%s: no block lock timed against the hunt rules", case_name));
+      $display("case %s: %0d block locks after reset timed against the hunt rules, %0d past the case end",
+               case_name, hunt_checked, hunt_skipped);
 
       rate = (last_valid > first_valid) ? real'(valid_words) * 32.0 / (real'(last_valid - first_valid + 1) * period_ns) : 0.0;
       if (rate < lowest_gbps) lowest_gbps = rate;
@@ -582,6 +763,11 @@ module pcs_lane_tb;
     end
     if (mode_seen[TBT3] && worst_lock[TBT3] > 0) $display("lock after reset within %0d valid words (TBT3)", worst_lock[TBT3]);
     if (mode_seen[USB4] && worst_lock[USB4] > 0) $display("lock after reset within %0d valid words (USB4)", worst_lock[USB4]);
+    for (int delay = 0; delay < LOAD_DELAYS; delay++) begin
+      for (int report = 0; report < REPORT_DELAYS; report++) begin
+        if (hunt_fit[delay][report]) $display("block hunt fits a load delay of %0d and a report delay of %0d cycles", delay, report);
+      end
+    end
     if (test_name == "workload") begin
       $display("FIGURE sustained_gbps %0.3f", lowest_gbps);
       $display("FIGURE lost_words %0d", total_lost);
