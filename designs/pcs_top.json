@@ -72,16 +72,16 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=latency +case=top_latency +figures",
-      "+test=bond +case=top_bond_skew0",
-      "+test=bond +case=top_bond_skew20_21_full",
-      "+test=bond +case=top_bond_skew21_20_nominal",
-      "+test=toggle +case=top_bond_skew0",
-      "+test=resets +case=top_sustained +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=phases +case=top_bond_skew0",
-      "+test=apb +case=top_sustained",
+      "+test=bond +case=top_bond_skew0,top_bond_skew1_19_random,top_bond_skew24_10_full",
+      "+test=bond +case=top_bond_skew20_21_full,top_bond_skew10_21_random",
+      "+test=bond +case=top_bond_skew21_20_nominal,top_bond_skew24_0_random",
+      "+test=toggle,bond_phases +case=top_bond_skew0,top_relock_skew19_0_random",
+      "+test=resets +case=top_resets +start=core_first +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=phases +case=top_resets +start=apb_first +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=apb +case=top_sustained +start=together +verilator+rand+reset+2 +verilator+seed+3",
       "+test=workload +case=top_sustained",
-      "+test=sweep +case=top_lock_sweep_a",
-      "+test=sweep +case=top_lock_sweep_b",
+      "+test=sweep,bond_phases +case=top_lock_sweep_a,top_relock_skew1_24_random",
+      "+test=sweep,bond_phases +case=top_lock_sweep_b,top_relock_skew10_21_random",
       "+test=relock +case=top_relock"
     ]
   },

@@ -278,6 +278,57 @@ def top_relock(seed, codewords):
     return lanes, 2
 
 
+def top_resets(seed, codewords):
+    # Port 0 as in top_sustained, and port 1 in TBT3 as well, so that a
+    # block hunt on any lane runs through the TBT3 candidates. Port 1 is
+    # unbonded but able to pair, lane 3 20 cycles late, with its errors at
+    # the same indices on both lanes so that they slip together in a hunt.
+    settings = [top.LaneSetting(TBT3, 250, 4), top.LaneSetting(TBT3, 250, 0),
+                top.LaneSetting(TBT3, 700), top.LaneSetting(TBT3, 700, 20)]
+    lead = max(LEAD_CODEWORDS.values())
+    port_errors = sparse_errors(lead, codewords, 8, seed + 2)
+    errors = [sparse_errors(lead, codewords, 8, seed), sparse_errors(lead, codewords, 8, seed + 1),
+              port_errors, dict(port_errors)]
+    lanes = top.build_lanes(settings, codewords, valid="nominal", errors=errors, bonding=1, seed=seed)
+    top.check_bonded_pairs(lanes, 3, settings)
+    return lanes, 1
+
+
+# ==============================================================================
+# Bonded top cases at a random valid pattern
+# ==============================================================================
+
+RANDOM_VALID = 0.64
+RANDOM_FIRST_STARTS = (900, 900, 413, 413)
+
+
+def random_bonded_lanes(modes, skews, codewords, seed, errors):
+    # Both lanes of a port draw the same pattern, the later lane shifted by
+    # its skew, so their codeword ends stay exactly the skew apart.
+    settings = [top.LaneSetting(modes[number], RANDOM_FIRST_STARTS[number], skews[number]) for number in range(4)]
+    lanes = []
+    for number, setting in enumerate(settings):
+        pattern = stream.RandomValid(RANDOM_VALID, seed * 100 + number // 2)
+        lane_stream = stream.LaneStream()
+        lane_stream.add_segment(stream.Segment(setting.mode, seed * 100 + number, setting.first_start, codewords,
+                                               valid=pattern, errors=errors[number], lead_idle=setting.skew))
+        lane_stream.skew = setting.skew
+        lanes.append(lane_stream)
+    top.check_bonded_pairs(lanes, 3, settings)
+    return lanes, 3
+
+
+def top_bond_random(modes, skews, seed, codewords):
+    lead = max(LEAD_CODEWORDS.values())
+    errors = [sparse_errors(lead, codewords, 16, seed + number) for number in range(4)]
+    return random_bonded_lanes(modes, skews, codewords, seed, errors)
+
+
+def top_relock_random(modes, skews, seed, codewords):
+    # No errors, so that every lane locks on the first candidate after a relock
+    return random_bonded_lanes(modes, skews, codewords, seed, [{}, {}, {}, {}])
+
+
 # ==============================================================================
 # Case list
 # ==============================================================================
@@ -329,6 +380,22 @@ CASES = [
      lambda: top_lock_sweep((TBT3, TBT3, USB4, USB4), (777, 130, 1299, 500), 1900, 1400)),
     ("top_relock", "Port 0 TBT3 skew 0, port 1 USB4 skew 20, port 1 bonded, every cycle valid",
      lambda: top_relock(2000, 3100)),
+    ("top_resets", "TBT3, port 0 skew 4 bonded, port 1 skew 20 unbonded, 165 in 256",
+     lambda: top_resets(2700, 1560)),
+    ("top_bond_skew1_19_random", "Port 0 TBT3 skew 1, port 1 USB4 skew 19, random valid near 64%",
+     lambda: top_bond_random((TBT3, TBT3, USB4, USB4), (0, 1, 19, 0), 2100, 180)),
+    ("top_bond_skew10_21_random", "Port 0 USB4 skew 10, port 1 TBT3 skew 21, random valid near 64%",
+     lambda: top_bond_random((USB4, USB4, TBT3, TBT3), (10, 0, 0, 21), 2200, 180)),
+    ("top_bond_skew24_0_random", "Port 0 TBT3 skew 24, port 1 USB4 skew 0, random valid near 64%",
+     lambda: top_bond_random((TBT3, TBT3, USB4, USB4), (24, 0, 0, 0), 2300, 180)),
+    ("top_bond_skew24_10_full", "Port 0 USB4 skew 24, port 1 TBT3 skew 10, every cycle valid",
+     lambda: top_bonded((USB4, USB4, TBT3, TBT3), (0, 24, 10, 0), "full", 280, 3300)),
+    ("top_relock_skew1_24_random", "Port 0 TBT3 skew 1, port 1 USB4 skew 24, random valid near 64%, no errors",
+     lambda: top_relock_random((TBT3, TBT3, USB4, USB4), (0, 1, 0, 24), 2400, 1280)),
+    ("top_relock_skew10_21_random", "Port 0 USB4 skew 10, port 1 TBT3 skew 21, random valid near 64%, no errors",
+     lambda: top_relock_random((USB4, USB4, TBT3, TBT3), (0, 10, 21, 0), 2500, 1280)),
+    ("top_relock_skew19_0_random", "Port 0 TBT3 skew 19, port 1 USB4 skew 0, random valid near 64%, no errors",
+     lambda: top_relock_random((TBT3, TBT3, USB4, USB4), (19, 0, 0, 0), 2600, 1560)),
 ]
 
 

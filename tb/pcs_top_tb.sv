@@ -268,6 +268,10 @@ module pcs_top_tb;
   // ==========================================================================
   string  case_name;
   string  test_name;
+  string  case_list;
+  string  test_list;
+  string  case_names [$];
+  string  test_names [$];
   int     errors;
   int     cycles;
   int     lanes_used;
@@ -288,6 +292,11 @@ module pcs_top_tb;
   longint apb_reset_edges;
   logic [3:0]  lane_silent;
   logic [3:0]  lane_drop;
+
+  // A run may play several cases, and the checkers' totals span them all
+  int     case_delivered [4];
+  int     case_unlisted [4];
+  int     every_cycle_valid;
 
   task automatic fail(string message);
     errors++;
@@ -377,6 +386,13 @@ module pcs_top_tb;
                          last_delivered[2 * port], last_delivered[2 * port + 1]));
       end
     end
+
+    // Past the largest skew every codeword of a bonded port is dropped
+    for (int lane = 0; lane < 4; lane++) begin
+      if (drops_allowed[lane] && checking[lane] && delivered_count[lane] != delivered_previous[lane])
+        fail($sformatf("lane %0d delivered codeword %0d at edge %0d with a skew of %0d its port cannot remove", lane,
+                       last_delivered[lane], core_edge, port_skew[lane / 2]));
+    end
     for (int lane = 0; lane < 4; lane++) delivered_previous[lane] = delivered_count[lane];
   end
 
@@ -392,13 +408,20 @@ module pcs_top_tb;
   // ==========================================================================
   longint access_start_edge;
   longint access_end_edge;
+  int     present_now = 0;
 
   // One transfer from the next rising edge. Ends early when the APB reset
-  // asserts (ended = 0), or fails after APB_TIMEOUT wait states.
+  // asserts (ended = 0), or fails after APB_TIMEOUT wait states. With
+  // present_now set, the transfer is presented at once, so that the next
+  // edge samples its setup phase, and the flag clears.
   task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] data,
                             input logic [3:0] strobe, output logic [31:0] read_data, output logic error,
                             output int waits, output int ended);
-    @(posedge apb_clk);
+    if (present_now != 0) begin
+      // Just after any edge that the release met
+      present_now = 0;
+      #(0.001);
+    end else @(posedge apb_clk);
     apb_psel    <= 1'b1;
     apb_penable <= 1'b0;
     apb_pwrite  <= write;
@@ -509,7 +532,7 @@ module pcs_top_tb;
     endcase
     // Old-grid frames delivered after a word skip decode as uncorrectable,
     // or as corrected about one time in three, and are counted
-    upper += lane_unlisted(lane);
+    upper += lane_unlisted(lane) - case_unlisted[lane];
     if (int'(value) < lower || (!bond_effective[lane / 2] && int'(value) > upper))
       fail($sformatf("count %03h reads %0d, events in its window %0d to %0d", address, value, lower, upper));
   endtask
@@ -873,8 +896,107 @@ module pcs_top_tb;
   // ==========================================================================
   // Start
   // ==========================================================================
+  task automatic split_list(input string text, output string items [$]);
+    int first;
+    items.delete();
+    first = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        items.push_back(text.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+  endtask
+
+  // Core reset and an idle PHY before the next case of a run
+  task automatic next_case();
+    core_reset_assert();
+    playing       = 0;
+    play_index    = 0;
+    relock_window = '0;
+    lane_silent   = '0;
+    lane_drop     = '0;
+    watch_count   = '{-1, -1, -1, -1};
+    for (int lane = 0; lane < 4; lane++) begin
+      first_valid[lane] = -1;
+      last_valid[lane]  = -1;
+      valid_words[lane] = 0;
+    end
+  endtask
+
+  // Power-up resets of the minimum length from the random start state: the
+  // core reset alone and then the APB reset alone, the other way round, or
+  // both together. Neither domain is judged before both resets have acted.
+  task automatic start_with_resets(string order);
+    logic [31:0] value;
+    logic        error;
+    int          waits;
+    realtime     core_released;
+    checking = '0;
+    case (order)
+      "core_first": begin
+        apb_rst_n = 1'b1;
+        core_reset_assert();
+        #(RESET_NS);
+        core_rst_n    = 1'b1;
+        core_released = $realtime;
+        #(25.0);
+        apb_rst_n = 1'b0;
+        #(RESET_NS);
+        apb_rst_n = 1'b1;
+      end
+      "apb_first": begin
+        // The unreset core may drive anything at the east pins
+        core_rst_n      = 1'b1;
+        core_reset_edge = longint'(1) << 40;
+        #(RESET_NS);
+        apb_rst_n = 1'b1;
+        #(25.0);
+        core_reset_assert();
+        #(RESET_NS);
+        core_rst_n    = 1'b1;
+        core_released = $realtime;
+      end
+      default: begin
+        core_reset_assert();
+        #(RESET_NS);
+        apb_rst_n     = 1'b1;
+        core_rst_n    = 1'b1;
+        core_released = $realtime;
+      end
+    endcase
+
+    // First transfer presented as the later reset ends
+    present_now = 1;
+    apb_read(ADDR_ID, value, error, waits);
+    if (value != ID_VALUE || error || waits > 3)
+      fail($sformatf("%s: first access after power-up resets: ID %08h, PSLVERR %0d, %0d wait states", order, value,
+                     error, waits));
+    expect_register(ADDR_CONTROL, 32'hFFFF_FFFF, 32'h0, {order, ": CONTROL after power-up resets"});
+    wait_core_seen(core_released);
+    expect_register(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0, {order, ": STATUS after power-up resets"});
+    for (int index = 0; index < 10; index++) begin
+      apb_read(ADDR_CORRECTED + 12'(4 * index), value, error, waits);
+      if (value != 0 || error || waits == 0 || waits > 10)
+        fail($sformatf("%s: count %03h after power-up resets: %08h, PSLVERR %0d, %0d wait states", order,
+                       ADDR_CORRECTED + 12'(4 * index), value, error, waits));
+    end
+
+    // The requested bonding takes effect at once on the idle ports
+    control_bond = bonding_case;
+    write_register(ADDR_CONTROL, 32'(bonding_case));
+    wait_status(32'hFFFF_FFFF, 32'(bonding_case), 200, {order, ": bonding requested after power-up resets"});
+    core_reset_release();
+    playing = 1;
+  endtask
+
   task automatic start_case();
     logic [31:0] value;
+    string       order;
+    if ($value$plusargs("start=%s", order)) begin
+      start_with_resets(order);
+      return;
+    end
     apb_rst_n  = 1'b0;
     core_rst_n = 1'b0;
     checking   = '0;
@@ -1012,23 +1134,32 @@ module pcs_top_tb;
     return lanes;
   endfunction
 
-  function automatic int deskew_markers(int port, longint from_edge, longint to_edge);
-    if (port == 0) return u_check0.markers_between(from_edge, to_edge);
-    return u_check2.markers_between(from_edge, to_edge);
-  endfunction
-
   // Deskew counts over a stretch of steady traffic: none on a port that
-  // pairs, and on a port that cannot, the codewords of both lanes dropped
-  // in turn
+  // pairs, and on a port that cannot, every codeword of both lanes dropped.
+  // A codeword is dropped between 20 cycles and the east bound plus the
+  // largest skew after its last bit, which sets the range of codewords
+  // that each count must match.
   task automatic check_deskew_steady(int length, string what);
+    localparam int DROP_LAG = EAST_BOUND + LARGEST_SKEW + 1;
     logic [31:0] count_before [2];
     logic [31:0] count_after [2];
-    longint      start_edge;
-    int          periods;
-    for (int port = 0; port < 2; port++) read_register(ADDR_DESKEW + 12'(4 * port), count_before[port]);
-    start_edge = core_edge;
+    longint      before_start [2];
+    longint      before_end [2];
+    longint      after_start [2];
+    longint      after_end [2];
+    int          least;
+    int          most;
+    for (int port = 0; port < 2; port++) begin
+      read_register(ADDR_DESKEW + 12'(4 * port), count_before[port]);
+      before_start[port] = access_start_edge;
+      before_end[port]   = access_end_edge;
+    end
     wait_cycles(length);
-    for (int port = 0; port < 2; port++) read_register(ADDR_DESKEW + 12'(4 * port), count_after[port]);
+    for (int port = 0; port < 2; port++) begin
+      read_register(ADDR_DESKEW + 12'(4 * port), count_after[port]);
+      after_start[port] = access_start_edge;
+      after_end[port]   = access_end_edge;
+    end
     for (int port = 0; port < 2; port++) begin
       if (!bond_effective[port]) begin
         if (count_after[port] != 0) fail($sformatf("%s: port %0d unbonded with %0d deskew errors", what, port, count_after[port]));
@@ -1037,10 +1168,15 @@ module pcs_top_tb;
           fail($sformatf("%s: port %0d skew %0d dropped %0d codewords in steady traffic", what, port,
                          port_skew[port], count_after[port] - count_before[port]));
       end else begin
-        periods = deskew_markers(port, start_edge, core_edge);
-        if (int'(count_after[port] - count_before[port]) < 2 * periods - 2 || int'(count_after[port] - count_before[port]) > 2 * periods + 2)
-          fail($sformatf("%s: port %0d skew %0d counted %0d deskew errors over %0d codeword periods", what, port,
-                         port_skew[port], count_after[port] - count_before[port], periods));
+        least = 0;
+        most  = 0;
+        for (int lane = 2 * port; lane < 2 * port + 2; lane++) begin
+          least += lane_markers(lane, before_end[port] - 20, after_start[port] - DROP_LAG);
+          most  += lane_markers(lane, before_start[port] - DROP_LAG, after_end[port] - 20);
+        end
+        if (int'(count_after[port] - count_before[port]) < least || int'(count_after[port] - count_before[port]) > most)
+          fail($sformatf("%s: port %0d skew %0d counted %0d deskew errors over %0d to %0d codewords", what, port,
+                         port_skew[port], count_after[port] - count_before[port], least, most));
       end
     end
   endtask
@@ -1055,6 +1191,8 @@ module pcs_top_tb;
   // Bonded ports relocked again and again, each time at another phase of
   // the codeword period
   task automatic run_bond();
+    logic [31:0] count_before [2];
+    logic [31:0] count_after [2];
     int trial;
     start_case();
     wait_deliveries(pairing_lanes(), 4, "first lock");
@@ -1064,12 +1202,22 @@ module pcs_top_tb;
     trial = 0;
     while (play_index + 4000 < cycles) begin
       wait_cycles(11 * trial + 3);
+      for (int port = 0; port < 2; port++) read_deskew(port, count_before[port]);
       relock(3, bonding_case, $sformatf("relock %0d", trial));
+
+      // A port that pairs drops at most the one codeword cut off by the hold
+      for (int port = 0; port < 2; port++) begin
+        read_deskew(port, count_after[port]);
+        if (port_skew[port] <= LARGEST_SKEW && int'(count_after[port] - count_before[port]) > ((port_skew[port] == 0) ? 0 : 1))
+          fail($sformatf("relock %0d: port %0d skew %0d counted %0d deskew errors", trial, port, port_skew[port],
+                         count_after[port] - count_before[port]));
+      end
       check_deskew_steady(300, $sformatf("relock %0d", trial));
       check_status_locked($sformatf("relock %0d", trial));
       trial++;
     end
     if (trial < 2) fail($sformatf("only %0d relocks fitted in the case", trial));
+    $display("bond: %0d relocks up to case cycle %0d", trial, play_index);
   endtask
 
   // Bonding requests and an APB reset alone change nothing until a relock
@@ -1111,75 +1259,414 @@ module pcs_top_tb;
     check_status_locked("port 1 unbonded");
   endtask
 
-  // Resets alone and together at their minimum length in mid-traffic, from
-  // a random start state, then at every phase of a count handshake
+  // ==========================================================================
+  // Reset cases
+  // ==========================================================================
+  // Until the APB side must see the core running after a core reset
+  task automatic wait_core_seen(realtime released);
+    while ($realtime < released + 5.0 * APB_PERIOD_NS) @(posedge apb_clk);
+  endtask
+
+  // Right after a core reset with both ports requested unbonded: CONTROL
+  // kept, no lock, skew or bonding status, and every count from 0. No lane
+  // reaches block lock within 64 headers of its new stream, so the STATUS
+  // read is exact.
+  task automatic check_core_restart(realtime released, string what);
+    logic [31:0] value;
+    expect_register(ADDR_CONTROL, 32'hFFFF_FFFF, 32'(control_bond), {what, ", CONTROL"});
+    wait_core_seen(released);
+    expect_register(ADDR_STATUS, 32'h0000_0FFF, 32'h0, {what, ", STATUS"});
+    for (int port = 0; port < 2; port++) begin
+      read_deskew(port, value);
+      if (value != 0) fail($sformatf("%s: DESKEW_ERRORS[%0d] reads %0d", what, port, value));
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      check_count(lane, 1);
+      check_count(lane, 2);
+    end
+  endtask
+
+  // Relock of the unbonded port 1 to bonded after a pause of every PHY long
+  // enough for the port to go quiet. The hold reaches the lanes a number of
+  // cycles after lane 2 took the last word of a codeword, and before lane 3,
+  // 20 cycles behind, takes its own. The port is unbonded at the hold, so
+  // a codeword of lane 2 already in correction leaves whole and no deskew
+  // error is counted. Port 1 then goes back to unbonded by a plain relock.
+  task automatic relock_after_pause(int hold_offset);
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    int          remaining;
+    string       what;
+    what = $sformatf("relock to bonded %0d cycles after a codeword end", hold_offset);
+    read_deskew(1, count_before);
+
+    // Pause 10 cycles before a codeword end of lane 2
+    do begin
+      @(negedge core_clk);
+      remaining = u_check2.marker_cycle[u_check2.markers_before(play_index)] - play_index;
+    end while (remaining != 10);
+    playing = 0;
+    @(negedge core_clk);
+    relock_window &= 4'b0011;
+    @(negedge core_clk);
+    relock_window |= 4'b1100;
+    wait_cycles(100);
+
+    // The gap is seen before lane 2's codeword leaves, if it does, so that
+    // codeword may carry either set of words 0 and 1
+    lane_configure(2, EAST_BOUND, 1);
+
+    // The RELOCK write acts 30 ns after this edge and the lanes first see
+    // cw_hold at the core edge 33.2 ns after it. A word played at a core
+    // edge reaches the lanes at the next one.
+    @(posedge apb_clk);
+    fork
+      begin
+        control_bond     = control_bond | 2;
+        relock_busy_seen = 0;
+        write_register(ADDR_CONTROL, 32'(control_bond) | 32'h200);
+        relock_write_edge = access_end_edge;
+        pending_edge[1]   = access_end_edge;
+        bond_pending[1]   = 1;
+      end
+      begin
+        #(31.7 - real'(remaining) - real'(hold_offset));
+        playing = 1;
+      end
+    join
+    $display("resets: %s, write ends at edge %0d, lane 2 codeword %0d", what, relock_write_edge,
+             u_check2.markers_before(play_index) - 1);
+
+    // Once that codeword is out, lane 2 takes the coming gap as a new one
+    fork
+      relock_end(2, what);
+      begin
+        wait_cycles(72);
+        @(negedge core_clk);
+        relock_window[2] = 1'b0;
+        @(negedge core_clk);
+        relock_window[2] = 1'b1;
+      end
+    join
+    wait_deliveries(4'b1100, 3, what);
+    relock_window &= 4'b0011;
+    read_deskew(1, count_after);
+    if (count_after != count_before)
+      fail($sformatf("%s: port 1 counted %0d deskew errors", what, count_after - count_before));
+    relock_at_quiet(2, control_bond & 1, {what, ", back to unbonded"});
+  endtask
+
+  // Resets alone and together at their minimum length in mid-traffic, each
+  // with a transfer presented as it ends. Then an APB reset in every core
+  // cycle of a count handshake and of a relock, and relocks after a pause.
   task automatic run_resets();
     logic [31:0] value;
     logic        error;
     int          waits;
     int          ended;
+    realtime     released;
     start_case();
     wait_deliveries(pairing_lanes(), 3, "first lock");
 
-    // Core reset alone, a count read in the first cycle after
+    // Core reset alone, with BOND0 cleared under codeword lock before it.
+    // The count read presented as the reset ends still finds the core in
+    // reset, and port 0 comes back unbonded.
+    write_register(ADDR_CONTROL, 32'h0);
+    control_bond = 0;
+    expect_register(ADDR_STATUS, 32'h3, 32'(bond_effective), "BOND0 cleared under codeword lock");
+    $display("resets: core reset alone at edge %0d", core_edge);
     core_reset_pulse(RESET_NS);
+    released    = $realtime;
+    present_now = 1;
     apb_read(ADDR_CORRECTED + 12'h8, value, error, waits);
-    if (value != 0) fail($sformatf("first count read after core reset: %08h, PSLVERR %0d", value, error));
-    expect_register(ADDR_CONTROL, 32'hFFFF_FFFF, 32'(control_bond), "CONTROL kept through core reset");
+    if (!error || value != 0 || waits != 0)
+      fail($sformatf("count read as the core reset ends: %08h, PSLVERR %0d, %0d wait states", value, error, waits));
+    check_core_restart(released, "core reset alone");
+    wait_deliveries(pairing_lanes(), 3, "after core reset alone");
+    check_status_locked("after core reset alone");
+
+    // BOND0 set under codeword lock applies through the next core reset,
+    // which CONTROL survives
+    write_register(ADDR_CONTROL, 32'(bonding_case));
+    control_bond = bonding_case;
+    wait_cycles(100);
+    expect_register(ADDR_STATUS, 32'h3, 32'(bond_effective), "BOND0 set under codeword lock");
     core_reset_pulse(RESET_NS);
     repeat (6) @(posedge apb_clk);
     apb_read(ADDR_CORRECTED + 12'h8, value, error, waits);
     if (error || value != 0 || waits == 0)
       fail($sformatf("count read 6 APB cycles after core reset: %08h, PSLVERR %0d, %0d wait states", value, error, waits));
-    wait_deliveries(pairing_lanes(), 3, "after core reset");
-    check_status_locked("after core reset");
+    wait_deliveries(pairing_lanes(), 3, "after second core reset");
+    check_status_locked("after second core reset");
 
-    // APB reset alone, an ID read in the first cycle after
+    // APB reset alone: the transfer presented as it ends waits for the APB
+    // logic, CONTROL clears, and traffic, lock, counts and effective
+    // bonding carry on. Every APB reset below asserts off the APB edges.
+    $display("resets: APB reset alone at edge %0d", core_edge);
+    #(2.25);
     apb_reset_pulse(RESET_NS);
+    present_now = 1;
     apb_read(ADDR_ID, value, error, waits);
-    if (value != ID_VALUE || error) fail($sformatf("first access after APB reset: ID %08h, PSLVERR %0d", value, error));
-    expect_register(ADDR_CONTROL, 32'hFFFF_FFFF, 32'h0, "CONTROL after APB reset");
-    wait_deliveries(pairing_lanes(), 2, "after APB reset");
-    check_status_locked("after APB reset");
+    if (value != ID_VALUE || error || waits > 3)
+      fail($sformatf("ID read as the APB reset ends: %08h, PSLVERR %0d, %0d wait states", value, error, waits));
+    expect_register(ADDR_CONTROL, 32'hFFFF_FFFF, 32'h0, "CONTROL after APB reset alone");
+    for (int lane = 0; lane < 4; lane++) begin
+      check_count(lane, 1);
+      check_count(lane, 2);
+    end
+    wait_deliveries(pairing_lanes(), 2, "after APB reset alone");
+    check_status_locked("after APB reset alone");
 
-    // Both together
-    fork
-      apb_reset_pulse(RESET_NS);
-      core_reset_pulse(RESET_NS);
-    join
-    apb_read(ADDR_ID, value, error, waits);
-    if (value != ID_VALUE || error) fail($sformatf("first access after both resets: ID %08h, PSLVERR %0d", value, error));
-    wait_deliveries(pairing_lanes(), 2, "after both resets");
-    check_status_locked("after both resets");
+    // Both together, released at once, APB first and core first
+    for (int order = 0; order < 3; order++) begin
+      control_bond = 0;
+      $display("resets: both resets, order %0d, at edge %0d", order, core_edge);
+      fork
+        begin
+          #((order == 2) ? 17.25 : 2.25);
+          apb_reset_pulse(RESET_NS);
+        end
+        begin
+          #((order == 1) ? 17.25 : 2.25);
+          core_reset_pulse(RESET_NS);
+          released = $realtime;
+        end
+      join
+      present_now = 1;
+      apb_read(ADDR_ID, value, error, waits);
+      if (value != ID_VALUE || error || waits > 3)
+        fail($sformatf("ID read as both resets end, order %0d: %08h, PSLVERR %0d, %0d wait states", order, value,
+                       error, waits));
+      check_core_restart(released, $sformatf("both resets, order %0d", order));
+      wait_deliveries(pairing_lanes(), 2, $sformatf("after both resets, order %0d", order));
+      check_status_locked($sformatf("after both resets, order %0d", order));
+    end
 
-    // APB reset at every phase of a count read
-    for (int phase = 0; phase < 40; phase += 3) begin
+    // APB reset in every core cycle of a count read and of a count clear,
+    // through the return of the handshake to idle. A cut clear may or may
+    // not have acted, so the count is cleared again before it is judged.
+    $display("resets: APB reset sweep of count accesses from edge %0d", core_edge);
+    for (int trial = 0; trial < 120; trial++) begin
+      int phase;
+      int clear;
+      phase = trial / 2;
+      clear = trial % 2;
       @(posedge apb_clk);
       fork
-        apb_access(1'b0, ADDR_CORRECTED + 12'h8, 32'h0, 4'b0000, value, error, waits, ended);
+        apb_access(1'(clear), ADDR_CORRECTED + 12'h8, $urandom, 4'b1111, value, error, waits, ended);
         begin
-          #(real'(phase));
+          #(real'(phase) + 0.25);
           apb_reset_pulse(RESET_NS);
         end
       join
+      if (ended && error) fail($sformatf("count access with an APB reset at %0d ns gave PSLVERR", phase));
+      present_now = 1;
       apb_read(ADDR_ID, value, error, waits);
-      if (value != ID_VALUE || error) fail($sformatf("ID after APB reset at %0d ns: %08h, PSLVERR %0d", phase, value, error));
-
-      // The cut handshake may still be returning to idle in the core domain
-      check_count(2 + phase % 2, 1);
+      if (value != ID_VALUE || error || waits > 3)
+        fail($sformatf("ID read as an APB reset at %0d ns of a count access ends: %08h, PSLVERR %0d, %0d wait states",
+                       phase, value, error, waits));
+      if (clear) clear_corrected(2);
+      check_count(2, 1);
     end
 
+    // APB reset in every core cycle of a relock of port 1, from its CONTROL
+    // write to RELOCK reading 0. CONTROL reads 0 from the reset on while the
+    // relock finishes in the core domain. The relock window also drops once
+    // the codeword in correction at the hold has left, so that the gap
+    // before the first codeword of the new lock is taken as a new one even
+    // when the previous relock's first codeword came out just before.
+    $display("resets: APB reset sweep of relocks from edge %0d", core_edge);
+    for (int offset = -20; offset < 150; offset++) begin
+      @(negedge core_clk);
+      relock_window &= 4'b0011;
+      @(negedge core_clk);
+      relock_window |= 4'b1100;
+      control_bond = 0;
+      @(posedge apb_clk);
+      fork
+        apb_write(ADDR_CONTROL, 32'h0000_0200, 4'b1111, error, waits);
+        begin
+          #(30.0);
+          relock_write_edge = core_edge;
+          wait_cycles(75);
+          @(negedge core_clk);
+          relock_window &= 4'b0011;
+          @(negedge core_clk);
+          relock_window |= 4'b1100;
+        end
+        begin
+          #(30.25 + real'(offset));
+          apb_reset_pulse(RESET_NS);
+        end
+      join
+      expect_relock_clear(2, $sformatf("APB reset %0d cycles after a RELOCK1 write", offset));
+    end
+    wait_deliveries(4'b1100, 3, "after the relock sweep");
+    relock_window = '0;
+    check_status_locked("after the relock sweep");
+
+    $display("resets: relocks after a pause from edge %0d", core_edge);
+    for (int hold_offset = 2; hold_offset < 14; hold_offset += 3) relock_after_pause(hold_offset);
+    check_status_locked("after the relocks from a pause");
+
+    // Port 1 dropped codewords while bonded, so the counts restart for the
+    // final check
     write_register(ADDR_CONTROL, 32'(bonding_case));
     control_bond = bonding_case;
     core_reset_pulse(RESET_NS);
-    wait_deliveries(pairing_lanes(), 4, "after the APB reset sweep");
-    wait_locked("after the APB reset sweep");
-    check_status_locked("after the APB reset sweep");
+    wait_deliveries(pairing_lanes(), 4, "after the last core reset");
+    wait_locked("after the last core reset");
+    check_status_locked("after the last core reset");
+    $display("resets: done at case cycle %0d of %0d", play_index, cycles);
   endtask
 
-  // Core reset at every phase of a count read or clear handshake, with a
-  // count read at the next APB edge, which for the later phases is the first
-  // cycle after the reset ends
+  // ==========================================================================
+  // Block hunt of the specification
+  // ==========================================================================
+  // Case cycle of the word that completes block lock of a lane whose stream
+  // starts at a case cycle after a reset, with groups of 33 candidates
+  // loaded back to back, each candidate from its first whole header at or
+  // after the load. -1 when the case ends first.
+  // HUNT_OFFSETS is the LOCK_OFFSETS that pcs_lane is built with
+  localparam int HUNT_WORDS   = 8192;
+  localparam int HUNT_OFFSETS = 33;
+
+  logic [31:0] hunt_data [HUNT_WORDS];
+  int          hunt_cycle [HUNT_WORDS];
+  int          hunt_groups;
+
+  function automatic int hunt_lock_cycle(int lane, int first_cycle);
+    logic [35:0] word;
+    int          count;
+    int          load_bit;
+    int          base;
+    int          latest_fail;
+    int          first_pass;
+    int          period;
+    int          offset;
+    int          length;
+    int          header;
+    int          good;
+    logic [3:0]  bits;
+    count = 0;
+    for (int cycle = first_cycle; cycle < cycles && count < HUNT_WORDS; cycle++) begin
+      word = lane_word(lane, cycle);
+      if (word[32]) begin
+        hunt_data[count]  = word[31:0];
+        hunt_cycle[count] = cycle;
+        count++;
+      end
+    end
+
+    load_bit    = 0;
+    base        = 0;
+    hunt_groups = 0;
+    while (1) begin
+      hunt_groups++;
+      latest_fail = load_bit;
+      first_pass  = -1;
+      for (int candidate = base; candidate < base + HUNT_OFFSETS && candidate < 198; candidate++) begin
+        period = (candidate < 66) ? 66 : 132;
+        offset = (candidate < 66) ? candidate : candidate - 66;
+        length = (candidate < 66) ? 2 : 4;
+        header = load_bit + ((offset - load_bit) % period + period) % period;
+        good   = 0;
+        while (good < 64) begin
+          if (header + length > 32 * count) return -1;
+          for (int i = 0; i < length; i++) bits[i] = hunt_data[(header + i) / 32][(header + i) % 32];
+          if (length == 2 ? (bits[0] == bits[1]) : !(bits[0] == bits[1] && bits[2] == bits[3] && bits[0] != bits[2]))
+            break;
+          good++;
+          if (good < 64) header += period;
+        end
+        if (good == 64) begin
+          if (first_pass < 0 || header + length - 1 < first_pass) first_pass = header + length - 1;
+        end else if (header + length - 1 > latest_fail) begin
+          latest_fail = header + length - 1;
+        end
+      end
+      if (first_pass >= 0) return hunt_cycle[first_pass / 32];
+      load_bit = latest_fail + 1;
+      base     = (base + HUNT_OFFSETS >= 198) ? 0 : base + HUNT_OFFSETS;
+    end
+  endfunction
+
+  // Core resets with every PHY paused across the release, so that each
+  // lane's stream restarts at a known word. The restart moves by one word of
+  // lane 1 from reset to reset, so over 33 resets each lane starts its hunt
+  // from 33 block offsets. STATUS must show block lock within the
+  // specification's hunt plus an allowance for group loads, the lane's
+  // pipeline and the STATUS crossing.
+  localparam int HUNT_LOAD_WORDS  = 6;
+  localparam int HUNT_OBSERVE     = 80;
+
+  task automatic run_lock_phases();
+    logic [31:0] value;
+    int          lock_cycle [4];
+    longint      lock_edge [4];
+    longint      resume_edge;
+    int          resume_index;
+    int          count;
+    int          groups [4];
+    logic [3:0]  seen;
+    longint      latest;
+    longint      margin;
+    longint      closest;
+    closest = 1 << 30;
+    for (int trial = 0; trial < 33; trial++) begin
+      @(negedge core_clk);
+      playing = 0;
+      core_reset_assert();
+      #(RESET_NS);
+
+      // Lane 1 restarts with a word count that moves by one each reset
+      count = 0;
+      for (int cycle = 0; cycle < play_index; cycle++) if (lane_word(1, cycle) >> 32 & 1) count++;
+      while (count % 33 != trial || !(lane_word(1, play_index) >> 32 & 1)) begin
+        if (lane_word(1, play_index) >> 32 & 1) count++;
+        play_index++;
+      end
+      core_reset_release();
+      wait_cycles(8);
+      for (int lane = 0; lane < 4; lane++) begin
+        lock_cycle[lane] = hunt_lock_cycle(lane, play_index);
+        groups[lane]     = hunt_groups;
+      end
+      @(negedge core_clk);
+      resume_index = play_index;
+      resume_edge  = core_edge + 1;
+      playing      = 1;
+
+      seen   = '0;
+      latest = 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (lock_cycle[lane] < 0) fail($sformatf("lock phase %0d: the case ends before lane %0d's hunt", trial, lane));
+        lock_edge[lane] = resume_edge + longint'(lock_cycle[lane] - resume_index) + 1 +
+                          longint'(HUNT_LOAD_WORDS * 2 * groups[lane]) + HUNT_OBSERVE;
+        if (lock_edge[lane] > latest) latest = lock_edge[lane];
+      end
+      do begin
+        read_register(ADDR_STATUS, value);
+        for (int lane = 0; lane < 4; lane++) begin
+          if (value[4 + lane] && !seen[lane]) begin
+            seen[lane] = 1'b1;
+            margin = lock_edge[lane] - access_start_edge;
+            if (margin < closest) closest = margin;
+            if (margin < 0)
+              fail($sformatf("lock phase %0d: lane %0d block lock seen %0d cycles after its bound (%0d groups)", trial,
+                             lane, -margin, groups[lane]));
+          end
+        end
+      end while (seen != 4'b1111 && core_edge < latest + 100);
+      if (seen != 4'b1111) fail($sformatf("lock phase %0d: block lock on lanes %b only", trial, seen));
+    end
+    $display("phases: block lock seen at least %0d cycles inside its bound over 33 restarts", closest);
+  endtask
+
+  // Core reset in every core cycle of a count read and of a count clear,
+  // then core and APB resets in every cycle of a relock and of a bonding
+  // request on port 1 while it is idle, each core reset followed by a
+  // transfer presented as it ends
   task automatic run_reset_phases();
     logic [31:0] value;
     logic        error;
@@ -1187,11 +1674,13 @@ module pcs_top_tb;
     int          ended;
     start_case();
     wait_deliveries(pairing_lanes(), 3, "first lock");
-    for (int phase = 0; phase < 60; phase++) begin
+    for (int trial = 0; trial < 120; trial++) begin
+      int phase;
+      phase = trial / 2;
       @(posedge apb_clk);
       fork
         begin
-          apb_access(phase[0], ADDR_CORRECTED + 12'h8, 32'h0, 4'b1111, value, error, waits, ended);
+          apb_access(1'(trial % 2), ADDR_CORRECTED + 12'h8, 32'h0, 4'b1111, value, error, waits, ended);
           if (!ended) fail($sformatf("count access with core reset at %0d ns did not end", phase));
           if (error && value != 0) fail($sformatf("count access with PSLVERR returned %08h", value));
         end
@@ -1203,9 +1692,83 @@ module pcs_top_tb;
       apb_read(ADDR_CORRECTED + 12'hC, value, error, waits);
       if (value != 0) fail($sformatf("count read after core reset at %0d ns: %08h, PSLVERR %0d", phase, value, error));
     end
-    wait_deliveries(pairing_lanes(), 4, "after the reset sweep");
-    wait_locked("after the reset sweep");
-    check_status_locked("after the reset sweep");
+
+    // Port 1 idle from here: its PHY is silent, so after a core reset its
+    // lanes never lock again. Port 0 is requested unbonded throughout.
+    $display("phases: resets in relocks and bonding requests from edge %0d", core_edge);
+    write_register(ADDR_CONTROL, 32'h0);
+    control_bond = 0;
+    @(negedge core_clk);
+    lane_silent = 4'b1100;
+    core_reset_pulse(RESET_NS);
+    wait_status(32'h3, 32'h0, 200, "both ports unbonded");
+
+    // Core reset in every core cycle of a relock of port 1, BOND1 changing
+    // with each write. RELOCK reads 0 after the reset, BOND1 is kept and
+    // takes effect on the idle port.
+    for (int offset = -20; offset < 150; offset++) begin
+      control_bond = (offset & 1) << 1;
+      @(posedge apb_clk);
+      fork
+        begin
+          apb_write(ADDR_CONTROL, 32'(control_bond) | 32'h200, 4'b1111, error, waits);
+          if (error || waits != 0) fail($sformatf("RELOCK1 write: PSLVERR %0d, %0d wait states", error, waits));
+        end
+        begin
+          #(30.0 + real'(offset));
+          core_reset_pulse(RESET_NS);
+        end
+      join
+      present_now = 1;
+      apb_read(ADDR_CORRECTED, value, error, waits);
+      if (!error || value != 0 || waits != 0)
+        fail($sformatf("count read as a core reset %0d cycles into a relock ends: %08h, PSLVERR %0d, %0d wait states",
+                       offset, value, error, waits));
+      expect_register(ADDR_CONTROL, 32'hFFFF_FFFF, 32'(control_bond),
+                      $sformatf("core reset %0d cycles after a RELOCK1 write", offset));
+      wait_status(32'h3, 32'(control_bond), 200, $sformatf("core reset %0d cycles after a RELOCK1 write", offset));
+    end
+
+    // Core reset, then APB reset, in every core cycle of a BOND1 change
+    for (int offset = -20; offset < 40; offset++) begin
+      control_bond = ((offset & 1) ^ 1) << 1;
+      @(posedge apb_clk);
+      fork
+        apb_write(ADDR_CONTROL, 32'(control_bond), 4'b1111, error, waits);
+        begin
+          #(30.0 + real'(offset));
+          core_reset_pulse(RESET_NS);
+        end
+      join
+      expect_register(ADDR_CONTROL, 32'hFFFF_FFFF, 32'(control_bond),
+                      $sformatf("core reset %0d cycles after a BOND1 write", offset));
+      wait_status(32'h3, 32'(control_bond), 200, $sformatf("core reset %0d cycles after a BOND1 write", offset));
+    end
+    for (int offset = -20; offset < 40; offset++) begin
+      @(posedge apb_clk);
+      fork
+        apb_write(ADDR_CONTROL, 32'h2, 4'b1111, error, waits);
+        begin
+          #(30.25 + real'(offset));
+          apb_reset_pulse(RESET_NS);
+        end
+      join
+      expect_register(ADDR_CONTROL, 32'hFFFF_FFFF, 32'h0, $sformatf("APB reset %0d cycles after a BOND1 write", offset));
+      wait_status(32'h3, 32'h0, 200, $sformatf("APB reset %0d cycles after a BOND1 write", offset));
+    end
+
+    // Port 1 back on its PHY, through core resets with the case's bonding
+    @(negedge core_clk);
+    lane_silent = '0;
+    write_register(ADDR_CONTROL, 32'(bonding_case));
+    control_bond = bonding_case;
+    $display("phases: block hunts from 33 restarts from edge %0d", core_edge);
+    run_lock_phases();
+    core_reset_pulse(RESET_NS);
+    wait_deliveries(pairing_lanes(), 4, "after the reset sweeps");
+    wait_locked("after the reset sweeps");
+    check_status_locked("after the reset sweeps");
+    $display("phases: done at case cycle %0d of %0d", play_index, cycles);
   endtask
 
   // Register map, count reads and clears at moving phases, core-reset rules
@@ -1493,96 +2056,228 @@ module pcs_top_tb;
   endtask
 
   // Bonding enabled and cleared by a relock written at every core cycle of
-  // two codeword periods of each port's earlier lane. Both ports relock
-  // together. The skew-0 port must drop nothing, and the skew-20 port at
-  // most the one codeword whose partner the hold or the new lock cut off.
+  // two codeword periods of each port's earlier lane, or, with a valid
+  // pattern, at every cycle from that lane's codeword end up to its shortest
+  // codeword period. Both ports relock together. A port without skew must
+  // drop nothing, a skewed port within the largest skew at most the one
+  // codeword whose partner the hold or the new lock cut off, and a port
+  // past the largest skew every codeword while it is bonded. With a valid
+  // pattern the phases of the ports that can pair are swept, and a port
+  // past the largest skew takes the phases that come.
   localparam int PHASES = 99;
+
+  int phase_seen [2][2][PHASES];
+  int phase_count;
+  int phase_ports [2];
 
   // The release comes before RELOCK reads 0. The candidate starts within a
   // codeword period of it and ends one period later, and a drop in pairing
   // costs one more.
-  localparam int FIRST_OUT_BOUND = 3 * 50 + EAST_BOUND + LARGEST_SKEW;
+  int first_out_bound;
 
-  int phase_seen [2][2][PHASES];
-
-  function automatic int case_phase(int port, longint at_edge);
-    longint index;
-    longint origin;
-    index  = at_edge + longint'(play_index) - core_edge;
-    origin = (port == 0) ? longint'(u_check0.marker_cycle[0]) : longint'(u_check2.marker_cycle[0]);
-    return int'(((index - origin) % PHASES + PHASES) % PHASES);
+  function automatic int lane_marker_cycle(int lane, int k);
+    case (lane)
+      0: return u_check0.marker_cycle[k];
+      1: return u_check1.marker_cycle[k];
+      2: return u_check2.marker_cycle[k];
+      default: return u_check3.marker_cycle[k];
+    endcase
   endfunction
 
-  function automatic int phases_missing();
+  function automatic int lane_markers_before(int lane, int index);
+    case (lane)
+      0: return u_check0.markers_before(index);
+      1: return u_check1.markers_before(index);
+      2: return u_check2.markers_before(index);
+      default: return u_check3.markers_before(index);
+    endcase
+  endfunction
+
+  function automatic int lane_clean(int lane);
+    for (int k = 0; k < u_check0.codewords; k++) begin
+      case (lane)
+        0: if (u_check0.codeword_status(k) != 0) return 0;
+        1: if (u_check1.codeword_status(k) != 0) return 0;
+        2: if (u_check2.codeword_status(k) != 0) return 0;
+        default: if (u_check3.codeword_status(k) != 0) return 0;
+      endcase
+    end
+    return 1;
+  endfunction
+
+  // Shortest or longest time between the codeword ends of a lane
+  function automatic int marker_gap(int lane, int longest);
+    int gap;
+    int result;
+    result = longest ? 0 : cycles;
+    for (int k = 1; k < u_check0.codewords; k++) begin
+      gap = lane_marker_cycle(lane, k) - lane_marker_cycle(lane, k - 1);
+      if (longest ? gap > result : gap < result) result = gap;
+    end
+    return result;
+  endfunction
+
+  function automatic int earlier_lane(int port);
+    return (skew[2 * port] <= skew[2 * port + 1]) ? 2 * port : 2 * port + 1;
+  endfunction
+
+  // Phase of a core edge on a port, -1 past the phases swept
+  function automatic int case_phase(int port, longint at_edge);
+    longint index;
+    longint offset;
+    int     lane;
+    int     latest;
+    index = at_edge + longint'(play_index) - core_edge;
+    lane  = earlier_lane(port);
+    if (every_cycle_valid) return int'(((index - longint'(lane_marker_cycle(lane, 0))) % PHASES + PHASES) % PHASES);
+    latest = lane_markers_before(lane, int'(index) + 1) - 1;
+    if (latest < 0) return -1;
+    offset = index - longint'(lane_marker_cycle(lane, latest));
+    return (offset < longint'(phase_count)) ? int'(offset) : -1;
+  endfunction
+
+  function automatic int phase_done(int bonded, int port, longint at_edge);
+    int phase;
+    phase = case_phase(port, at_edge);
+    return (phase < 0 || !phase_ports[port]) ? 1 : phase_seen[bonded][port][phase];
+  endfunction
+
+  function automatic int direction_missing(int bonded);
     int missing;
     missing = 0;
-    for (int bond = 0; bond < 2; bond++)
-      for (int port = 0; port < 2; port++)
-        for (int phase = 0; phase < PHASES; phase++) if (!phase_seen[bond][port][phase]) missing++;
+    for (int port = 0; port < 2; port++)
+      if (phase_ports[port])
+        for (int phase = 0; phase < phase_count; phase++) if (!phase_seen[bonded][port][phase]) missing++;
     return missing;
   endfunction
 
-  // Until an APB edge from which a CONTROL write ends on a phase of port 0
-  // not yet covered
+  function automatic int phases_missing();
+    return direction_missing(0) + direction_missing(1);
+  endfunction
+
+  // Until an APB edge from which a CONTROL write ends on a phase of either
+  // port not yet covered, if any is left in that direction. With a valid
+  // pattern a given phase falls on the APB edges about once in ten codeword
+  // periods, so the wait is longer.
   task automatic wait_for_phase(int bonded);
     int     write_cycles;
     longint limit;
+    if (direction_missing(bonded) == 0) return;
     write_cycles = 3 * int'(APB_PERIOD_NS / period_ns);
-    limit        = core_edge + 20 * PHASES;
+    limit        = core_edge + (every_cycle_valid ? 20 * PHASES : 100 * phase_count);
     do @(posedge apb_clk);
-    while (phase_seen[bonded][0][case_phase(0, core_edge + write_cycles)] && core_edge < limit);
+    while (phase_done(bonded, 0, core_edge + write_cycles) && phase_done(bonded, 1, core_edge + write_cycles) &&
+           core_edge < limit);
   endtask
 
   task automatic run_bond_phases();
     logic [31:0] count_before [2];
     logic [31:0] count_after [2];
+    logic [31:0] skew_bits;
     int          bonded;
     int          trial;
-    int          drops [2];
+    int          drops [2][2];
+    int          clean [4];
+    int          longest_gap;
+    int          beyond;
     longint      longest_first_out;
+    phase_count = PHASES;
+    longest_gap = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      clean[lane] = lane_clean(lane);
+      if (marker_gap(lane, 1) > longest_gap) longest_gap = marker_gap(lane, 1);
+    end
+    for (int port = 0; port < 2; port++)
+      phase_ports[port] = (every_cycle_valid || port_skew[port] <= LARGEST_SKEW ||
+                           port_skew[port ^ 1] > LARGEST_SKEW) ? 1 : 0;
+    if (!every_cycle_valid)
+      for (int port = 0; port < 2; port++)
+        if (phase_ports[port] && marker_gap(earlier_lane(port), 0) < phase_count)
+          phase_count = marker_gap(earlier_lane(port), 0);
+    first_out_bound = 3 * longest_gap + EAST_BOUND + LARGEST_SKEW;
+    beyond = (port_skew[0] > LARGEST_SKEW || port_skew[1] > LARGEST_SKEW) ? 1 : 0;
     for (int bond = 0; bond < 2; bond++)
       for (int port = 0; port < 2; port++)
         for (int phase = 0; phase < PHASES; phase++) phase_seen[bond][port][phase] = 0;
     relock_at_quiet(3, 0, "both ports unbonded for the phase sweep");
     check_status_locked("both ports unbonded for the phase sweep");
     for (int port = 0; port < 2; port++) read_deskew(port, count_before[port]);
-    $display("phase sweep from case cycle %0d", play_index);
-    drops = '{0, 0};
+    $display("phase sweep from case cycle %0d over %0d phases, first codeword bound %0d cycles", play_index, phase_count,
+             first_out_bound);
+    drops = '{'{0, 0}, '{0, 0}};
     longest_first_out = 0;
     trial = 0;
-    while (phases_missing() != 0 && play_index + 2000 < cycles) begin
+    while (phases_missing() != 0 && play_index + 4000 < cycles) begin
       bonded = (trial % 2 == 0) ? 1 : 0;
       wait_for_phase(bonded);
       relock_at_quiet(3, bonded ? 3 : 0, $sformatf("phase trial %0d", trial));
-      for (int port = 0; port < 2; port++) phase_seen[bonded][port][case_phase(port, relock_write_edge)] = 1;
+      for (int port = 0; port < 2; port++)
+        if (case_phase(port, relock_write_edge) >= 0) phase_seen[bonded][port][case_phase(port, relock_write_edge)] = 1;
 
-      // Port 1 has no errors, so each lane locks on its first candidate
-      // after the release and at most one codeword is dropped in pairing
-      for (int lane = 2; lane < 4; lane++) begin
-        if (first_out_edge[lane] < 0 || first_out_edge[lane] - relock_done_edge > longint'(FIRST_OUT_BOUND))
+      // A lane without errors locks on its first candidate after the
+      // release, and at most one codeword is dropped in pairing
+      for (int lane = 0; lane < 4; lane++) begin
+        if (!clean[lane] || drops_allowed[lane]) continue;
+        if (first_out_edge[lane] < 0 || first_out_edge[lane] - relock_done_edge > longint'(first_out_bound))
           fail($sformatf("phase trial %0d: lane %0d first codeword %0d cycles after the relock, bound %0d", trial, lane,
-                         first_out_edge[lane] - relock_done_edge, FIRST_OUT_BOUND));
+                         first_out_edge[lane] - relock_done_edge, first_out_bound));
         if (first_out_edge[lane] - relock_done_edge > longest_first_out) longest_first_out = first_out_edge[lane] - relock_done_edge;
       end
+
+      // Past the largest skew the first two drops set the skew status
+      skew_bits = '0;
+      for (int port = 0; port < 2; port++) if (bonded && port_skew[port] > LARGEST_SKEW) skew_bits |= 32'(1 << (2 + port));
+      if (skew_bits != 0) wait_status(32'hC, skew_bits, 8 * longest_gap, $sformatf("phase trial %0d, skew status", trial));
       check_status_locked($sformatf("phase trial %0d", trial));
-      for (int port = 0; port < 2; port++) read_deskew(port, count_after[port]);
-      if (count_after[0] != count_before[0])
-        fail($sformatf("phase trial %0d: port 0 without skew counted %0d deskew errors", trial, count_after[0] - count_before[0]));
-      if (count_after[1] - count_before[1] > 1)
-        fail($sformatf("phase trial %0d: port 1 counted %0d deskew errors in one relock", trial, count_after[1] - count_before[1]));
-      if (count_after[1] != count_before[1]) drops[bonded]++;
+      for (int port = 0; port < 2; port++) begin
+        read_deskew(port, count_after[port]);
+        if (port_skew[port] > LARGEST_SKEW) continue;
+        if (int'(count_after[port] - count_before[port]) > ((port_skew[port] == 0) ? 0 : 1))
+          fail($sformatf("phase trial %0d: port %0d skew %0d counted %0d deskew errors in one relock", trial, port,
+                         port_skew[port], count_after[port] - count_before[port]));
+        if (count_after[port] != count_before[port]) drops[port][bonded]++;
+      end
+
+      // Drops in steady traffic when a port cannot pair, after one relock
+      // in four of each direction
       count_before = count_after;
+      if (beyond && trial % 8 < 2) begin
+        if (bonded) begin
+          check_deskew_steady(200, $sformatf("phase trial %0d", trial));
+          for (int port = 0; port < 2; port++) read_deskew(port, count_before[port]);
+        end else begin
+          wait_cycles(200);
+          for (int port = 0; port < 2; port++) begin
+            read_deskew(port, count_before[port]);
+            if (count_before[port] != count_after[port])
+              fail($sformatf("phase trial %0d: port %0d unbonded counted %0d deskew errors", trial, port,
+                             count_before[port] - count_after[port]));
+          end
+        end
+      end
       trial++;
     end
     if (phases_missing() != 0)
       fail($sformatf("phase sweep: %0d port, direction and phase triples not reached in %0d relocks", phases_missing(), trial));
-    $display("phase sweep: %0d relocks up to case cycle %0d, every phase of both ports in both directions", trial, play_index);
-    $display("phase sweep: port 1 dropped one codeword in %0d relocks to unbonded and %0d to bonded", drops[0], drops[1]);
-    $display("phase sweep: port 1 first codeword at most %0d cycles after RELOCK read 0", longest_first_out);
+    $display("phase sweep: %0d relocks up to case cycle %0d, every phase of ports %b in both directions", trial, play_index,
+             {phase_ports[1][0], phase_ports[0][0]});
+    for (int port = 0; port < 2; port++)
+      if (port_skew[port] <= LARGEST_SKEW)
+        $display("phase sweep: port %0d skew %0d dropped one codeword in %0d relocks to unbonded and %0d to bonded", port,
+                 port_skew[port], drops[port][0], drops[port][1]);
+    $display("phase sweep: first codeword at most %0d cycles after RELOCK read 0", longest_first_out);
   endtask
 
   task automatic run_relock();
     run_relock_events();
+    run_bond_phases();
+  endtask
+
+  // Relock phase sweep of a case from its first lock
+  task automatic run_phase_sweep();
+    start_case();
+    wait_deliveries(pairing_lanes(), 3, "first lock");
+    wait_locked("first lock");
     run_bond_phases();
   endtask
 
@@ -1645,75 +2340,91 @@ module pcs_top_tb;
       valid_words[lane] = 0;
     end
 
-    if (!$value$plusargs("case=%s", case_name)) begin
+    if (!$value$plusargs("case=%s", case_list)) begin
       $display("BENCH FAIL: no +case given");
       $finish;
     end
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("test=%s", test_list)) test_list = "workload";
+    split_list(case_list, case_names);
+    split_list(test_list, test_names);
 
-    lane_load(0, case_name);
-    lanes_used = lane_loaded(0) ? int'(u_check0.meta[3]) : 0;
-    for (int lane = 1; lane < lanes_used; lane++) lane_load(lane, case_name);
-    if (lanes_used != 4) fail($sformatf("case %s drives %0d lanes, the top needs 4", case_name, lanes_used));
-    for (int lane = 0; lane < lanes_used; lane++) if (!lane_loaded(lane)) lanes_used = 0;
+    // Cases of one run in turn, each from a reset, each test with its case
+    // and the last test with any further cases
+    for (int number = 0; number < case_names.size(); number++) begin
+      case_name = case_names[number];
+      test_name = test_names[(number < test_names.size()) ? number : test_names.size() - 1];
+      if (number > 0) next_case();
+      lane_load(0, case_name);
+      lanes_used = lane_loaded(0) ? int'(u_check0.meta[3]) : 0;
+      for (int lane = 1; lane < lanes_used; lane++) lane_load(lane, case_name);
+      if (lanes_used != 4) fail($sformatf("case %s drives %0d lanes, the top needs 4", case_name, lanes_used));
+      for (int lane = 0; lane < lanes_used; lane++) if (!lane_loaded(lane)) lanes_used = 0;
 
-    if (lanes_used == 4) begin
-      cycles       = u_check0.cycles;
-      bonding_case = int'(u_check0.meta[4]) & 3;
-      for (int lane = 0; lane < 4; lane++) skew[lane] = int'(u_check0.meta[5 + lane]);
-      for (int port = 0; port < 2; port++)
-        port_skew[port] = (skew[2 * port + 1] > skew[2 * port]) ? skew[2 * port + 1] - skew[2 * port]
-                                                                : skew[2 * port] - skew[2 * port + 1];
-
-      case (test_name)
-        "latency": run_latency();
-        "bond":    run_bond();
-        "toggle":  run_toggle();
-        "resets":  run_resets();
-        "phases":  run_reset_phases();
-        "apb":     run_apb();
-        "sweep":   run_sweep();
-        "relock":  run_relock();
-        default:   run_workload();
-      endcase
-
-      // Rest of the case, then an idle link
-      while (play_index < cycles) @(posedge core_clk);
-      playing = 0;
-      wait_cycles(DRAIN_CYCLES);
-      check_status_locked("end of case");
-      check_counts_final();
-      for (int lane = 0; lane < 4; lane++) begin
-        if (drops_allowed[lane] && delivered_count[lane] != 0)
-          fail($sformatf("lane %0d delivered %0d codewords with a skew its port cannot remove", lane, delivered_count[lane]));
-        if (!drops_allowed[lane] && delivered_count[lane] == 0) fail($sformatf("lane %0d delivered nothing", lane));
-      end
-
-      // Figures
-      worst  = '{0, 0};
-      seen   = '{0, 0};
-      lowest = 1.0e9;
-      lost   = 0;
-      for (int lane = 0; lane < 4; lane++) begin
-        if (!bond_effective[lane / 2]) begin
-          seen[lane_mode(lane)] = 1;
-          if (lane_latency(lane) > worst[lane_mode(lane)]) worst[lane_mode(lane)] = lane_latency(lane);
+      if (lanes_used == 4) begin
+        cycles       = u_check0.cycles;
+        bonding_case = int'(u_check0.meta[4]) & 3;
+        for (int lane = 0; lane < 4; lane++) skew[lane] = int'(u_check0.meta[5 + lane]);
+        for (int port = 0; port < 2; port++)
+          port_skew[port] = (skew[2 * port + 1] > skew[2 * port]) ? skew[2 * port + 1] - skew[2 * port]
+                                                                  : skew[2 * port] - skew[2 * port + 1];
+        every_cycle_valid = (u_check0.meta[14] == 0) ? 1 : 0;
+        for (int lane = 0; lane < 4; lane++) begin
+          case_delivered[lane] = delivered_count[lane];
+          case_unlisted[lane]  = lane_unlisted(lane);
         end
-        rate = (last_valid[lane] > first_valid[lane])
-             ? real'(valid_words[lane]) * 32.0 / (real'(last_valid[lane] - first_valid[lane] + 1) * period_ns) : 0.0;
-        if (rate < lowest) lowest = rate;
-        lost += lane_lost(lane);
-        $display("lane %0d: %0d codewords out, worst latency %0d cycles, input %0.3f Gb/s, %0d words lost",
-                 lane, delivered_count[lane], lane_latency(lane), rate, lane_lost(lane));
-      end
-      if ($test$plusargs("figures")) begin
-        if (seen[0]) $display("FIGURE east_latency_tbt3_cycles %0d", worst[0]);
-        if (seen[1]) $display("FIGURE east_latency_usb4_cycles %0d", worst[1]);
-      end
-      if (test_name == "workload") begin
-        $display("FIGURE sustained_gbps %0.3f", lowest);
-        $display("FIGURE lost_words %0d", lost);
-        if (lost != 0) fail($sformatf("%0d words lost", lost));
+        $display("case %s, test %s", case_name, test_name);
+
+        case (test_name)
+          "latency": run_latency();
+          "bond":    run_bond();
+          "toggle":  run_toggle();
+          "resets":  run_resets();
+          "phases":  run_reset_phases();
+          "apb":     run_apb();
+          "sweep":   run_sweep();
+          "relock":  run_relock();
+          "bond_phases": run_phase_sweep();
+          default:   run_workload();
+        endcase
+
+        // Rest of the case, then an idle link. The pairing monitor fails
+        // any codeword that leaves a port past the largest skew.
+        while (play_index < cycles) @(posedge core_clk);
+        playing = 0;
+        wait_cycles(DRAIN_CYCLES);
+        check_status_locked("end of case");
+        check_counts_final();
+        for (int lane = 0; lane < 4; lane++) begin
+          if (!drops_allowed[lane] && delivered_count[lane] == case_delivered[lane])
+            fail($sformatf("lane %0d delivered nothing", lane));
+        end
+
+        // Figures
+        worst  = '{0, 0};
+        seen   = '{0, 0};
+        lowest = 1.0e9;
+        lost   = 0;
+        for (int lane = 0; lane < 4; lane++) begin
+          if (!bond_effective[lane / 2]) begin
+            seen[lane_mode(lane)] = 1;
+            if (lane_latency(lane) > worst[lane_mode(lane)]) worst[lane_mode(lane)] = lane_latency(lane);
+          end
+          rate = (last_valid[lane] > first_valid[lane])
+               ? real'(valid_words[lane]) * 32.0 / (real'(last_valid[lane] - first_valid[lane] + 1) * period_ns) : 0.0;
+          if (rate < lowest) lowest = rate;
+          lost += lane_lost(lane);
+          $display("lane %0d: %0d codewords out, worst latency %0d cycles, input %0.3f Gb/s, %0d words lost",
+                   lane, delivered_count[lane] - case_delivered[lane], lane_latency(lane), rate, lane_lost(lane));
+        end
+        if ($test$plusargs("figures")) begin
+          if (seen[0]) $display("FIGURE east_latency_tbt3_cycles %0d", worst[0]);
+          if (seen[1]) $display("FIGURE east_latency_usb4_cycles %0d", worst[1]);
+        end
+        if (test_name == "workload") begin
+          $display("FIGURE sustained_gbps %0.3f", lowest);
+          $display("FIGURE lost_words %0d", lost);
+          if (lost != 0) fail($sformatf("%0d words lost", lost));
+        end
       end
     end
 
