@@ -32,11 +32,11 @@ TOP_ROUTE_COMMON := flow/pcs_top/settings.tcl flow/pcs_top/corners.tcl flow/comm
 # ============================================================================
 # As for placement, a stage runs again only when the content of one of its
 # inputs changes, the lane's views included.
-# $(1) stage, $(2) script and its own sources, $(3) inputs
+# $(1) stage, $(2) script and its own sources, $(3) inputs, $(4) environment
 define top_stage
 $(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).inputs
 	@echo "route: pcs_top $(1)"
-	@LEVEL=pcs_top THREADS=$(TOP_THREADS) FLOW_HOME=$(FLOW_HOME) $(TOP_ROUTE_ENV) \
+	@LEVEL=pcs_top THREADS=$(TOP_THREADS) FLOW_HOME=$(FLOW_HOME) $(TOP_ROUTE_ENV) $(4) \
 	  $(OPENROAD) -no_init -exit $(firstword $(2)) > $(TOP_DIR)/$(1).log 2>&1 \
 	  || { tail -30 $(TOP_DIR)/$(1).log; exit 1; }
 	@grep -E '^(views|cts|grt|route|finish):' $(TOP_DIR)/$(1).log || true
@@ -50,7 +50,20 @@ endef
 $(eval $(call top_stage,7_cts,flow/pcs_top/cts.tcl,$(TOP_DIR)/6_place.odb $(TOP_ROUTE_SDC)))
 $(eval $(call top_stage,8_global_route,flow/pcs_top/global_route.tcl flow/pcs_top/trunk.tcl,$(TOP_DIR)/7_cts.odb $(TOP_ROUTE_SDC)))
 $(eval $(call top_stage,9_detail_route,flow/pcs_top/detail_route.tcl flow/pcs_top/trunk.tcl,$(TOP_DIR)/8_global_route.odb $(TOP_ROUTE_SDC)))
-$(eval $(call top_stage,final,flow/pcs_top/finish.tcl,$(TOP_DIR)/9_detail_route.odb $(TOP_ROUTE_SDC)))
+# The lane's trunk ECO on the top's trunk layers, in two rounds. Each round
+# reroutes only the trunk nets that still run low, checks the result with a
+# full pass, and routes the nets of any violations left afresh. The second
+# round also clears the other nets beside the low segments, on the trunk
+# layers, and the clean-up routes them again.
+TOP_TRUNK_ROUTE := flow/common/trunk_route.tcl flow/pcs_top/trunk.tcl
+TOP_TRUNK_CHECK := flow/common/trunk_check.tcl
+$(eval $(call top_stage,9_1_trunk_route,$(TOP_TRUNK_ROUTE),$(TOP_DIR)/9_detail_route.odb $(TOP_ROUTE_SDC),TRUNK_REPAIR=1 INPUT_DB=$(TOP_DIR)/9_detail_route.odb OUTPUT_DB=$(TOP_DIR)/9_1_trunk_route.odb))
+$(eval $(call top_stage,9_2_trunk_check,$(TOP_TRUNK_CHECK),$(TOP_DIR)/9_1_trunk_route.odb $(TOP_ROUTE_SDC),INPUT_DB=$(TOP_DIR)/9_1_trunk_route.odb OUTPUT_DB=$(TOP_DIR)/9_2_trunk_check.odb))
+$(eval $(call top_stage,9_3_trunk_clean,$(TOP_TRUNK_CHECK),$(TOP_DIR)/9_2_trunk_check.odb $(TOP_ROUTE_SDC),CLEAN_REPORT=$(TOP_DIR)/reports/9_2_trunk_check_drc.rpt INPUT_DB=$(TOP_DIR)/9_2_trunk_check.odb OUTPUT_DB=$(TOP_DIR)/9_3_trunk_clean.odb))
+$(eval $(call top_stage,9_4_trunk_route,$(TOP_TRUNK_ROUTE),$(TOP_DIR)/9_3_trunk_clean.odb $(TOP_ROUTE_SDC),TRUNK_REPAIR=1 TRUNK_CLEAR=1 INPUT_DB=$(TOP_DIR)/9_3_trunk_clean.odb OUTPUT_DB=$(TOP_DIR)/9_4_trunk_route.odb))
+$(eval $(call top_stage,9_5_trunk_check,$(TOP_TRUNK_CHECK),$(TOP_DIR)/9_4_trunk_route.odb $(TOP_ROUTE_SDC),INPUT_DB=$(TOP_DIR)/9_4_trunk_route.odb OUTPUT_DB=$(TOP_DIR)/9_5_trunk_check.odb))
+$(eval $(call top_stage,9_6_trunk_clean,$(TOP_TRUNK_CHECK),$(TOP_DIR)/9_5_trunk_check.odb $(TOP_ROUTE_SDC),CLEAN_REPORT=$(TOP_DIR)/reports/9_5_trunk_check_drc.rpt INPUT_DB=$(TOP_DIR)/9_5_trunk_check.odb OUTPUT_DB=$(TOP_DIR)/9_6_trunk_clean.odb))
+$(eval $(call top_stage,final,flow/pcs_top/finish.tcl,$(TOP_DIR)/9_6_trunk_clean.odb $(TOP_ROUTE_SDC)))
 
 # ============================================================================
 # GDS

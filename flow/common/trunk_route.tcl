@@ -2,16 +2,27 @@
 # trunk_route.tcl : clock trunk rerouted on the trunk layers
 # ----------------------------------------------------------------------------
 
-source flow/$::env(LEVEL)/settings.tcl
-set thread_count $::env(THREADS)
-source flow/common/backend.tcl
+# The top reads the partition's view per corner, and finds its trunk by the
+# rule script's reading, which follows every clock port.
+if {$::env(LEVEL) eq "pcs_top"} {
+  source flow/pcs_top/corners.tcl
+  source flow/pcs_top/trunk.tcl
+} else {
+  source flow/$::env(LEVEL)/settings.tcl
+  set thread_count $::env(THREADS)
+  source flow/common/backend.tcl
+}
 read_db $::env(INPUT_DB)
 
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
 set dbu   [$block getDbUnitsPerMicron]
 
-set trunk_nets  [clock_trunk_nets core_clk]
+if {$::env(LEVEL) eq "pcs_top"} {
+  set trunk_nets [find_trunk_nets]
+} else {
+  set trunk_nets [clock_trunk_nets core_clk]
+}
 set trunk_layer [lindex [split $clock_trunk_layers -] 0]
 set trunk_level [[$tech findLayer $trunk_layer] getRoutingLevel]
 
@@ -118,6 +129,9 @@ puts [format "route: %.3f um below %s on %d of %d trunk nets" \
 # nets on the trunk layers within two tracks of each low segment are removed
 # as well, so the trunk can take their tracks.
 set cleared {}
+if {[info exists ::env(TRUNK_CLEAR)]} {
+  set trunk_clear_nets $::env(TRUNK_CLEAR)
+}
 if {[info exists ::env(TRUNK_REPAIR)]} {
   if {[llength $low_nets] == 0} {
     puts "route: no trunk net to repair"
@@ -182,11 +196,11 @@ if {[info exists ::env(TRUNK_REPAIR)]} {
   foreach net $cleared {
     if {$net in $all_trunk} {
       lappend trunk_nets $net
-    } else {
+    } elseif {$trunk_clear_nets} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "route: [llength $cleared] nets cleared on $clock_trunk_layers around [llength $low_boxes] low segments"
+  puts "route: [llength $cleared] nets on $clock_trunk_layers around [llength $low_boxes] low segments, signal nets cleared: $trunk_clear_nets"
 }
 puts "route: [llength $trunk_nets] trunk nets"
 
@@ -194,9 +208,9 @@ puts "route: [llength $trunk_nets] trunk nets"
 # Trunk guides
 # ============================================================================
 # A planar guide below the trunk layers would hold the detailed router there,
-# so each gets a copy two levels up, on the layer of the same direction. The
-# original stays, since removing it can leave a pin's guides unconnected
-# (DRT-0218).
+# so each gets a copy on the first trunk layer of the same direction, an even
+# number of levels up. The original stays, since removing it can leave a
+# pin's guides unconnected (DRT-0218).
 set lifted 0
 foreach net $trunk_nets {
   foreach guide [$net getGuides] {
@@ -205,7 +219,10 @@ foreach net $trunk_nets {
     if {$level >= $trunk_level || [$guide getViaLayer] ne $layer} {
       continue
     }
-    set upper [$tech findRoutingLayer [expr {$level + 2}]]
+    while {$level < $trunk_level} {
+      incr level 2
+    }
+    set upper [$tech findRoutingLayer $level]
     odb::dbGuide_create $net $upper $upper [$guide getBox] [$guide isCongested]
     incr lifted
   }
@@ -215,13 +232,18 @@ puts "route: $lifted trunk guides copied above $trunk_layer"
 # ============================================================================
 # Low-layer obstructions
 # ============================================================================
-# M2 and M3 are blocked everywhere except around the trunk pins, so the trunk
-# reaches its M1 pins there and stays on the trunk layers elsewhere. The open
-# windows stay inside the 0.5 um that the rule counts as pin access.
+# Every layer from M2 up to the trunk layers is blocked except around the
+# pins of the nets routed in this pass, so the trunk reaches its pins there
+# and stays on the trunk layers elsewhere. The open windows stay inside the
+# 0.5 um that the rule counts as pin access.
 set window_um 0.45
 set window [expr {round($window_um * $dbu)}]
 set windows {}
-foreach net $trunk_nets {
+set routed_nets $trunk_nets
+if {$trunk_clear_nets} {
+  set routed_nets [lsort -unique [concat $trunk_nets $cleared]]
+}
+foreach net $routed_nets {
   foreach pin [concat [$net getITerms] [$net getBTerms]] {
     set box [$pin getBBox]
     lappend windows [list [expr {[$box xMin] - $window}] [expr {[$box yMin] - $window}] \
@@ -260,8 +282,8 @@ for {set i 1} {$i < [llength $edges]} {incr i} {
 }
 
 set obstructions {}
-foreach name {M2 M3} {
-  set layer [$tech findLayer $name]
+for {set level 2} {$level < $trunk_level} {incr level} {
+  set layer [$tech findRoutingLayer $level]
   foreach box $blocked {
     lappend obstructions [odb::dbObstruction_create $block $layer {*}$box]
   }

@@ -41,6 +41,7 @@ set sram_pins_face     center
 set signal_layers      M2-M5
 set clock_layers       M4-M5
 set clock_trunk_layers M4-M5
+set trunk_clear_nets     1
 set top_routing_layer  M5
 
 # ============================================================================

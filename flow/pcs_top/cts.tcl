@@ -494,11 +494,183 @@ repair_timing -setup -setup_margin $setup_margin_cts -repair_tns 100
 report_stage "cts: setup again"
 
 # ============================================================================
-# Detailed placement
+# Trunk cells clear of the straps
 # ============================================================================
+# A trunk pin under an M6 strap pair, or beside an M5 strap and its row vias,
+# has no straight via stack to the trunk layers, and the router jogs on the
+# layers below for more than the rule's pin access. Each trunk cell with such
+# a pin is moved to the nearest site where every trunk pin is clear, and held
+# there while the other cells are legalized again. Sites are searched from
+# the legalized placement.
 source flow/common/padding.tcl
 detailed_placement
+source flow/pcs_top/trunk.tcl
+set strap_clearance [expr {round(0.2 * $dbu)}]
+set bucket          $dbu
+set strap_buckets   [dict create]
+foreach supply {VDD VSS} {
+  foreach swire [[$block findNet $supply] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ni {M5 M6}} {
+        continue
+      }
+      set shape [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      for {set key [expr {[$box yMin] / $bucket}]} {$key <= [$box yMax] / $bucket} {incr key} {
+        dict lappend strap_buckets $key $shape
+      }
+    }
+  }
+}
+
+proc pin_blocked {box} {
+  global strap_clearance bucket strap_buckets
+  set x0 [expr {[$box xMin] - $strap_clearance}]
+  set y0 [expr {[$box yMin] - $strap_clearance}]
+  set x1 [expr {[$box xMax] + $strap_clearance}]
+  set y1 [expr {[$box yMax] + $strap_clearance}]
+  for {set key [expr {$y0 / $bucket}]} {$key <= $y1 / $bucket} {incr key} {
+    if {![dict exists $strap_buckets $key]} {
+      continue
+    }
+    foreach shape [dict get $strap_buckets $key] {
+      lassign $shape sx0 sy0 sx1 sy1
+      if {$sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set trunk_nets [find_trunk_nets]
+set trunk_pins [dict create]
+foreach net $trunk_nets {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock]} {
+      dict lappend trunk_pins $inst $iterm
+    }
+  }
+}
+proc cell_blocked {inst} {
+  foreach iterm [dict get $::trunk_pins $inst] {
+    if {[pin_blocked [$iterm getBBox]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Candidate sites lie in a row of the same orientation and away from fixed
+# cells, blockages and cells already held.
+set rows_at [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend rows_at [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+set keep_outs [dict create]
+proc add_keep_out {x0 y0 x1 y1} {
+  for {set key [expr {$y0 / $::bucket}]} {$key <= $y1 / $::bucket} {incr key} {
+    dict lappend ::keep_outs $key [list $x0 $y0 $x1 $y1]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  add_keep_out [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER} || [[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    add_keep_out [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+proc row_orient {x y width} {
+  if {[dict exists $::rows_at $y]} {
+    foreach row [dict get $::rows_at $y] {
+      lassign $row rx0 rx1 orient
+      if {$x >= $rx0 && $x + $width <= $rx1} {
+        return $orient
+      }
+    }
+  }
+  return ""
+}
+proc site_free {x y width height} {
+  for {set key [expr {$y / $::bucket}]} {$key <= ($y + $height) / $::bucket} {incr key} {
+    if {![dict exists $::keep_outs $key]} {
+      continue
+    }
+    foreach box [dict get $::keep_outs $key] {
+      lassign $box kx0 ky0 kx1 ky1
+      if {$kx0 < $x + $width && $kx1 > $x && $ky0 < $y + $height && $ky1 > $y} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+set site_width [[lindex [$block getRows] 0] getSpacing]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set held    {}
+set blocked 0
+foreach inst [dict keys $trunk_pins] {
+  if {![cell_blocked $inst]} {
+    continue
+  }
+  incr blocked
+  lassign [$inst getLocation] x y
+  set width  [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set orient [$inst getOrient]
+  set best {}
+  foreach dy {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
+    foreach dx {0 1 -1 2 -2 3 -3 4 -4 6 -6 8 -8 10 -10} {
+      set cx [expr {$x + $dx * $site_width}]
+      set cy [expr {$y + $dy * $row_height}]
+      set cost [expr {abs($dx * $site_width) + abs($dy * $row_height)}]
+      if {[llength $best] > 0 && $cost >= [lindex $best 0]} {
+        continue
+      }
+      set row_orient [row_orient $cx $cy $width]
+      if {$row_orient eq "" || ![site_free $cx $cy $width $height]} {
+        continue
+      }
+      $inst setOrient $row_orient
+      $inst setLocation $cx $cy
+      if {![cell_blocked $inst]} {
+        set best [list $cost $cx $cy $row_orient]
+      }
+      $inst setOrient $orient
+      $inst setLocation $x $y
+    }
+  }
+  if {[llength $best] == 0} {
+    puts "cts: no clear site near [$inst getName]"
+    continue
+  }
+  lassign $best cost cx cy row_orient
+  $inst setOrient $row_orient
+  $inst setLocation $cx $cy
+  $inst setPlacementStatus FIRM
+  lappend held $inst
+  add_keep_out $cx $cy [expr {$cx + $width}] [expr {$cy + $height}]
+}
+puts "cts: [llength $held] of $blocked trunk cells with a pin under a strap moved clear, [dict size $trunk_pins] trunk cells"
+
+# ============================================================================
+# Detailed placement
+# ============================================================================
+detailed_placement
 optimize_mirroring
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+set still_blocked 0
+foreach inst [dict keys $trunk_pins] {
+  incr still_blocked [cell_blocked $inst]
+}
+puts "cts: $still_blocked trunk cells with a pin under a strap after legalization"
 check_placement -verbose
 estimate_parasitics -placement
 report_stage "cts: repaired"

@@ -3,12 +3,12 @@
 # ----------------------------------------------------------------------------
 
 source flow/pcs_top/corners.tcl
-read_db $build_dir/9_detail_route.odb
+read_db $build_dir/9_6_trunk_clean.odb
 
 set ::clock_tree_built 1
 read_functional_view
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/9_detail_route.spef
+  read_spef -corner $corner $build_dir/9_6_trunk_clean.spef
 }
 report_stage "finish: routed"
 

@@ -183,13 +183,25 @@ puts "floorplan: $reserved of $track_index $reserved_layer tracks reserved"
 # Pins
 # ============================================================================
 # Each lane's PHY pins face its partition's west pins. Its output pins are
-# centred on the partition at the east edge. Everything else is on the south.
+# centred on the partition at the east edge, in a span of four pin-layer
+# pitches a pin, since pins stand two tracks apart. The west span is grown by
+# 1 um at each end for the same reason. Everything else is on the south.
 set regions {west left east right south bottom north top}
+set phy_y1 {}
+set phy_y2 {}
+foreach mterm [[[lindex $lanes 0] getMaster] getMTerms] {
+  if {[string match phy_* [$mterm getName]]} {
+    set box [$mterm getBBox]
+    set phy_y1 [expr {$phy_y1 eq "" ? [$box yMin] : min($phy_y1, [$box yMin])}]
+    set phy_y2 [expr {$phy_y2 eq "" ? [$box yMax] : max($phy_y2, [$box yMax])}]
+  }
+}
+set side_pitch [[$tech findLayer $pin_layer_side] getPitch]
 set index 0
 foreach lane $lanes {
   set box [$lane getBBox]
-  set y1  [expr {[$box yMin] / double($dbu)}]
-  set y2  [expr {[$box yMax] / double($dbu)}]
+  set west_y1 [expr {([$box yMin] + $phy_y1) / double($dbu) - 1.0}]
+  set west_y2 [expr {([$box yMin] + $phy_y2) / double($dbu) + 1.0}]
   set west_ports {}
   set east_ports {}
   for {set bit [expr {32 * $index}]} {$bit < 32 * ($index + 1)} {incr bit} {
@@ -201,8 +213,14 @@ foreach lane $lanes {
   for {set bit [expr {3 * $index}]} {$bit < 3 * ($index + 1)} {incr bit} {
     lappend east_ports "lane_type\[$bit\]"
   }
-  set_io_pin_constraint -pin_names $west_ports -region left:$y1-$y2 -group -order
-  set_io_pin_constraint -pin_names $east_ports -region right:$y1-$y2 -group -order
+  set centre  [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set half    [expr {2 * [llength $east_ports] * $side_pitch / double($dbu)}]
+  set east_y1 [expr {$centre - $half}]
+  set east_y2 [expr {$centre + $half}]
+  set_io_pin_constraint -pin_names $west_ports -region left:$west_y1-$west_y2 -group -order
+  set_io_pin_constraint -pin_names $east_ports -region right:$east_y1-$east_y2 -group -order
+  puts [format "floorplan: lane %d west pins in %.3f to %.3f um, east pins in %.3f to %.3f um" \
+    $index $west_y1 $west_y2 $east_y1 $east_y2]
   incr index
 }
 

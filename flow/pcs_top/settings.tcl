@@ -48,6 +48,9 @@ set sram_pins_face     west
 set signal_layers      M2-M7
 set clock_layers       M6-M7
 set clock_trunk_layers M6-M7
+# Signal nets cleared for a trunk repair must reroute on M6 and M7 alone at
+# the top, so the first round of the trunk ECO reroutes only the trunk.
+set trunk_clear_nets     0
 set top_routing_layer  M7
 # Every fifth M7 track stays free for the chip's own routing.
 set reserved_layer     M7
