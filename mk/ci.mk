@@ -20,7 +20,9 @@ ci-model: model-test vectors-check unit-decoder check-reset-x
 # ============================================================================
 # Benches and mutants at both levels
 # ============================================================================
-ci-function: ci-function-lane ci-function-top
+# The two levels run side by side, on CI_CORES each.
+ci-function:
+	$(MAKE) -j 2 ci-function-lane ci-function-top
 
 ci-function-lane:
 	$(SIGNOFF) run signoff/pcs_lane.toml --only $(FUNCTION) -j $(CI_CORES) --out $(CI_DIR)/pcs_lane_function

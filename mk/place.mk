@@ -61,6 +61,10 @@ $(LANE_ABSTRACT): $(LANE_DIR)/6_place.odb flow/pcs_lane/abstract.tcl
 	@LEVEL=pcs_lane DATABASE=$< SDC=$(LANE_SDC) $(OPENROAD) -no_init -exit flow/pcs_lane/abstract.tcl \
 	  > $(LANE_DIR)/abstract.log 2>&1 || { tail -30 $(LANE_DIR)/abstract.log; exit 1; }
 
+# The same session writes the timing view, so an empty build folder needs
+# this rule to know where the view comes from.
+$(LANE_DIR)/abstract/pcs_lane.lib: $(LANE_ABSTRACT) ;
+
 # ============================================================================
 # pcs_top
 # ============================================================================
