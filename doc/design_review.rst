@@ -184,14 +184,18 @@ The findings are listed below.
        drop could pass while the real grid fails.
      - Serious
      - Each ``pcs_lane`` instance carries the partition's own measured power
-       under the sustained workload, including its two SRAMs at 1.5 mW each,
-       and a top analysis with an unloaded macro fails (Totanar-PCS
-       Specification, section 10).
-     - Sign-off IR check of ``pcs_top`` with the partition's power from its
-       own analysis, and the check that fails on a macro without load. The
-       top's sign-off loaded each partition with its measured 20.5 mW and read
-       4.15% on the first grid and 1.34% with the M5, M8 and M9 pitches halved
-       (run record Top Sign-off). The check on an unloaded macro was not run
+       under the sustained workload, including its two SRAMs at 1.5 mW each
+       (Totanar-PCS Specification, section 10). Loading each hardened copy
+       with its own run's power is the sign-off command's work, and the
+       project writes no check of it.
+     - Sign-off IR check of ``pcs_top``. The instance powers of the top's IR
+       run (its ``ir/VDD.tcl``, release run) load each of the four
+       ``pcs_lane`` instances with 20.467 mW, the total of the partition's
+       own sign-off run, and
+       each of the four deskew SRAMs with 7.01 mW, their Liberty power of
+       5.51 mW plus the 1.5 mW of the limits, 113.0 mW over 5,756
+       instances. The top read 4.15% on the first grid and 1.34% with the
+       M5, M8 and M9 pitches halved (run record Top Sign-off)
    * - R13
      - The first codeword after codeword lock in TBT3 is descrambled with
        whatever history the descrambler held, so its words 0 and 1 can be

@@ -56,23 +56,23 @@ group along its edge, measured from the origin (Y on the side edges, X on the
 south edge). Lane L uses ``phy_data`` bits 32L+31 to 32L, ``lane_data`` bits
 32L+31 to 32L and ``lane_type`` bits 3L+2 to 3L.
 
-Run: build of commit ``1d57f38``, not yet the release run
+Run: release run, ``make signoff`` from a fresh clone of commit ``27037cd``
 (``scripts/pin_order.py`` on ``build/pcs_top/final.odb``).
 
 ====== =========================================================== ===== ===== =================
 Edge   Pins                                                        Pins  Layer Span (um)
 ====== =========================================================== ===== ===== =================
-West   Lane 0: ``phy_data[31:0]``, ``phy_valid[0]``                33    M4    28.140 to 31.212
-West   Lane 1: ``phy_data[63:32]``, ``phy_valid[1]``               33    M4    97.260 to 100.332
-West   Lane 2: ``phy_data[95:64]``, ``phy_valid[2]``               33    M4    166.380 to 169.452
-West   Lane 3: ``phy_data[127:96]``, ``phy_valid[3]``              33    M4    235.500 to 238.572
-East   Lane 0: ``lane_data[31:0]``, ``lane_valid[0]``,             36    M4    54.444 to 57.804
+West   Lane 0: ``phy_data[31:0]``, ``phy_valid[0]``                33    M4    30.252 to 33.324
+West   Lane 1: ``phy_data[63:32]``, ``phy_valid[1]``               33    M4    99.372 to 102.444
+West   Lane 2: ``phy_data[95:64]``, ``phy_valid[2]``               33    M4    168.492 to 171.564
+West   Lane 3: ``phy_data[127:96]``, ``phy_valid[3]``              33    M4    237.612 to 240.684
+East   Lane 0: ``lane_data[31:0]``, ``lane_valid[0]``,             36    M4    31.116 to 34.476
        ``lane_type[2:0]``
-East   Lane 1: ``lane_data[63:32]``, ``lane_valid[1]``,            36    M4    123.564 to 126.924
+East   Lane 1: ``lane_data[63:32]``, ``lane_valid[1]``,            36    M4    100.236 to 103.596
        ``lane_type[5:3]``
-East   Lane 2: ``lane_data[95:64]``, ``lane_valid[2]``,            36    M4    140.460 to 143.820
+East   Lane 2: ``lane_data[95:64]``, ``lane_valid[2]``,            36    M4    165.900 to 169.260
        ``lane_type[8:6]``
-East   Lane 3: ``lane_data[127:96]``, ``lane_valid[3]``,           36    M4    209.580 to 212.940
+East   Lane 3: ``lane_data[127:96]``, ``lane_valid[3]``,           36    M4    235.020 to 238.380
        ``lane_type[11:9]``
 South  ``apb_*``, with ``apb_clk`` and ``apb_rst_n``               90    M5    78.828 to 87.372
 South  ``core_clk``, ``core_rst_n``                                2     M5    87.468 to 87.564
@@ -82,10 +82,10 @@ South  ``scan_en``, ``scan_in``, ``scan_mode``, ``scan_out``       12    M5    8
 Pins run from south to north on the side edges and from west to east on the
 south edge, at a pitch of 0.096 um, in the order of the table with each bus in
 index order. On the south edge the ports follow in alphabetical order, from
-``apb_clk`` to ``scan_out[4]``. Each lane's west and east pins lie within the
-height of its partition, but the east pins are not centred on it, so a lane's
-router input does not sit level with its PHY. ``apb_pprot`` is ignored and
-may be tied.
+``apb_clk`` to ``scan_out[4]``. Each lane's west pins lie 1.0 um north of
+its partition's PHY pins, and its east pins within 1.8 um of the partition's
+centre (29.244 to 32.316 um and 31.05 um for lane 0, at a partition pitch of
+69.12 um). ``apb_pprot`` is ignored and may be tied.
 
 4. Supply
 =========
@@ -101,7 +101,7 @@ and that limit is shared inside the macro as listed below. No share is left to
 the chip, so the chip's own drop up to the M9 pins comes from the chip's own
 budget and must not be counted against the 3%.
 
-Run: lane sign-off (commit ``e02af86``) and top run B (commit ``fc9eb70``).
+Run: release run, commit ``27037cd`` (each level's ``--record`` sign-off run).
 The drops rest on the SRAM's typical-only model and 1.5 mW per SRAM, so they
 are estimates.
 
@@ -147,15 +147,16 @@ views session, and the hand-off Liberty carries it as the clock pin's minimum
 and maximum clock tree arcs (the ``handoff:`` lines of ``make handoff``). Each
 entry is the least and the greatest latency over the clock's registers.
 
-Run: build of commit ``1d57f38``, not yet the release run (``make handoff``).
+Run: release run, commit ``27037cd`` (the views sessions' latency reports,
+``build/pcs_top/views/pcs_top_*_latency.rpt``).
 
 ============ ===== ================== ================== ==================
 Clock        Edge  SS (0.63 V, 100 C) TT (0.70 V, 25 C)  FF (0.77 V, 0 C)
 ============ ===== ================== ================== ==================
-``core_clk`` Rise  260.8 to 365.8 ps  197.7 to 282.2 ps  161.3 to 234.8 ps
-``core_clk`` Fall  275.5 to 377.8 ps  204.8 to 291.3 ps  165.6 to 243.6 ps
-``apb_clk``  Rise  96.5 to 136.4 ps   76.1 to 102.4 ps   64.4 to 83.5 ps
-``apb_clk``  Fall  102.0 to 139.8 ps  79.4 to 105.0 ps   67.0 to 85.7 ps
+``core_clk`` Rise  247.8 to 350.8 ps  189.7 to 269.3 ps  156.3 to 223.4 ps
+``core_clk`` Fall  261.0 to 361.1 ps  196.4 to 276.7 ps  160.7 to 230.3 ps
+``apb_clk``  Rise  101.7 to 129.7 ps  79.4 to 96.5 ps    65.6 to 80.9 ps
+``apb_clk``  Fall  108.8 to 132.4 ps  81.4 to 100.1 ps   66.1 to 83.7 ps
 ============ ===== ================== ================== ==================
 
 The greatest ``core_clk`` latency is that of the partitions' registers, whose
@@ -235,7 +236,7 @@ The chains are listed below, as traced by ``scripts/scan_chains.tcl`` on the
 routed database and shifted through in simulation (``make check-scan-top``,
 PASS with 256 bits checked past each chain).
 
-Run: build of commit ``1d57f38``, not yet the release run.
+Run: release run, commit ``27037cd``.
 
 ====== ============ ================ ================= ====== ==========
 Chain  Clock        Input            Output            Flops  Inversions
@@ -310,7 +311,7 @@ The power under the sustained workload (165 valid cycles in every 256 on each
 lane, 20.625 Gb/s) is listed below. It rests on the SRAM's typical-only model,
 so it is an estimate.
 
-Run: lane sign-off (commit ``e02af86``) and top run B (commit ``fc9eb70``).
+Run: release run, commit ``27037cd`` (each level's ``--record`` sign-off run).
 
 =============================================== ==========
 Part                                            Power

@@ -478,9 +478,9 @@ Top      2.0%    The top's cells, its four deskew SRAMs at 1.5 mW each, and ever
 ======== ======= =====================================================================
 
 The partition's power for the top's analysis is taken from the partition's
-own analysis under the sustained workload, SRAMs included. A top analysis in
-which a macro carries no load fails. The partition's power is measured at its
-first routed database and has no figure yet.
+own sign-off run under the sustained workload, SRAMs included, and the
+sign-off command loads each copy with it. Each deskew SRAM carries its
+Liberty power and the 1.5 mW of the limits.
 
 11. Manufacturability Rules
 ===========================

@@ -79,21 +79,25 @@ database (the ``FIGURE`` and verdict lines of ``make check-rules-lane`` and
 ``make check-rules-top``), with the last row from the typical views session
 (``views:`` line of ``make views-top``).
 
-Run: build of commit ``1d57f38``, not yet the release run.
+Run: release run, ``make signoff`` from a fresh clone of commit ``27037cd``.
 
 =================================================== ============ ============
 Figure                                              ``pcs_lane`` ``pcs_top``
 =================================================== ============ ============
-Clock trunk nets                                    56           58
-R1: trunk wire below the trunk layers (um)          0.000        0.256
+Clock trunk nets                                    56           62
+R1: trunk wire below the trunk layers (um)          1.620        0.449
 R2: padded cells                                    5589         1621
 R2: padding violations                              0            0
 R3: reserved M7 tracks                              none         563
 R3: shapes on reserved tracks                       none         0
 R3: M7 shapes within a reserved track's room (LEF)  none         0
-Verdict                                             PASS         FAIL (trunk)
+Verdict                                             FAIL (trunk) FAIL (trunk)
 =================================================== ============ ============
 
-The top's R1 figure is 0.256 um on one of its 58 trunk nets
-(``clknet_3_6_0_core_clk_regs``), so R1 is not yet met at the top. It is open
-in ``signoff/pending`` (``trunk_wire_top_um``).
+R1 is not met at either level in the release run. The top's 0.449 um lies
+on three of its 62 trunk nets, after the trunk ECO took 8.277 um on 16 nets
+down to it. The lane's 1.620 um on two nets is a regression: lane run 6 had
+0, and the windows that the top's second ECO round opens at the pins of the
+cleared signal nets also opened in the lane's repair pass
+(runs/release_run.rst). Both are open in ``signoff/pending``
+(``trunk_wire_top_um``, ``trunk_wire_lane_um``).

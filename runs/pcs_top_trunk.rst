@@ -122,3 +122,12 @@ This build, final        106.8 ps     3.1 ps       0.256 um
 The hold figure is the path into the ``ren_in`` pin of ``u_buffer3``'s SRAM,
 whose typical-only view sets a 50 ps hold time, so it is an estimate. The
 release run's sign-off gives the figures that count.
+
+In the release run (commit ``27037cd``, runs/release_run.rst), with the top's
+pins centred on the partitions, the trunk has 62 nets. Detailed routing left
+8.277 um on 16 of them, the first ECO round 0.522 um on 4 and the second
+0.449 um on 3 (``u_buffer3/word_clk`` 0.237 um, ``u_buffer2/word_clk``
+0.183 um, ``net607`` 0.029 um), with 0 violations after every pass. The same
+build shows a side effect in the lane: the windows at the cleared nets' pins,
+added for the top's second round, also opened in the lane's repair pass, and
+the lane's trunk wire below M4 rose from 0 to 1.620 um. Both items stay open.

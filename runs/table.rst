@@ -50,3 +50,27 @@ trunk wire below M4 from 14.3 um to 0. SLVT fell from 23.2% to
 0.1% of cells in the final stage of runs 2 to 4. The records Lane
 Clock Tree and SRAM Clock, Lane Clock Trunk Layers and Lane Input Port Hold
 give the causes.
+
+Run R is the lane of the release run (commit ``27037cd``, runs/release_run.rst),
+whose sign-off row is its ``--record`` run. Its trunk wire below M4 is
+1.620 um, against 0 in run 6.
+
+The top's runs are listed below in the same form. Runs A and B are in the
+record Top Sign-off; run D is the development build of this change, and run
+R the release run's top.
+
+======== =================== ========== =========== ========== ========== ===== ============
+Run      Stage               WNS (ps)   TNS (ps)    Hold (ps)  Overflow   DRC   Area (um2)
+======== =================== ========== =========== ========== ========== ===== ============
+A        Clock tree          110.2      0.0         12.3       --         --    838.0
+A        Global route        92.2       0.0         12.3       0          --    838.0
+A        Final               98.6       0.0         7.8        --         0     838.0
+B        Final               96.4       0.0         7.2        --         0     838.0
+D        Final               106.8      0.0         3.1        --         0     838.0
+D        Sign-off            113.2      --          3.1        --         0     838.0
+R        Clock tree          110.9      0.0         14.1       --         --    842.3
+R        Global route        84.9       0.0         10.4       0          --    842.3
+R        Detailed route      92.8       0.0         7.5        --         0     842.3
+R        Trunk ECO           92.1       0.0         7.8        --         0     842.3
+R        Sign-off            102.8      --          7.8        --         0     842.3
+======== =================== ========== =========== ========== ========== ===== ============

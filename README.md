@@ -9,82 +9,128 @@ lanes of a bonded port into one 64-bit stream and holds status and error
 counts behind an APB4 port. The lane partition `pcs_lane` is hardened once and
 placed four times inside the top `pcs_top`.
 
-<img src="runs/pcs_top_final.png" alt="pcs_top routed" width="300">
+<img src="runs/pcs_top_final.png" alt="pcs_top routed, release run" width="240">
 
-The specification is in `doc/` (Totanar-PCS Specification, Interface and
-Integration Notes, and the design review table).
+The figures below come from the release run: one `make signoff` from a fresh
+clone of commit `27037cd`, with an empty build folder and the thread counts
+pinned (placement 4, routing 8), which built both levels and ran every project
+check in 62 min 42 s, followed by each level's sign-off with `--record` and
+then with `--release` on the same build (runs/release_run.rst). The design is
+not signed off, and release 1.0 is not tagged: the top fails one sign-off
+check on the release build, and the clock trunk rule is missed at both levels
+(section below).
+
+The specification is in `doc/` (Totanar-PCS Specification, Interface,
+Integration Notes, Pin Order, Manufacturability Rules, the design review
+table and the two testbench notes).
 
 ## Targets and results
 
-Both levels are signed off: `signoff run` gives SIGNOFF PASS for `pcs_lane`
-(lane run 6 of `runs/table.rst`, layout from commit `e02af86`) and for
-`pcs_top` (top run B of `runs/pcs_top_signoff.rst`, commit `fc9eb70`).
+On the release build, `pcs_lane` gives SIGNOFF PASS with `--record` (28
+checks) and with `--release` (29, its record compared). `pcs_top` gives
+SIGNOFF FAIL with `--record`: 28 checks pass and `crossings` fails, because
+the APB scan chain ends on a synchronizer's first stage (section below), so
+its release run was not started. Two project checks fail, the clock trunk
+rule at each level; every other project check passes.
+
 Timing is at SS (0.63 V, 100 C) for setup and at FF for hold, with 5% OCV,
 extracted parasitics, scan flops and clock gates. Paths through the codeword
 and deskew SRAMs, and the power and IR figures, rest on the SRAM's
-typical-only model, so they are estimates.
+typical-only model, so they are estimates. Every figure below is from the
+release run unless the last column names another.
 
-| Target | Limit | Result | Run, commit |
+| Target | Limit | Result | Source |
 |---|---|---|---|
-| Lane latency, TBT3 and USB4 | at most 15 cycles | 12 and 12 | lane sign-off, `e02af86` |
-| East latency, unbonded lane, TBT3 and USB4 | at most 23 cycles | 17 and 17 | top sign-off, `fc9eb70` |
+| Lane latency, TBT3 and USB4 | at most 15 cycles | 12 and 12 | lane sign-off |
+| East latency, unbonded lane, TBT3 and USB4 | at most 23 cycles | 17 and 17 | top sign-off |
 | Sustained rate per lane, lowest lane | at least 20.625 Gb/s | 20.625 | both sign-offs |
 | Lost words | 0 | 0 | both sign-offs |
-| Mutants caught, lane (all, control) | 85%, 70% | 96.7%, 75% | lane sign-off, `e02af86` |
-| Mutants caught, top (all, control) | 85%, 70% | 86.7%, 75% | top sign-off, `fc9eb70` |
+| Mutants caught, lane (all, control) | 85%, 70% | 100%, 90% | lane sign-off |
+| Mutants caught, top (all, control) | 85%, 70% | 93.3%, 90% | top sign-off |
 | Coverage, lines and branches, lane and top | 90% | 100%, 100%; 97.6%, 96.8% | both sign-offs |
-| Lane setup and hold slack | at least 0 | +28.0 ps, +6.8 ps | lane sign-off, `e02af86` |
-| Top setup and hold slack, on the lane's views | at least 0 | +100.4 ps, +7.2 ps | top sign-off, `fc9eb70` |
-| Flat timing across the hierarchy, setup at SS and hold at FF | at least 0 | +28.0 ps, +4.5 ps (boundary +57.0, +16.1) | `make check-flat-timing`, `fc9eb70` |
+| Lane setup and hold slack | at least 0 | +28.0 ps, +5.3 ps | lane sign-off |
+| Top setup and hold slack, on the lane's views | at least 0 | +102.8 ps, +7.8 ps | top sign-off |
+| Flat timing across the hierarchy, setup at SS and hold at FF | at least 0 | +28.0 ps, +4.1 ps (boundary +49.5, +19.2) | `make check-flat-timing` |
 | DRC, LVS, equivalence, gate simulation, both levels | clean | pass | both sign-offs |
 | Static IR drop, lane and top (estimate) | 1.0%, 2.0% | 0.78%, 1.34% | both sign-offs |
 | Power under the sustained workload (estimate) | | 20.5 mW lane, 113.0 mW macro | both sign-offs |
-| Lane cells (estimate 24,000, ceiling 48,000) | | 24,861 routed | `make check-figures-lane`, `e02af86` |
-| Top's own cells (estimate 12,000) | | 5,719 routed | `make check-figures-top`, `fc9eb70` |
-| Lane partition outline | 54% start utilization | 120.96 x 57.78 um | `make place-lane`, `841bb74` |
-| Die outline | about 1.5:1 | 180.144 x 270.000 um (48,638.9 um2) | `make place-top`, `fc9eb70` |
-| SLVT share, lane and top | at most 32% | 0.0%, 19.8% | `make check-figures-*` |
-| Clock trunk wire below M4 (lane) / M6 (top) | 0 | 0 / 6.9 um | `make check-rules-*` |
+| Lane cells (estimate 24,000, ceiling 48,000) | | 24,861 routed | lane sign-off |
+| Top's own cells (estimate 12,000) | | 5,748 routed | top sign-off |
+| Lane partition outline | at most 6,990 um2 | 120.96 x 57.78 um (6,989.1 um2) | lane sign-off |
+| Die outline | at most 48,639 um2 | 180.144 x 270.000 um (48,638.9 um2) | top sign-off |
+| SLVT share, lane and top | at most 32% | 0.0%, 19.6% | `make check-figures-*` |
+| Clock trunk wire below M4 (lane) and M6 (top) | 0 | 1.620 um, 0.449 um (missed) | `make check-rules-*` |
 | Signal wire on reserved M7 tracks, padding violations | 0 | 0, 0 | `make check-rules-top` |
-| Scan shift through every chain, lane and top | pass | pass | `make check-scan-top`, `fc9eb70` |
-
-The top's own logic is about 5,700 cells, not the 12,000 of the estimate:
-the capture, deskew, bonding, output and register logic that the
-specification asks for synthesizes to that size, and nothing was added to
-reach the estimate.
+| Scan shift through every chain, lane and top | pass | pass | `make check-scan-*` |
+| Reset-X, floorplan checks, self-tests | pass | pass | `make signoff` |
 
 ## What is closed and what is open
 
-RTL freeze is declared at commit `02802fd`, the last RTL change (the relock
-acknowledge after an APB reset, found by the top bench). The outline that it
-holds is derived in the specification, section 8.3. Later RTL changes need a
-reason from a report, a review or a failing test.
+RTL freeze is declared at commit `02802fd`, and the RTL has not changed since.
+The outline that it holds is derived in the specification, section 8.3, and
+both outlines are now locked limits.
 
 Closed:
-- Both levels from RTL to GDS and hand-off views by `make`, each with
-  SIGNOFF PASS in every mode (func and shift) at every corner.
+- Both levels from RTL to GDS and views by one `make signoff` from a fresh
+  clone, and SIGNOFF PASS for `pcs_lane` on that build in every mode (func
+  and shift) at every corner, with the lane also under `--release`. The top had
+  SIGNOFF PASS on the development build before the pin change (run D of
+  runs/table.rst); on the release build it fails `crossings`.
 - Flat timing across the hierarchy, the scan shift through every chain, the
-  four-state reset simulation, the lane's trunk, padding and reserved-track
-  rules, and the SLVT share, with each project check seen to fail on its
-  bad input (`make check-selftest`).
-- Coverage and mutants in CI at both levels.
+  four-state reset simulation, the floorplan checks at both levels, the
+  padding and reserved-track rules, and the figures, with each
+  project check seen to fail on its bad input (`make check-selftest`,
+  `make check-floorplan-refuses`, `make check-floorplan-refuses-top`).
+- The partitions' west halo in the PHY buffer band has its own placement
+  blockage, and the top's east pins lie within 1.8 um of each partition's
+  centre, its west pins 1.0 um from the partition's PHY pins.
+- Relock and bonding swept at a random valid pattern of 0.64 and skews of 1,
+  10, 19, 21 and 24 cycles; the reset cases of the requirements run in the
+  top bench (doc/top_bench.rst lists the few that do not).
+- Hand-off: `make handoff` builds the chip's views with a MANIFEST, and the
+  pin order (from the release run), rules report and integration notes are
+  committed. `make handoff` ran on the release build after `make signoff`
+  in 40 s and wrote its 20 files; the rules report and integration notes in
+  that folder are commit `27037cd`'s, without the release figures that the
+  committed documents now carry.
 
-Open, each listed in `signoff/pending`:
-- The top's clock trunk has 6.9 um of wire below M6 on 13 nets. The lane's
-  trunk ECO stages, which reached 0 there, are not applied to the top yet.
-- `make check-floorplan-top` fails because the partitions' 2 um west halo,
-  inside the PHY buffer band, has no placement blockage. No cell lies in it.
+Open:
+- Clock trunk wire below M6 at the top: 0.449 um on 3 of 62 trunk nets in
+  the release run, after the top's trunk ECO (8.277 um on 16 nets before it).
+  The ECO's obstructed pass cannot route these last steps cleanly and the
+  check pass routes them low again; four attempts are recorded in
+  runs/pcs_top_trunk.rst.
+- Clock trunk wire below M4 in the lane: 1.620 um on 2 of 56 nets in the
+  release run, 0 in lane run 6. The top's second ECO round opens obstruction
+  windows at the pins of the signal nets that a repair clears, and the lane's
+  repair pass, which clears such nets, now opens them too (148 windows where
+  lane run 6 had 27). The fix is to open those windows at the top only; it
+  has not been run.
+- The top's `crossings` check fails on the release build: with the pins
+  centred, the stitching put six synchronizer first stages in a row at the
+  end of the APB chain, and the chain-end step swaps only the last two flops.
+  The fix, which moves the nearest flop that is not a first stage to the end,
+  has not been signed off.
+- All three are listed in `signoff/pending`. The design is therefore not
+  signed off, and no release is tagged.
 
 Known weaknesses:
-- Surviving mutants remain at both levels (listed in each sign-off report);
-  they have not yet been given sharper tests.
-- Relock phases are swept at full valid only, and at skews of 0 and 20
-  cycles (doc/design_review.rst, R1 and R11).
-- The flat-timing self-test did not catch a fault in which only the last
-  partition copy received parasitics; the fault was found by reading the
-  unannotated count on the real design.
-- `make signoff` has been run here in its parts on this tree, not once as a
-  whole from a clean checkout.
+- Mutants that no test catches: lane 2 of 50 drawn, both argued equivalent
+  from the RTL but not proved by the tool; top 4 of 50 drawn, one argued
+  equivalent, one (a GF(2^8) position bit of lane 0) needs a single-byte
+  error at byte 63 or 20 that no case holds, and two only delay block lock
+  within the bench's allowance (doc/lane_bench.rst, doc/top_bench.rst).
+- Both benches assume the lane's `LOCK_OFFSETS` of 33 for the block-lock
+  timing check, since a bench may not read parameters.
+- At skews of 21 and 24 cycles the relock phases are sampled, not swept, and
+  none of the new skews runs at 165 valid cycles in 256.
+- Not run: a core reset in every cycle of a relock on a port in traffic,
+  both resets in every cycle of a handshake, and the `scan_mode` reset
+  bypass.
+- Hold margins are thin: lane +5.3 ps at FF, top +7.8 ps (an SRAM input, an estimate), flat +4.1 ps inside the hierarchy.
+- The hand-off Liberty's clock-tree arcs are replaced by the measured
+  latency, since `write_timing_model` leaves the partitions' own trees out;
+  its LEF has no cut-layer or implant obstructions.
 
 ## Use
 
@@ -95,17 +141,22 @@ The test command, which CI runs, is:
 It needs these installed tools: `signoff` (the project's sign-off; only its
 SIGNOFF PASS counts as signed off), OpenROAD, OpenSTA, Yosys with `read_slang`,
 Verilator, Icarus Verilog, KLayout and OpenROAD-flow-scripts with its ASAP7
-platform in `$FLOW_HOME`. Other entry points:
+platform in `$FLOW_HOME`. `.ci/run` passed in 32 min 5 s from a fresh clone of commit
+`6f629b7` with an empty HOME and build folder, while the first release build
+ran beside it. The top's bench, coverage and mutant runs took 20 min of it
+(the bench alone 13.4 min, most of it the Verilator build under that load).
+The two levels' function runs now go side by side; that change has not been
+timed yet. Other entry points:
 
 | Command | Result |
 |---|---|
 | `make vectors` | regenerate `tests/cases` from the reference model |
-| `make synth` | synthesize both levels |
-| `make place` | both levels through placement, with pictures |
+| `make synth`, `make place` | both levels through synthesis, or through placement with pictures |
+| `make route-lane views-lane`, `make route-top views-top` | each level to GDS with its views |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off of both levels, and every project check |
+| `make handoff` | after `make signoff`, the chip's views of `pcs_top` in `build/handoff`, with a MANIFEST |
+| `make pin-order` | `doc/pin_order.rst` and `.csv` from the routed top |
 | `make checks`, `make check-selftest` | the project's own checks, and each on its bad input |
-| `make route-lane views-lane`, `make route-top views-top` | each level to GDS with its hand-off views (LEF, Liberty at SS, TT and FF, netlist, SDC, SPEF) |
 | `make pictures` | pictures of both routed levels |
-| `make check-flat-timing`, `make check-scan-top`, `make check-rules-top` | flat timing, scan shift and the layout rules on the routed levels |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off and the project's checks |
 
 `build/` holds every result and is never committed.
