@@ -160,3 +160,25 @@ chooses. ``make handoff`` ran on the release build after the run (40 s, 20
 files), with the documents of commit ``27037cd`` in it. ``make signoff``
 itself ended with exit 2, since both of its sign-off steps were refused and
 the two rule checks failed; every other step passed.
+
+7. Chain-End Fix
+================
+
+The chain-end step of ``7_cts`` now walks back along the chain to the nearest
+flop that is not a synchronizer's first stage and moves it to the end. The
+top was rebuilt from ``7_cts`` in the release build folder with that change
+(the lane untouched), and printed ``cts: scan_out[4] ended on
+u_apb_regs/gen_status_sync\[6\].u_sync/stage1$_SDFF_PN0_, now on
+u_apb_regs/gen_relock_sync\[0\].u_sync/q$_SDFF_PN0_``. Its sign-off with
+``--record`` (21 min 6 s) gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS pcs_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+with setup +103.7 ps, hold +7.3 ps, 113.03 mW, IR 1.34%, 5,746 cells and 0
+DRC violations. Rerun on the rebuilt top, the project checks gave: rules FAIL
+(trunk 0.449 um on 3 of 62 nets, unchanged), scan shift PASS through all five
+chains, floorplan ok on every target, flat timing PASS (setup +28.0 ps, hold
++3.6 ps at FF, boundary +51.0 and +19.0 ps). The top's ``--release`` run was
+started on this build and had not finished when this record was written.

@@ -19,16 +19,16 @@ pcs_top,bench_east_latency_tbt3_cycles,17
 pcs_top,bench_east_latency_usb4_cycles,17
 pcs_top,bench_lost_words,0
 pcs_top,bench_sustained_gbps,20.625
-pcs_top,cell_area_um2,842.257
+pcs_top,cell_area_um2,842.053
 pcs_top,core_area_um2,46712.9
 pcs_top,die_area_um2,48638.9
 pcs_top,excepted_endpoints,1784
 pcs_top,exceptions,8
-pcs_top,hold_slack_ns,0.007755
+pcs_top,hold_slack_ns,0.00726
 pcs_top,max_delays_ns,1
 pcs_top,period_ns,1
-pcs_top,power_mw,113.028
-pcs_top,setup_slack_ns,0.102754
+pcs_top,power_mw,113.029
+pcs_top,setup_slack_ns,0.10371
 pcs_top,synth_cells,4541
 pcs_top,timed_endpoints,5343
-pcs_top,wire_length_um,44979.6
+pcs_top,wire_length_um,44953.4

@@ -118,24 +118,41 @@ foreach bterm [$block getBTerms] {
   if {![is_first_stage_flop $last]} {
     continue
   }
-  set last_in [[$last findITerm SI] getNet]
-  lassign [net_driver $last_in] kind driver
-  set previous [$driver getInst]
-  if {$kind ne "pin" || ![is_scan_flop $previous] || [is_first_stage_flop $previous]} {
-    puts "cts: [$bterm getName] ends on [$last getName], and the flop before it cannot take its place"
+
+  # Walk back along the chain to the nearest flop that is not a first stage,
+  # since the stitching can leave several synchronizers in a row at the end.
+  set next     $last
+  set previous ""
+  while {1} {
+    lassign [net_driver [[$next findITerm SI] getNet]] kind driver
+    if {$kind ne "pin" || ![is_scan_flop [$driver getInst]]} {
+      break
+    }
+    if {![is_first_stage_flop [$driver getInst]]} {
+      set previous [$driver getInst]
+      break
+    }
+    set next [$driver getInst]
+  }
+  if {$previous eq ""} {
+    puts "cts: [$bterm getName] ends on [$last getName], and no flop before it can take its place"
     continue
   }
-  set before_net [[$previous findITerm SI] getNet]
+
+  # The flop leaves its place, which its successor's scan input bridges, and
+  # follows the last flop.
+  set previous_in  [[$previous findITerm SI] getNet]
+  set previous_out [[$next findITerm SI] getNet]
+  [$next findITerm SI] disconnect
+  [$next findITerm SI] connect $previous_in
   [$previous findITerm SI] disconnect
-  [$last findITerm SI] disconnect
-  [$last findITerm SI] connect $before_net
   [$previous findITerm SI] connect $end_net
   if {$port_buffer ne ""} {
     [$port_buffer findITerm A] disconnect
-    [$port_buffer findITerm A] connect $last_in
+    [$port_buffer findITerm A] connect $previous_out
   } else {
     $bterm disconnect
-    $bterm connect $last_in
+    $bterm connect $previous_out
   }
   puts "cts: [$bterm getName] ended on [$last getName], now on [$previous getName]"
 }

@@ -16,9 +16,9 @@ clone of commit `27037cd`, with an empty build folder and the thread counts
 pinned (placement 4, routing 8), which built both levels and ran every project
 check in 62 min 42 s, followed by each level's sign-off with `--record` and
 then with `--release` on the same build (runs/release_run.rst). The design is
-not signed off, and release 1.0 is not tagged: the top fails one sign-off
-check on the release build, and the clock trunk rule is missed at both levels
-(section below).
+not signed off, and release 1.0 is not tagged: the clock trunk rule is
+missed at both levels (section below), and the top's release run is not yet
+recorded.
 
 The specification is in `doc/` (Totanar-PCS Specification, Interface,
 Integration Notes, Pin Order, Manufacturability Rules, the design review
@@ -27,10 +27,13 @@ table and the two testbench notes).
 ## Targets and results
 
 On the release build, `pcs_lane` gives SIGNOFF PASS with `--record` (28
-checks) and with `--release` (29, its record compared). `pcs_top` gives
-SIGNOFF FAIL with `--record`: 28 checks pass and `crossings` fails, because
-the APB scan chain ends on a synchronizer's first stage (section below), so
-its release run was not started. Two project checks fail, the clock trunk
+checks) and with `--release` (29, its record compared). `pcs_top` first gave
+SIGNOFF FAIL with `--record` on `crossings` alone, because the APB scan chain
+ended on a synchronizer's first stage. With the chain-end fix of the next
+commit, the top was rebuilt from its clock-tree stage in the same build folder
+and gives SIGNOFF PASS with `--record` (29 checks); its `--release` run had
+not finished when this was written. The top's figures below are from that
+rebuilt top. Two project checks fail, the clock trunk
 rule at each level; every other project check passes.
 
 Timing is at SS (0.63 V, 100 C) for setup and at FF for hold, with 5% OCV,
@@ -49,13 +52,13 @@ release run unless the last column names another.
 | Mutants caught, top (all, control) | 85%, 70% | 93.3%, 90% | top sign-off |
 | Coverage, lines and branches, lane and top | 90% | 100%, 100%; 97.6%, 96.8% | both sign-offs |
 | Lane setup and hold slack | at least 0 | +28.0 ps, +5.3 ps | lane sign-off |
-| Top setup and hold slack, on the lane's views | at least 0 | +102.8 ps, +7.8 ps | top sign-off |
-| Flat timing across the hierarchy, setup at SS and hold at FF | at least 0 | +28.0 ps, +4.1 ps (boundary +49.5, +19.2) | `make check-flat-timing` |
+| Top setup and hold slack, on the lane's views | at least 0 | +103.7 ps, +7.3 ps | top sign-off |
+| Flat timing across the hierarchy, setup at SS and hold at FF | at least 0 | +28.0 ps, +3.6 ps (boundary +51.0, +19.0) | `make check-flat-timing` |
 | DRC, LVS, equivalence, gate simulation, both levels | clean | pass | both sign-offs |
 | Static IR drop, lane and top (estimate) | 1.0%, 2.0% | 0.78%, 1.34% | both sign-offs |
 | Power under the sustained workload (estimate) | | 20.5 mW lane, 113.0 mW macro | both sign-offs |
 | Lane cells (estimate 24,000, ceiling 48,000) | | 24,861 routed | lane sign-off |
-| Top's own cells (estimate 12,000) | | 5,748 routed | top sign-off |
+| Top's own cells (estimate 12,000) | | 5,746 routed | top sign-off |
 | Lane partition outline | at most 6,990 um2 | 120.96 x 57.78 um (6,989.1 um2) | lane sign-off |
 | Die outline | at most 48,639 um2 | 180.144 x 270.000 um (48,638.9 um2) | top sign-off |
 | SLVT share, lane and top | at most 32% | 0.0%, 19.6% | `make check-figures-*` |
@@ -73,9 +76,8 @@ both outlines are now locked limits.
 Closed:
 - Both levels from RTL to GDS and views by one `make signoff` from a fresh
   clone, and SIGNOFF PASS for `pcs_lane` on that build in every mode (func
-  and shift) at every corner, with the lane also under `--release`. The top had
-  SIGNOFF PASS on the development build before the pin change (run D of
-  runs/table.rst); on the release build it fails `crossings`.
+  and shift) at every corner, with the lane also under `--release`, and SIGNOFF PASS for
+  `pcs_top` after the chain-end fix, rebuilt from its clock-tree stage.
 - Flat timing across the hierarchy, the scan shift through every chain, the
   four-state reset simulation, the floorplan checks at both levels, the
   padding and reserved-track rules, and the figures, with each
@@ -106,12 +108,10 @@ Open:
   repair pass, which clears such nets, now opens them too (148 windows where
   lane run 6 had 27). The fix is to open those windows at the top only; it
   has not been run.
-- The top's `crossings` check fails on the release build: with the pins
-  centred, the stitching put six synchronizer first stages in a row at the
-  end of the APB chain, and the chain-end step swaps only the last two flops.
-  The fix, which moves the nearest flop that is not a first stage to the end,
-  has not been signed off.
-- All three are listed in `signoff/pending`. The design is therefore not
+- The top's `--release` run on the rebuilt top has not been recorded, and
+  the top was rebuilt from its clock-tree stage rather than in one
+  `make signoff` from a fresh clone.
+- Both trunk items are listed in `signoff/pending`. The design is therefore not
   signed off, and no release is tagged.
 
 Known weaknesses:
@@ -127,7 +127,7 @@ Known weaknesses:
 - Not run: a core reset in every cycle of a relock on a port in traffic,
   both resets in every cycle of a handshake, and the `scan_mode` reset
   bypass.
-- Hold margins are thin: lane +5.3 ps at FF, top +7.8 ps (an SRAM input, an estimate), flat +4.1 ps inside the hierarchy.
+- Hold margins are thin: lane +5.3 ps at FF, top +7.3 ps (an SRAM input, an estimate), flat +3.6 ps inside the hierarchy.
 - The hand-off Liberty's clock-tree arcs are replaced by the measured
   latency, since `write_timing_model` leaves the partitions' own trees out;
   its LEF has no cut-layer or implant obstructions.
