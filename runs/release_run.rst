@@ -180,5 +180,9 @@ with setup +103.7 ps, hold +7.3 ps, 113.03 mW, IR 1.34%, 5,746 cells and 0
 DRC violations. Rerun on the rebuilt top, the project checks gave: rules FAIL
 (trunk 0.449 um on 3 of 62 nets, unchanged), scan shift PASS through all five
 chains, floorplan ok on every target, flat timing PASS (setup +28.0 ps, hold
-+3.6 ps at FF, boundary +51.0 and +19.0 ps). The top's ``--release`` run was
-started on this build and had not finished when this record was written.
++3.6 ps at FF, boundary +51.0 and +19.0 ps). The top's ``--release`` run on
+this build, which compares its figures with that record, gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS pcs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults

@@ -17,8 +17,7 @@ pinned (placement 4, routing 8), which built both levels and ran every project
 check in 62 min 42 s, followed by each level's sign-off with `--record` and
 then with `--release` on the same build (runs/release_run.rst). The design is
 not signed off, and release 1.0 is not tagged: the clock trunk rule is
-missed at both levels (section below), and the top's release run is not yet
-recorded.
+missed at both levels (section below).
 
 The specification is in `doc/` (Totanar-PCS Specification, Interface,
 Integration Notes, Pin Order, Manufacturability Rules, the design review
@@ -31,8 +30,8 @@ checks) and with `--release` (29, its record compared). `pcs_top` first gave
 SIGNOFF FAIL with `--record` on `crossings` alone, because the APB scan chain
 ended on a synchronizer's first stage. With the chain-end fix of the next
 commit, the top was rebuilt from its clock-tree stage in the same build folder
-and gives SIGNOFF PASS with `--record` (29 checks); its `--release` run had
-not finished when this was written. The top's figures below are from that
+and gives SIGNOFF PASS with `--record` (29 checks) and with `--release` (30,
+its record compared). The top's figures below are from that
 rebuilt top. Two project checks fail, the clock trunk
 rule at each level; every other project check passes.
 
@@ -108,9 +107,8 @@ Open:
   repair pass, which clears such nets, now opens them too (148 windows where
   lane run 6 had 27). The fix is to open those windows at the top only; it
   has not been run.
-- The top's `--release` run on the rebuilt top has not been recorded, and
-  the top was rebuilt from its clock-tree stage rather than in one
-  `make signoff` from a fresh clone.
+- The top was rebuilt from its clock-tree stage for the chain-end fix, not
+  in one `make signoff` from a fresh clone.
 - Both trunk items are listed in `signoff/pending`. The design is therefore not
   signed off, and no release is tagged.
 
