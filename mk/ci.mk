@@ -7,10 +7,17 @@ CI_CORES   ?= 4
 SIGNOFF    ?= signoff
 FUNCTION   := lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-model ci-function ci-function-lane ci-function-top ci-flow ci-gate ci-gate-refuses ci-early ci-floorplan
+.PHONY: ci ci-build ci-model ci-function ci-function-lane ci-function-top ci-flow ci-gate ci-gate-refuses ci-early ci-floorplan
 
-ci: ci-model ci-function ci-flow ci-early ci-floorplan
+# The benches take most of the time, so the flow and its checks run beside
+# them, on CI_CORES threads each (12 of the machine's 15 cores).
+ci:
+	$(MAKE) -j 4 ci-model ci-function-lane ci-function-top ci-build
 	@echo "ci: PASS"
+
+ci-build:
+	$(MAKE) ci-flow
+	$(MAKE) ci-early ci-floorplan
 
 # ============================================================================
 # Model and unit test

@@ -239,8 +239,13 @@ puts "route: $lifted trunk guides copied above $trunk_layer"
 set window_um 0.45
 set window [expr {round($window_um * $dbu)}]
 set windows {}
+# The top's second round (TRUNK_CLEAR set on the stage) clears signal nets
+# whose pins lie under the obstructions, so their pins get windows too. The
+# lane clears nets by its settings and leaves them to the check pass: windows
+# at their pins let the trunk drop below M4 there (1.620 um in the release
+# run, 0 without them).
 set routed_nets $trunk_nets
-if {$trunk_clear_nets} {
+if {[info exists ::env(TRUNK_CLEAR)] && $trunk_clear_nets} {
   set routed_nets [lsort -unique [concat $trunk_nets $cleared]]
 }
 foreach net $routed_nets {

@@ -676,6 +676,99 @@ foreach inst [dict keys $trunk_pins] {
 puts "cts: [llength $held] of $blocked trunk cells with a pin under a strap moved clear, [dict size $trunk_pins] trunk cells"
 
 # ============================================================================
+# Short trunk hops
+# ============================================================================
+# A trunk net whose driver and load stand a row apart but more than the
+# rule's two pin accesses (1 um) apart along the row gets a planar jog on M2
+# between them, shorter than a via stack to the trunk layers and back. Seen
+# between each SRAM buffer's clock gate and the root buffer of its gated tree
+# in the release run. Such a load cell is moved to the nearest free site,
+# clear of the straps, where its pin lies within 0.8 um of the driver's pin
+# in both directions, and held there with the others.
+set hop_near  [expr {round(3.0 * $dbu)}]
+set hop_reach [expr {round(0.8 * $dbu)}]
+proc pin_gaps {a b} {
+  set gx [expr {max(0, max([$a xMin] - [$b xMax], [$b xMin] - [$a xMax]))}]
+  set gy [expr {max(0, max([$a yMin] - [$b yMax], [$b yMin] - [$a yMax]))}]
+  return [list $gx $gy]
+}
+proc short_hops {} {
+  set hops {}
+  foreach net $::trunk_nets {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {$iterm eq $driver || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      lassign [pin_gaps [$driver getBBox] [$iterm getBBox]] gx gy
+      if {max($gx, $gy) <= $::hop_near && max($gx, $gy) > $::hop_reach} {
+        lappend hops [list $driver $iterm]
+      }
+    }
+  }
+  return $hops
+}
+set hops  [short_hops]
+set moved 0
+foreach hop $hops {
+  lassign $hop driver iterm
+  set inst [$iterm getInst]
+  if {$inst in $held} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set width  [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set orient [$inst getOrient]
+  set best {}
+  foreach dy {0 1 -1 2 -2} {
+    for {set step 0} {$step <= 60} {incr step} {
+      foreach dx [lsort -unique [list $step [expr {-$step}]]] {
+        set cx [expr {$x + $dx * $site_width}]
+        set cy [expr {$y + $dy * $row_height}]
+        set cost [expr {abs($dx * $site_width) + abs($dy * $row_height)}]
+        if {[llength $best] > 0 && $cost >= [lindex $best 0]} {
+          continue
+        }
+        set row_orient [row_orient $cx $cy $width]
+        if {$row_orient eq "" || ![site_free $cx $cy $width $height]} {
+          continue
+        }
+        $inst setOrient $row_orient
+        $inst setLocation $cx $cy
+        lassign [pin_gaps [$driver getBBox] [$iterm getBBox]] gx gy
+        if {max($gx, $gy) <= $hop_reach && ![cell_blocked $inst]} {
+          set best [list $cost $cx $cy $row_orient]
+        }
+        $inst setOrient $orient
+        $inst setLocation $x $y
+      }
+    }
+  }
+  if {[llength $best] == 0} {
+    puts "cts: no site near [[$driver getInst] getName] for [$inst getName]"
+    continue
+  }
+  lassign $best cost cx cy row_orient
+  $inst setOrient $row_orient
+  $inst setLocation $cx $cy
+  $inst setPlacementStatus FIRM
+  lappend held $inst
+  add_keep_out $cx $cy [expr {$cx + $width}] [expr {$cy + $height}]
+  incr moved
+}
+puts "cts: $moved of [llength $hops] short trunk hops closed by moving the load cell"
+
+# ============================================================================
 # Detailed placement
 # ============================================================================
 detailed_placement
@@ -688,6 +781,7 @@ foreach inst [dict keys $trunk_pins] {
   incr still_blocked [cell_blocked $inst]
 }
 puts "cts: $still_blocked trunk cells with a pin under a strap after legalization"
+puts "cts: [llength [short_hops]] short trunk hops after legalization"
 check_placement -verbose
 estimate_parasitics -placement
 report_stage "cts: repaired"
