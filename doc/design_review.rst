@@ -189,12 +189,11 @@ The findings are listed below.
        with its own run's power is the sign-off command's work, and the
        project writes no check of it.
      - Sign-off IR check of ``pcs_top``. The instance powers of the top's IR
-       run (its ``ir/VDD.tcl``, release run) load each of the four
-       ``pcs_lane`` instances with 20.467 mW, the total of the partition's
-       own sign-off run, and
-       each of the four deskew SRAMs with 7.01 mW, their Liberty power of
-       5.51 mW plus the 1.5 mW of the limits, 113.0 mW over 5,756
-       instances. The top read 4.15% on the first grid and 1.34% with the
+       run (its ``ir/VDD.tcl``, release run at ``a6215d1``) load each of the
+       four ``pcs_lane`` instances with 20.468 mW, the total of the
+       partition's own sign-off run, and each of the four deskew SRAMs with
+       7.01 mW, their Liberty power of 5.51 mW plus the 1.5 mW of the limits,
+       113.03 mW over 5,755 instances. The top read 4.15% on the first grid and 1.34% with the
        M5, M8 and M9 pitches halved (run record Top Sign-off)
    * - R13
      - The first codeword after codeword lock in TBT3 is descrambled with
@@ -221,5 +220,6 @@ The findings are listed below.
      - Hold at FF in the sign-off timing of ``pcs_lane`` and in the flat
        timing across the hierarchy. The top's tree is balanced so that the
        partitions' registers stand within a few ps of the top's, and the
-       budget is minus 75 ps of level skew. Lane sign-off hold +6.8 ps at FF,
-       flat hold +4.5 ps at FF, +16.1 ps on boundary paths (run, pass)
+       budget is minus 75 ps of level skew. In the release run (``a6215d1``),
+       lane sign-off hold +6.8 ps at FF, flat hold +3.8 ps at FF, +19.6 ps on
+       boundary paths (run, pass)

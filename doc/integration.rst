@@ -17,9 +17,9 @@ each with two 64x64 codeword-buffer SRAMs, and four 64x64 deskew SRAMs of its
 own. Its views are built by ``make handoff`` into ``build/handoff`` (section
 14).
 
-Figures that come from a layout name their run. None of them is yet from
-the release run, and each is replaced by the release run's figure before the
-macro is released.
+Figures that come from a layout name their run. Each is from the release
+run: one ``make signoff`` from a fresh clone of commit ``a6215d1``, with its
+sign-off runs and ``make handoff`` on the same build (runs/release_run.rst).
 
 2. Placing the Macro
 ====================
@@ -56,7 +56,7 @@ group along its edge, measured from the origin (Y on the side edges, X on the
 south edge). Lane L uses ``phy_data`` bits 32L+31 to 32L, ``lane_data`` bits
 32L+31 to 32L and ``lane_type`` bits 3L+2 to 3L.
 
-Run: release run, ``make signoff`` from a fresh clone of commit ``27037cd``
+Run: release run, ``make signoff`` from a fresh clone of commit ``a6215d1``
 (``scripts/pin_order.py`` on ``build/pcs_top/final.odb``).
 
 ====== =========================================================== ===== ===== =================
@@ -101,7 +101,7 @@ and that limit is shared inside the macro as listed below. No share is left to
 the chip, so the chip's own drop up to the M9 pins comes from the chip's own
 budget and must not be counted against the 3%.
 
-Run: release run, commit ``27037cd`` (each level's ``--record`` sign-off run).
+Run: release run, commit ``a6215d1`` (each level's ``--record`` sign-off run).
 The drops rest on the SRAM's typical-only model and 1.5 mW per SRAM, so they
 are estimates.
 
@@ -147,16 +147,16 @@ views session, and the hand-off Liberty carries it as the clock pin's minimum
 and maximum clock tree arcs (the ``handoff:`` lines of ``make handoff``). Each
 entry is the least and the greatest latency over the clock's registers.
 
-Run: release run, commit ``27037cd`` (the views sessions' latency reports,
+Run: release run, commit ``a6215d1`` (the views sessions' latency reports,
 ``build/pcs_top/views/pcs_top_*_latency.rpt``).
 
 ============ ===== ================== ================== ==================
 Clock        Edge  SS (0.63 V, 100 C) TT (0.70 V, 25 C)  FF (0.77 V, 0 C)
 ============ ===== ================== ================== ==================
-``core_clk`` Rise  247.8 to 350.8 ps  189.7 to 269.3 ps  156.3 to 223.4 ps
-``core_clk`` Fall  261.0 to 361.1 ps  196.4 to 276.7 ps  160.7 to 230.3 ps
-``apb_clk``  Rise  101.7 to 129.7 ps  79.4 to 96.5 ps    65.6 to 80.9 ps
-``apb_clk``  Fall  108.8 to 132.4 ps  81.4 to 100.1 ps   66.1 to 83.7 ps
+``core_clk`` Rise  247.5 to 350.8 ps  189.5 to 269.4 ps  156.2 to 223.4 ps
+``core_clk`` Fall  260.7 to 361.2 ps  196.2 to 276.8 ps  160.6 to 230.4 ps
+``apb_clk``  Rise  101.9 to 129.8 ps  79.5 to 96.5 ps    65.6 to 79.5 ps
+``apb_clk``  Fall  108.9 to 132.6 ps  81.5 to 98.7 ps    66.1 to 82.1 ps
 ============ ===== ================== ================== ==================
 
 The greatest ``core_clk`` latency is that of the partitions' registers, whose
@@ -236,7 +236,7 @@ The chains are listed below, as traced by ``scripts/scan_chains.tcl`` on the
 routed database and shifted through in simulation (``make check-scan-top``,
 PASS with 256 bits checked past each chain).
 
-Run: release run, commit ``27037cd``.
+Run: release run, commit ``a6215d1``.
 
 ====== ============ ================ ================= ====== ==========
 Chain  Clock        Input            Output            Flops  Inversions
@@ -311,7 +311,7 @@ The power under the sustained workload (165 valid cycles in every 256 on each
 lane, 20.625 Gb/s) is listed below. It rests on the SRAM's typical-only model,
 so it is an estimate.
 
-Run: release run, commit ``27037cd`` (each level's ``--record`` sign-off run).
+Run: release run, commit ``a6215d1`` (each level's ``--record`` sign-off run).
 
 =============================================== ==========
 Part                                            Power

@@ -79,25 +79,25 @@ database (the ``FIGURE`` and verdict lines of ``make check-rules-lane`` and
 ``make check-rules-top``), with the last row from the typical views session
 (``views:`` line of ``make views-top``).
 
-Run: release run, ``make signoff`` from a fresh clone of commit ``27037cd``.
+Run: release run, ``make signoff`` from a fresh clone of commit ``a6215d1``.
 
 =================================================== ============ ============
 Figure                                              ``pcs_lane`` ``pcs_top``
 =================================================== ============ ============
 Clock trunk nets                                    56           62
-R1: trunk wire below the trunk layers (um)          1.620        0.449
+R1: trunk wire below the trunk layers (um)          0.000        0.000
 R2: padded cells                                    5589         1621
 R2: padding violations                              0            0
 R3: reserved M7 tracks                              none         563
 R3: shapes on reserved tracks                       none         0
 R3: M7 shapes within a reserved track's room (LEF)  none         0
-Verdict                                             FAIL (trunk) FAIL (trunk)
+Verdict                                             PASS         PASS
 =================================================== ============ ============
 
-R1 is not met at either level in the release run. The top's 0.449 um lies
-on three of its 62 trunk nets, after the trunk ECO took 8.277 um on 16 nets
-down to it. The lane's 1.620 um on two nets is a regression: lane run 6 had
-0, and the windows that the top's second ECO round opens at the pins of the
-cleared signal nets also opened in the lane's repair pass
-(runs/release_run.rst). Both are open in ``signoff/pending``
-(``trunk_wire_top_um``, ``trunk_wire_lane_um``).
+R1 is met at both levels in the release run. Detailed routing left
+14.290 um on 16 of the lane's 56 trunk nets and 8.341 um on 13 of the top's
+62; the trunk ECO stages took both to 0, the top's in two rounds, after its
+clock-tree stage had moved trunk cells clear of the straps and closed 16
+short driver-to-load hops (runs/release_run.rst, runs/pcs_top_trunk.rst).
+The earlier release build at ``27037cd`` had missed R1 at both levels
+(1.620 um in the lane, 0.449 um at the top).

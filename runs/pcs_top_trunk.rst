@@ -46,6 +46,10 @@ No. Attempt                                                      Low wire     Ne
     the violations left routed afresh in a new session
 4   As 3, with trunk cells moved clear of the M5 and M6 straps   0.256 um     1 of 58    0
     after the tree (75 of 92 such cells moved)
+5   As 4, with a second round that clears the signal nets        0.449 um     3 of 62    0
+    beside the low segments (release run at ``27037cd``)
+6   As 5, with each short driver-to-load hop of the trunk        0 um         0 of 62    0
+    closed by moving the load cell after the tree
 === ============================================================ ============ ========== ==========
 
 In attempt 1 the full pass first stopped on a pin without an access point
@@ -90,44 +94,50 @@ held while the other cells are legalized again.
 5. Result
 =========
 
-On the development build with these stages (the top routed from commit
-``8c64857`` with this change), the rule script reads:
+Attempt 5 ran in the release build at ``27037cd``: detailed routing left
+8.277 um on 16 of 62 trunk nets, the first ECO round 0.522 um on 4 and the
+second 0.449 um on 3 (``u_buffer3/word_clk`` 0.237 um, ``u_buffer2/word_clk``
+0.183 um, ``net607`` 0.029 um). The two ``word_clk`` nets join the output of
+the word clock gate in ``u_buffer2`` and ``u_buffer3`` (its GCLK pin at
+x 160.881 um) to the input of the branch's first clock buffer a row away
+(x 159.642 um): a gap of 1.18 um in x, so the router took an M2 jog outside
+either pin's 0.5 um of access, and the obstructed pass found no way up to M6
+within that span. ``net607`` is a 0.029 um via stack beside the same gate.
+
+Attempt 6 (``flow/pcs_top/cts.tcl``, section "Short trunk hops") takes each
+trunk net whose load pin lies within 3 um of its driver pin but more than
+0.8 um from it in x or y, and moves the load cell to the nearest free site
+clear of the straps with both gaps at most 0.8 um, then holds it while the
+other cells are legalized. In the release run (commit ``a6215d1``,
+runs/release_run.rst) it closed 16 of 39 such hops; the branch buffer of
+``u_buffer3/word_clk`` now has its input at x 160.236 to 160.292 um, 0.589 um
+from the gate's output. The trunk then had 62 nets; detailed routing left
+8.341 um on 13 of them, the first ECO round 0.216 um on
+``u_apb_regs/read_clk``, and the second round, which cleared one signal net
+beside it, 0. The rule script reads on the routed top:
 
 .. code-block:: text
 
-   FIGURE clock_trunk_nets 58
-   FIGURE clock_trunk_low_wire_um 0.256
-   FAIL rules pcs_top: trunk
+   FIGURE clock_trunk_nets 62
+   FIGURE clock_trunk_low_wire_um 0.000
+   PASS rules pcs_top: trunk, padding, tracks
 
-The 0.256 um is an M5 step of ``clknet_3_6_0_core_clk_regs`` between two M6
-tracks at x 153.996 um, where the net passes the via stack of
-``core_clk_regs`` to its pin at x 153.9 um, 0.5 um from any pin of its own.
-The router took M5 for the step rather than M7, both in detailed routing and
-in each rerouting, and the obstructed pass leaves a violation there that the
-check pass routes low again. The second ECO round found only trunk nets
-beside the segment, so it cleared no signal net, and the figure stayed. The
-item stays open in ``signoff/pending`` with this figure. The router's full
-passes left 0 violations, and the lane stays at 0 with the same scripts.
+The same commit opens the windows at the cleared nets' pins at the top only
+(environment ``TRUNK_CLEAR`` of ``flow/common/trunk_route.tcl``), so the lane's
+repair pass is as in lane run 6, and the lane reads 0.000 um on 56 nets again
+(``PASS rules pcs_lane: trunk, padding``).
 
-The top's stage figures moved as listed below (flow's own slacks, worst over
-SS and FF).
+The top's stage figures moved as listed below (the flow's own slacks, worst
+over SS and FF; the last row is the sign-off's).
 
 ======================== ============ ============ ============
 Database                 Setup WNS    Hold WNS     Low trunk
 ======================== ============ ============ ============
 Top run B, final         96.4 ps      7.2 ps       6.915 um
-This build, final        106.8 ps     3.1 ps       0.256 um
+Release run 27037cd      92.1 ps      7.8 ps       0.449 um
+Release run a6215d1      93.9 ps      7.5 ps       0 um
+Its sign-off             104.8 ps     7.5 ps       0 um
 ======================== ============ ============ ============
 
-The hold figure is the path into the ``ren_in`` pin of ``u_buffer3``'s SRAM,
-whose typical-only view sets a 50 ps hold time, so it is an estimate. The
-release run's sign-off gives the figures that count.
-
-In the release run (commit ``27037cd``, runs/release_run.rst), with the top's
-pins centred on the partitions, the trunk has 62 nets. Detailed routing left
-8.277 um on 16 of them, the first ECO round 0.522 um on 4 and the second
-0.449 um on 3 (``u_buffer3/word_clk`` 0.237 um, ``u_buffer2/word_clk``
-0.183 um, ``net607`` 0.029 um), with 0 violations after every pass. The same
-build shows a side effect in the lane: the windows at the cleared nets' pins,
-added for the top's second round, also opened in the lane's repair pass, and
-the lane's trunk wire below M4 rose from 0 to 1.620 um. Both items stay open.
+The hold figure is the path into an input of a deskew SRAM, whose
+typical-only view sets a 50 ps hold time, so it is an estimate.

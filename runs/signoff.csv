@@ -8,27 +8,27 @@ pcs_lane,core_area_um2,6235.57
 pcs_lane,die_area_um2,6989.07
 pcs_lane,excepted_endpoints,0
 pcs_lane,exceptions,2
-pcs_lane,hold_slack_ns,0.005323
+pcs_lane,hold_slack_ns,0.006807
 pcs_lane,period_ns,1
-pcs_lane,power_mw,20.4674
-pcs_lane,setup_slack_ns,0.028015
+pcs_lane,power_mw,20.4677
+pcs_lane,setup_slack_ns,0.028023
 pcs_lane,synth_cells,24718
 pcs_lane,timed_endpoints,7458
-pcs_lane,wire_length_um,121735
+pcs_lane,wire_length_um,121746
 pcs_top,bench_east_latency_tbt3_cycles,17
 pcs_top,bench_east_latency_usb4_cycles,17
 pcs_top,bench_lost_words,0
 pcs_top,bench_sustained_gbps,20.625
-pcs_top,cell_area_um2,842.053
+pcs_top,cell_area_um2,842.155
 pcs_top,core_area_um2,46712.9
 pcs_top,die_area_um2,48638.9
 pcs_top,excepted_endpoints,1784
 pcs_top,exceptions,8
-pcs_top,hold_slack_ns,0.00726
+pcs_top,hold_slack_ns,0.007489
 pcs_top,max_delays_ns,1
 pcs_top,period_ns,1
 pcs_top,power_mw,113.029
-pcs_top,setup_slack_ns,0.10371
+pcs_top,setup_slack_ns,0.104757
 pcs_top,synth_cells,4541
 pcs_top,timed_endpoints,5343
-pcs_top,wire_length_um,44953.4
+pcs_top,wire_length_um,44941.3

@@ -35,6 +35,12 @@ Run      Stage               WNS (ps)   TNS (ps)    Hold (ps)  Overflow   DRC   
 5        Final               27.8       0.0         8.6        --         --    3006.4
 6        Trunk ECO           54.6       0.0         8.8        --         0     3006.4
 6        Final               28.0       0.0         8.8        --         --    3006.4
+7        Clock tree          3.7        0.0         12.2       --         --    3006.4
+7        Global route        13.7       0.0         11.3       0          --    3006.4
+7        Detailed route      53.9       0.0         8.7        --         0     3006.4
+7        Trunk ECO           54.6       0.0         8.8        --         0     3006.4
+7        Final               28.0       0.0         8.8        --         --    3006.4
+7        Sign-off            28.0       --          6.8        --         0     3006.4
 ======== =================== ========== =========== ========== ========== ===== ============
 
 Run 1 was built stage by stage with the tree's default non-default rule; run 2
@@ -51,13 +57,16 @@ trunk wire below M4 from 14.3 um to 0. SLVT fell from 23.2% to
 Clock Tree and SRAM Clock, Lane Clock Trunk Layers and Lane Input Port Hold
 give the causes.
 
-Run R is the lane of the release run (commit ``27037cd``, runs/release_run.rst),
-whose sign-off row is its ``--record`` run. Its trunk wire below M4 is
-1.620 um, against 0 in run 6.
+The lane of the earlier release build (commit ``27037cd``) had the stage
+figures of run 6 but 1.620 um of trunk wire below M4. Run 7 is the lane of
+the release run (commit ``a6215d1``, runs/release_run.rst), whose sign-off
+row is its ``--record`` run; its trunk wire below M4 is 0 again.
 
 The top's runs are listed below in the same form. Runs A and B are in the
-record Top Sign-off; run D is the development build of this change, and run
-R the release run's top.
+record Top Sign-off; run D is a development build of the trunk ECO, run R
+the top of the earlier release build (commit ``27037cd``, trunk 0.449 um
+below M6), and run S the top of the release run (commit ``a6215d1``, trunk
+0 um), whose sign-off row is its ``--record`` run.
 
 ======== =================== ========== =========== ========== ========== ===== ============
 Run      Stage               WNS (ps)   TNS (ps)    Hold (ps)  Overflow   DRC   Area (um2)
@@ -73,4 +82,10 @@ R        Global route        84.9       0.0         10.4       0          --    
 R        Detailed route      92.8       0.0         7.5        --         0     842.3
 R        Trunk ECO           92.1       0.0         7.8        --         0     842.3
 R        Sign-off            102.8      --          7.8        --         0     842.3
+S        Clock tree          111.0      0.0         13.0       --         --    842.1
+S        Global route        84.4       0.0         10.4       0          --    842.2
+S        Detailed route      94.6       0.0         7.4        --         0     842.2
+S        Trunk ECO           93.9       0.0         7.5        --         0     842.2
+S        Final               93.9       0.0         7.5        --         --    842.2
+S        Sign-off            104.8      --          7.5        --         0     842.2
 ======== =================== ========== =========== ========== ========== ===== ============

@@ -11,13 +11,17 @@ placed four times inside the top `pcs_top`.
 
 <img src="runs/pcs_top_final.png" alt="pcs_top routed, release run" width="240">
 
-The figures below come from the release run: one `make signoff` from a fresh
-clone of commit `27037cd`, with an empty build folder and the thread counts
-pinned (placement 4, routing 8), which built both levels and ran every project
-check in 62 min 42 s, followed by each level's sign-off with `--record` and
-then with `--release` on the same build (runs/release_run.rst). The design is
-not signed off, and release 1.0 is not tagged: the clock trunk rule is
-missed at both levels (section below).
+Release 1.0 is the design of commit `a6215d1`, tagged `v1.0` on the commit
+that first carries these documents. Every figure below comes from the release
+run: one `make signoff` from a fresh clone of commit `a6215d1`, with an empty
+build folder and the thread counts pinned (placement 4, routing 8), which
+built both levels to GDS and views, signed off each level with `--record`
+and ran every project check in 71 min 8 s, with exit 0
+(runs/release_run.rst). Both levels give SIGNOFF PASS, and every project
+check passes. The `--release` runs, which compare each level's figures with
+the record, are recorded in runs/release_run.rst, section 3; the design
+counts as signed off at release 1.0 only where that section shows
+SIGNOFF PASS for both levels.
 
 The specification is in `doc/` (Totanar-PCS Specification, Interface,
 Integration Notes, Pin Order, Manufacturability Rules, the design review
@@ -25,21 +29,14 @@ table and the two testbench notes).
 
 ## Targets and results
 
-On the release build, `pcs_lane` gives SIGNOFF PASS with `--record` (28
-checks) and with `--release` (29, its record compared). `pcs_top` first gave
-SIGNOFF FAIL with `--record` on `crossings` alone, because the APB scan chain
-ended on a synchronizer's first stage. With the chain-end fix of the next
-commit, the top was rebuilt from its clock-tree stage in the same build folder
-and gives SIGNOFF PASS with `--record` (29 checks) and with `--release` (30,
-its record compared). The top's figures below are from that
-rebuilt top. Two project checks fail, the clock trunk
-rule at each level; every other project check passes.
+In the release run, `pcs_lane` gives `SIGNOFF PASS pcs_lane: 28 passed` and
+`pcs_top` gives `SIGNOFF PASS pcs_top: 29 passed` (the checks that do not
+apply are listed in the record).
 
 Timing is at SS (0.63 V, 100 C) for setup and at FF for hold, with 5% OCV,
 extracted parasitics, scan flops and clock gates. Paths through the codeword
 and deskew SRAMs, and the power and IR figures, rest on the SRAM's
-typical-only model, so they are estimates. Every figure below is from the
-release run unless the last column names another.
+typical-only model, so they are estimates.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -50,18 +47,18 @@ release run unless the last column names another.
 | Mutants caught, lane (all, control) | 85%, 70% | 100%, 90% | lane sign-off |
 | Mutants caught, top (all, control) | 85%, 70% | 93.3%, 90% | top sign-off |
 | Coverage, lines and branches, lane and top | 90% | 100%, 100%; 97.6%, 96.8% | both sign-offs |
-| Lane setup and hold slack | at least 0 | +28.0 ps, +5.3 ps | lane sign-off |
-| Top setup and hold slack, on the lane's views | at least 0 | +103.7 ps, +7.3 ps | top sign-off |
-| Flat timing across the hierarchy, setup at SS and hold at FF | at least 0 | +28.0 ps, +3.6 ps (boundary +51.0, +19.0) | `make check-flat-timing` |
+| Lane setup and hold slack | at least 0 | +28.0 ps, +6.8 ps | lane sign-off |
+| Top setup and hold slack, on the lane's views | at least 0 | +104.8 ps, +7.5 ps (hold into an SRAM input, an estimate) | top sign-off |
+| Flat timing across the hierarchy, setup at SS and hold at FF | at least 0 | +28.0 ps, +3.8 ps (boundary +51.3, +19.6) | `make check-flat-timing` |
 | DRC, LVS, equivalence, gate simulation, both levels | clean | pass | both sign-offs |
 | Static IR drop, lane and top (estimate) | 1.0%, 2.0% | 0.78%, 1.34% | both sign-offs |
 | Power under the sustained workload (estimate) | | 20.5 mW lane, 113.0 mW macro | both sign-offs |
 | Lane cells (estimate 24,000, ceiling 48,000) | | 24,861 routed | lane sign-off |
-| Top's own cells (estimate 12,000) | | 5,746 routed | top sign-off |
+| Top's own cells (estimate 12,000) | | 5,747 routed | top sign-off |
 | Lane partition outline | at most 6,990 um2 | 120.96 x 57.78 um (6,989.1 um2) | lane sign-off |
 | Die outline | at most 48,639 um2 | 180.144 x 270.000 um (48,638.9 um2) | top sign-off |
 | SLVT share, lane and top | at most 32% | 0.0%, 19.6% | `make check-figures-*` |
-| Clock trunk wire below M4 (lane) and M6 (top) | 0 | 1.620 um, 0.449 um (missed) | `make check-rules-*` |
+| Clock trunk wire below M4 (lane) and M6 (top), outside pin access | 0 | 0.000 um on 56 nets, 0.000 um on 62 nets | `make check-rules-*` |
 | Signal wire on reserved M7 tracks, padding violations | 0 | 0, 0 | `make check-rules-top` |
 | Scan shift through every chain, lane and top | pass | pass | `make check-scan-*` |
 | Reset-X, floorplan checks, self-tests | pass | pass | `make signoff` |
@@ -70,13 +67,17 @@ release run unless the last column names another.
 
 RTL freeze is declared at commit `02802fd`, and the RTL has not changed since.
 The outline that it holds is derived in the specification, section 8.3, and
-both outlines are now locked limits.
+both outlines are locked limits.
 
 Closed:
 - Both levels from RTL to GDS and views by one `make signoff` from a fresh
-  clone, and SIGNOFF PASS for `pcs_lane` on that build in every mode (func
-  and shift) at every corner, with the lane also under `--release`, and SIGNOFF PASS for
-  `pcs_top` after the chain-end fix, rebuilt from its clock-tree stage.
+  clone with an empty build folder, with SIGNOFF PASS for `pcs_lane` and
+  `pcs_top` in every mode (func and shift) at every corner, and every project
+  check passing in the same run. `signoff/pending` is empty.
+- The clock trunk rule at both levels: 0 um below the trunk layers outside
+  pin access, after the trunk ECO stages of `make route-lane` and
+  `make route-top` and the top's short-hop step in its clock-tree stage
+  (runs/pcs_top_trunk.rst).
 - Flat timing across the hierarchy, the scan shift through every chain, the
   four-state reset simulation, the floorplan checks at both levels, the
   padding and reserved-track rules, and the figures, with each
@@ -88,29 +89,16 @@ Closed:
 - Relock and bonding swept at a random valid pattern of 0.64 and skews of 1,
   10, 19, 21 and 24 cycles; the reset cases of the requirements run in the
   top bench (doc/top_bench.rst lists the few that do not).
-- Hand-off: `make handoff` builds the chip's views with a MANIFEST, and the
-  pin order (from the release run), rules report and integration notes are
-  committed. `make handoff` ran on the release build after `make signoff`
-  in 40 s and wrote its 20 files; the rules report and integration notes in
-  that folder are commit `27037cd`'s, without the release figures that the
-  committed documents now carry.
+- Hand-off: `make handoff` ran on the release build after `make signoff` in
+  30 s and wrote its 20 files with a MANIFEST; the pin order it regenerates
+  came out unchanged. The pin order, rules report and integration notes
+  carry the release run's figures.
+- CI: `.ci/run` passed in 16 min 50 s from a fresh clone of commit `a6215d1`
+  with an empty HOME and an empty build folder, on an otherwise idle machine.
 
 Open:
-- Clock trunk wire below M6 at the top: 0.449 um on 3 of 62 trunk nets in
-  the release run, after the top's trunk ECO (8.277 um on 16 nets before it).
-  The ECO's obstructed pass cannot route these last steps cleanly and the
-  check pass routes them low again; four attempts are recorded in
-  runs/pcs_top_trunk.rst.
-- Clock trunk wire below M4 in the lane: 1.620 um on 2 of 56 nets in the
-  release run, 0 in lane run 6. The top's second ECO round opens obstruction
-  windows at the pins of the signal nets that a repair clears, and the lane's
-  repair pass, which clears such nets, now opens them too (148 windows where
-  lane run 6 had 27). The fix is to open those windows at the top only; it
-  has not been run.
-- The top was rebuilt from its clock-tree stage for the chain-end fix, not
-  in one `make signoff` from a fresh clone.
-- Both trunk items are listed in `signoff/pending`. The design is therefore not
-  signed off, and no release is tagged.
+- The `--release` runs of both levels on the tagged commit, until
+  runs/release_run.rst, section 3, records them.
 
 Known weaknesses:
 - Mutants that no test catches: lane 2 of 50 drawn, both argued equivalent
@@ -125,10 +113,13 @@ Known weaknesses:
 - Not run: a core reset in every cycle of a relock on a port in traffic,
   both resets in every cycle of a handshake, and the `scan_mode` reset
   bypass.
-- Hold margins are thin: lane +5.3 ps at FF, top +7.3 ps (an SRAM input, an estimate), flat +3.6 ps inside the hierarchy.
+- Hold margins are thin: lane +6.8 ps at FF, top +7.5 ps (an SRAM input, an
+  estimate), flat +3.8 ps inside the hierarchy.
 - The hand-off Liberty's clock-tree arcs are replaced by the measured
   latency, since `write_timing_model` leaves the partitions' own trees out;
   its LEF has no cut-layer or implant obstructions.
+- The DRC deck runs on a sample of windows, as the sign-off command chooses,
+  and the SRAMs have a typical view only.
 
 ## Use
 
@@ -139,12 +130,11 @@ The test command, which CI runs, is:
 It needs these installed tools: `signoff` (the project's sign-off; only its
 SIGNOFF PASS counts as signed off), OpenROAD, OpenSTA, Yosys with `read_slang`,
 Verilator, Icarus Verilog, KLayout and OpenROAD-flow-scripts with its ASAP7
-platform in `$FLOW_HOME`. `.ci/run` passed in 32 min 5 s from a fresh clone of commit
-`6f629b7` with an empty HOME and build folder, while the first release build
-ran beside it. The top's bench, coverage and mutant runs took 20 min of it
-(the bench alone 13.4 min, most of it the Verilator build under that load).
-The two levels' function runs now go side by side; that change has not been
-timed yet. Other entry points:
+platform in `$FLOW_HOME`. `.ci/run` passed in 16 min 50 s from a fresh clone
+of commit `a6215d1` with an empty HOME and build folder. The top's bench,
+coverage and mutant runs are the longest part, 16.3 min, beside the lane's
+function run and the flow through placement; the lane's function run took
+2.9 min. Other entry points:
 
 | Command | Result |
 |---|---|
