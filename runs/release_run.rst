@@ -45,11 +45,24 @@ ended at 1,188 s.
 3. Release Check
 ================
 
-Each level's ``signoff run --release`` runs on this build once the
-documents carry the run's figures, on the commit tagged ``v1.0``, and
-compares every recorded figure with ``runs/signoff.csv``. Its verdict lines
-are added here in the commit after the tag; until then this check has not
-run.
+Each level's sign-off with ``--release`` ran on the same build, in a clone
+at commit ``3804f58`` (tagged ``v1.0``; the design files are those of
+``a6215d1``, so no stage was redone), each with its own ``--out`` folder,
+side by side, and compared every recorded figure with ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   signoff run signoff/pcs_lane.toml -j 6 --release --out build/signoff_release/pcs_lane
+   SIGNOFF PASS pcs_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff run signoff/pcs_top.toml -j 8 --release --out build/signoff_release/pcs_top
+   SIGNOFF PASS pcs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The lane's run took 11 min 21 s and the top's 30 min 17 s (14:50:22 to
+15:20:39 UTC). The ``record`` check passed 18 of 18 items for the lane and
+19 of 19 for the top, and ``goals`` 5 of 5 at each level, the outlines'
+``die_area_um2`` among them. The surviving mutants that each run names are
+those of the known weaknesses in the README: the lane's survivors 91 and 106,
+the top's 8, 10, 92 and 93.
 
 4. Figures
 ==========

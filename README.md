@@ -11,17 +11,15 @@ placed four times inside the top `pcs_top`.
 
 <img src="runs/pcs_top_final.png" alt="pcs_top routed, release run" width="240">
 
-Release 1.0 is the design of commit `a6215d1`, tagged `v1.0` on the commit
-that first carries these documents. Every figure below comes from the release
-run: one `make signoff` from a fresh clone of commit `a6215d1`, with an empty
-build folder and the thread counts pinned (placement 4, routing 8), which
-built both levels to GDS and views, signed off each level with `--record`
-and ran every project check in 71 min 8 s, with exit 0
-(runs/release_run.rst). Both levels give SIGNOFF PASS, and every project
-check passes. The `--release` runs, which compare each level's figures with
-the record, are recorded in runs/release_run.rst, section 3; the design
-counts as signed off at release 1.0 only where that section shows
-SIGNOFF PASS for both levels.
+Release 1.0 is tagged `v1.0` on commit `3804f58`, whose design files are
+those of commit `a6215d1`. Every figure below comes from the release run: one
+`make signoff` from a fresh clone of commit `a6215d1`, with an empty build
+folder and the thread counts pinned (placement 4, routing 8), which built
+both levels to GDS and views, signed off each level with `--record` and ran
+every project check in 71 min 8 s, with exit 0 (runs/release_run.rst). On
+that build, at the tagged commit, `signoff run --release` gives
+`SIGNOFF PASS pcs_lane: 29 passed` and `SIGNOFF PASS pcs_top: 30 passed`,
+and every project check passes: the design is signed off at release 1.0.
 
 The specification is in `doc/` (Totanar-PCS Specification, Interface,
 Integration Notes, Pin Order, Manufacturability Rules, the design review
@@ -30,8 +28,9 @@ table and the two testbench notes).
 ## Targets and results
 
 In the release run, `pcs_lane` gives `SIGNOFF PASS pcs_lane: 28 passed` and
-`pcs_top` gives `SIGNOFF PASS pcs_top: 29 passed` (the checks that do not
-apply are listed in the record).
+`pcs_top` gives `SIGNOFF PASS pcs_top: 29 passed` with `--record`, and 29 and
+30 with `--release`, which adds the comparison with the record (the checks
+that do not apply are listed in runs/release_run.rst).
 
 Timing is at SS (0.63 V, 100 C) for setup and at FF for hold, with 5% OCV,
 extracted parasitics, scan flops and clock gates. Paths through the codeword
@@ -91,14 +90,15 @@ Closed:
   top bench (doc/top_bench.rst lists the few that do not).
 - Hand-off: `make handoff` ran on the release build after `make signoff` in
   30 s and wrote its 20 files with a MANIFEST; the pin order it regenerates
-  came out unchanged. The pin order, rules report and integration notes
-  carry the release run's figures.
+  came out unchanged but for its source line. The pin order, rules report
+  and integration notes carry the release run's figures.
 - CI: `.ci/run` passed in 16 min 50 s from a fresh clone of commit `a6215d1`
   with an empty HOME and an empty build folder, on an otherwise idle machine.
 
 Open:
-- The `--release` runs of both levels on the tagged commit, until
-  runs/release_run.rst, section 3, records them.
+- No target or project check is open at release 1.0; `signoff/pending` is
+  empty. The known weaknesses below stand, and are listed for the next
+  release.
 
 Known weaknesses:
 - Mutants that no test catches: lane 2 of 50 drawn, both argued equivalent
