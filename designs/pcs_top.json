@@ -82,7 +82,8 @@
       "+test=workload +case=top_sustained",
       "+test=sweep,bond_phases +case=top_lock_sweep_a,top_relock_skew1_24_random",
       "+test=sweep,bond_phases +case=top_lock_sweep_b,top_relock_skew10_21_random",
-      "+test=relock +case=top_relock"
+      "+test=relock +case=top_relock",
+      "+test=errors +case=top_byte_sweep_a,top_byte_sweep_b"
     ]
   },
   "spec": "doc/interface.rst",

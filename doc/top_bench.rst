@@ -28,7 +28,7 @@ changes on the edge that samples it.
 2. Runs
 =======
 
-The twelve runs are listed below, in the order of ``designs/pcs_top.json``.
+The thirteen runs are listed below, in the order of ``designs/pcs_top.json``.
 A run that names several cases plays them one after the other, with a core
 reset between them.
 
@@ -44,6 +44,7 @@ Run                                                 Checks
 ``+test=workload +case=top_sustained``              Sustained 165 in 256 on four lanes, lost words
 ``+test=sweep,bond_phases``, two entries            Word skips that move every lane through the block offsets of its bit phase, then the relock phase sweep
 ``+test=relock +case=top_relock``                   Events that meet a relock, then the relock phase sweep
+``+test=errors``, ``top_byte_sweep_a`` and ``_b``   One bad byte at every one of the 198 byte positions on every lane, in both modes on each lane, corrected
 =================================================== ==============================================================================================================
 
 ``top_resets`` holds four TBT3 lanes at 165 valid cycles in 256, with a
@@ -105,7 +106,7 @@ Mutant Place                               Change                               
 0      ``pcs_block_lock.sv:124``, lane 3   Bit 4 of the next ``tbt3_start`` stuck at 1                  Block lock within the hunt of the specification after 33 restarts phases
 4      ``pcs_bond_control.sv:218``, port 0 RELOCK_DONE left only while ``apply_ready`` holds            Deskew errors counted around each relock of a bonded port         bond
 8      ``pcs_output_stage.sv:92``, lane 2  ``stat_block_lock`` without its reset                        Equivalent at the top (below)                                     none
-10     ``pcs_gf_position.sv:24``, lane 0   Entry of locator 0xDA decoded at 0xDB                        Not caught (below)                                                none
+10     ``pcs_gf_position.sv:24``, lane 0   Entry of locator 0xDA decoded at 0xDB                        Data and flags of a codeword with one bad byte at that position   errors
 92     ``pcs_block_lock.sv:99``, lane 1    Header end of candidate slot 26 in USB4 never wrapped        Not caught (below)                                                none
 93     ``pcs_block_lock.sv:142``, lane 0   Bit 1 of ``base`` inverted whenever it is not loaded         Not caught (below)                                                none
 95     ``pcs_block_lock.sv:99``, lane 1    Bit 3 of the header end of candidate slot 6 in TBT3 inverted Block lock within the hunt of the specification after 33 restarts phases
@@ -140,8 +141,13 @@ Mutant 8 copies ``block_locked``, which the same reset clears, so the flop is
 reset by the same registered reset over that cycle.
 
 Mutant 10 needs a single-byte error at byte 63 or 20 of a lane 0 codeword (or
-the first of two errors there). No top case has one, and a sweep of error
-positions needs an error kind with a given byte in ``model/errors.py``.
+the first of two errors there), which no earlier top case held. The error
+kind ``byte_at:N`` of ``model/errors.py`` spoils byte N alone (its model test,
+``test_byte_at_every_position``, failed once with the kind spoiling the next
+byte instead), and the cases ``top_byte_sweep_a`` and ``_b`` give every lane
+198 codewords after lock, each with one bad byte, at every position in turn,
+in TBT3 in one case and USB4 in the other. The run ``+test=errors`` catches
+mutant 10 (section 6).
 
 Mutant 92 starts one candidate one header (132 bits) late, which the hunt
 bound allows, and its slot is a USB4 candidate, which fails on the TBT3
@@ -172,3 +178,12 @@ adds cases to other runs. Its simulation time was taken with the machine
 shared, and the ``resets`` and ``phases`` runs took 3.3 s and 4.3 s of it.
 The mutants that still survive are 8 and 10 of the draw over all modules and
 92 and 93 of the control draw (section 5).
+
+With the byte sweep added (``signoff run signoff/pcs_top.toml --only
+bench,coverage,mutants -j 8``, 12 min 43 s, on commit ``1ccf15d`` with the
+sweep's changes, after release 1.0), the same draw gives 96.667 % of all
+modules (29 of 30) and 90 % of the control draw (18 of 20). Mutant 10 is
+caught by ``+test=errors +case=top_byte_sweep_a,top_byte_sweep_b``, and 8,
+92 and 93 still survive. Lines and branches stay at 97.622 % and 96.812 %,
+and the bench passes 17 of 17 items. Release 1.0 carries the figures of its
+release run, 93.3 % and 90 %.

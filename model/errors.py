@@ -31,6 +31,12 @@ def _apply(kind, bits, mode, generator):
         bits[generator.randrange(CODEWORD_BITS)] ^= 1
     elif kind == "byte":
         _flip_byte(bits, generator.randrange(rs.CODE_BYTES), _random_value(generator))
+    elif kind.startswith("byte_at:"):
+        # one bad byte at a given position of the codeword, 0 to 197
+        index = int(kind.split(":", 1)[1])
+        if not 0 <= index < rs.CODE_BYTES:
+            raise ValueError("byte position %d outside the codeword" % index)
+        _flip_byte(bits, index, _random_value(generator))
     elif kind == "two_bytes":
         for index in generator.sample(range(rs.CODE_BYTES), 2):
             _flip_byte(bits, index, _random_value(generator))

@@ -256,6 +256,19 @@ def top_sustained(seed, codewords):
     return top_case(settings, codewords, "nominal", 1, seed, error_step=8)
 
 
+def top_byte_sweep(modes, seed):
+    # One bad byte in each codeword after the lead, at every byte position of
+    # the codeword in turn, on every lane: each position decoder of each lane
+    # corrects its own position, in the mode of its lane.
+    lead = max(LEAD_CODEWORDS.values())
+    codewords = lead + rs.CODE_BYTES + 4
+    settings = [top.LaneSetting(modes[number], 300 + 211 * number, 0) for number in range(4)]
+    errors = [{lead + position: "byte_at:%d" % ((position + 50 * number) % rs.CODE_BYTES)
+               for position in range(rs.CODE_BYTES)} for number in range(4)]
+    lanes = top.build_lanes(settings, codewords, valid="full", errors=errors, bonding=0, seed=seed)
+    return lanes, 0
+
+
 def top_lock_sweep(modes, first_starts, seed, codewords):
     # Each lane at its own bit phase, so that word skips move every lane
     # through the offsets of its phase
@@ -390,6 +403,10 @@ CASES = [
      lambda: top_bond_random((TBT3, TBT3, USB4, USB4), (24, 0, 0, 0), 2300, 180)),
     ("top_bond_skew24_10_full", "Port 0 USB4 skew 24, port 1 TBT3 skew 10, every cycle valid",
      lambda: top_bonded((USB4, USB4, TBT3, TBT3), (0, 24, 10, 0), "full", 280, 3300)),
+    ("top_byte_sweep_a", "TBT3 on lanes 0 and 1, USB4 on lanes 2 and 3, one bad byte at every position",
+     lambda: top_byte_sweep((TBT3, TBT3, USB4, USB4), 2800)),
+    ("top_byte_sweep_b", "USB4 on lanes 0 and 1, TBT3 on lanes 2 and 3, one bad byte at every position",
+     lambda: top_byte_sweep((USB4, USB4, TBT3, TBT3), 2900)),
     ("top_relock_skew1_24_random", "Port 0 TBT3 skew 1, port 1 USB4 skew 24, random valid near 64%, no errors",
      lambda: top_relock_random((TBT3, TBT3, USB4, USB4), (0, 1, 0, 24), 2400, 1280)),
     ("top_relock_skew10_21_random", "Port 0 USB4 skew 10, port 1 TBT3 skew 21, random valid near 64%, no errors",

@@ -355,6 +355,23 @@ class LaneTest(unittest.TestCase):
                 self.assertEqual(expected.status, rs.CORRECTED)
                 self.assertEqual(expected.words, lane.pack_words(codeword.data))
 
+    def test_byte_at_every_position(self):
+        # the byte sweep's error kind spoils exactly the byte that it names,
+        # and the receiver corrects it at every position of the codeword
+        for mode in (TBT3, USB4):
+            sender = transmitter.Transmitter(mode, 53)
+            receiver = lane.LaneReceiver(mode, sender.history)
+            injector = random.Random(54)
+            for position in range(rs.CODE_BYTES):
+                codeword = sender.next_codeword()
+                received = errors.inject("byte_at:%d" % position, codeword.bits, mode, injector)
+                self.assertEqual(errors.errored_bytes(received, codeword.bits), [position])
+                expected = receiver.receive(received)
+                self.assertEqual(expected.status, rs.CORRECTED)
+                self.assertEqual(expected.words, lane.pack_words(codeword.data))
+        with self.assertRaises(ValueError):
+            errors.inject("byte_at:%d" % rs.CODE_BYTES, codeword.bits, TBT3, injector)
+
     def test_first_after_lock_words(self):
         sender = transmitter.Transmitter(TBT3, 61)
         sender.next_codeword()

@@ -2384,6 +2384,7 @@ module pcs_top_tb;
           "sweep":   run_sweep();
           "relock":  run_relock();
           "bond_phases": run_phase_sweep();
+          "errors":  run_workload();
           default:   run_workload();
         endcase
 

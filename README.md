@@ -102,10 +102,14 @@ Open:
 
 Known weaknesses:
 - Mutants that no test catches: lane 2 of 50 drawn, both argued equivalent
-  from the RTL but not proved by the tool; top 4 of 50 drawn, one argued
-  equivalent, one (a GF(2^8) position bit of lane 0) needs a single-byte
-  error at byte 63 or 20 that no case holds, and two only delay block lock
+  from the RTL but not proved by the tool; top 4 of 50 drawn in the release
+  run, one argued equivalent, one (a GF(2^8) position bit of lane 0) needing
+  a single-byte error at byte 63 or 20, and two that only delay block lock
   within the bench's allowance (doc/lane_bench.rst, doc/top_bench.rst).
+  After release 1.0, a byte-position sweep on every lane catches the second
+  (top bench, mutants 96.7% of all and 90% of control in its
+  `--only bench,coverage,mutants` run, doc/top_bench.rst, section 6); the
+  other three survive.
 - Both benches assume the lane's `LOCK_OFFSETS` of 33 for the block-lock
   timing check, since a bench may not read parameters.
 - At skews of 21 and 24 cycles the relock phases are sampled, not swept, and
