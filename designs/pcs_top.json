@@ -79,11 +79,10 @@
       "+test=resets +case=top_resets +start=core_first +verilator+rand+reset+2 +verilator+seed+11",
       "+test=phases +case=top_resets +start=apb_first +verilator+rand+reset+2 +verilator+seed+7",
       "+test=apb +case=top_sustained +start=together +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=workload +case=top_sustained",
+      "+test=workload,errors +case=top_sustained,top_byte_sweep_a,top_byte_sweep_b",
       "+test=sweep,bond_phases +case=top_lock_sweep_a,top_relock_skew1_24_random",
       "+test=sweep,bond_phases +case=top_lock_sweep_b,top_relock_skew10_21_random",
-      "+test=relock +case=top_relock",
-      "+test=errors +case=top_byte_sweep_a,top_byte_sweep_b"
+      "+test=relock +case=top_relock"
     ]
   },
   "spec": "doc/interface.rst",

@@ -28,7 +28,7 @@ changes on the edge that samples it.
 2. Runs
 =======
 
-The thirteen runs are listed below, in the order of ``designs/pcs_top.json``.
+The twelve runs are listed below, in the order of ``designs/pcs_top.json``.
 A run that names several cases plays them one after the other, with a core
 reset between them.
 
@@ -41,10 +41,10 @@ Run                                                 Checks
 ``+test=resets +case=top_resets +start=core_first`` Resets alone and together in mid-traffic, APB reset sweeps, relocks after a PHY pause
 ``+test=phases +case=top_resets +start=apb_first``  Core reset sweeps, resets in relocks and bonding requests, block hunts from 33 restarts
 ``+test=apb +case=top_sustained +start=together``   Count windows at moving phases, count access while the core is in reset
-``+test=workload +case=top_sustained``              Sustained 165 in 256 on four lanes, lost words
+``+test=workload,errors``                           Sustained 165 in 256 on four lanes, lost words (``top_sustained``); then one bad byte at every one of the
+                                                    198 byte positions on every lane, in both modes on each lane (``top_byte_sweep_a`` and ``_b``)
 ``+test=sweep,bond_phases``, two entries            Word skips that move every lane through the block offsets of its bit phase, then the relock phase sweep
 ``+test=relock +case=top_relock``                   Events that meet a relock, then the relock phase sweep
-``+test=errors``, ``top_byte_sweep_a`` and ``_b``   One bad byte at every one of the 198 byte positions on every lane, in both modes on each lane, corrected
 =================================================== ==============================================================================================================
 
 ``top_resets`` holds four TBT3 lanes at 165 valid cycles in 256, with a
@@ -146,7 +146,9 @@ kind ``byte_at:N`` of ``model/errors.py`` spoils byte N alone (its model test,
 ``test_byte_at_every_position``, failed once with the kind spoiling the next
 byte instead), and the cases ``top_byte_sweep_a`` and ``_b`` give every lane
 198 codewords after lock, each with one bad byte, at every position in turn,
-in TBT3 in one case and USB4 in the other. The run ``+test=errors`` catches
+in TBT3 in one case and USB4 in the other. They follow ``top_sustained`` in
+the workload run, under the test name ``errors``, which plays the case and
+checks every codeword without the workload's figures. That run catches
 mutant 10 (section 6).
 
 Mutant 92 starts one candidate one header (132 bits) late, which the hunt
