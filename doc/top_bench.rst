@@ -181,11 +181,13 @@ shared, and the ``resets`` and ``phases`` runs took 3.3 s and 4.3 s of it.
 The mutants that still survive are 8 and 10 of the draw over all modules and
 92 and 93 of the control draw (section 5).
 
-With the byte sweep added (``signoff run signoff/pcs_top.toml --only
-bench,coverage,mutants -j 8``, 12 min 43 s, on commit ``1ccf15d`` with the
-sweep's changes, after release 1.0), the same draw gives 96.667 % of all
-modules (29 of 30) and 90 % of the control draw (18 of 20). Mutant 10 is
-caught by ``+test=errors +case=top_byte_sweep_a,top_byte_sweep_b``, and 8,
-92 and 93 still survive. Lines and branches stay at 97.622 % and 96.812 %,
-and the bench passes 17 of 17 items. Release 1.0 carries the figures of its
-release run, 93.3 % and 90 %.
+With the byte sweep added, CI's run of the top's function checks
+(``signoff run signoff/pcs_top.toml --only lock,design,bench,coverage,mutants
+-j 4``, from a fresh clone of commit ``0f483f4``, after release 1.0) gives
+96.667 % of all modules (29 of 30) and 90 % of the control draw (18 of 20)
+on the same draw. Mutant 10 is caught by the workload run, in one of the
+sweep cases, and 8, 92 and 93 still survive. Lines and branches stay at
+97.622 % and 96.812 %, and the bench passes 16 of 16 items. A first try
+with the sweep as a thirteenth run failed the sign-off's design check, which
+allows at most twelve runs. Release 1.0 carries the figures of its release
+run, 93.3 % and 90 %.

@@ -93,7 +93,8 @@ Closed:
   came out unchanged but for its source line. The pin order, rules report
   and integration notes carry the release run's figures.
 - CI: `.ci/run` passed in 16 min 50 s from a fresh clone of commit `a6215d1`
-  with an empty HOME and an empty build folder, on an otherwise idle machine.
+  with an empty HOME and an empty build folder, on an otherwise idle machine,
+  and in 20 min 31 s at commit `0f483f4`, with the byte sweep.
 
 Open:
 - No target or project check is open at release 1.0; `signoff/pending` is
@@ -107,9 +108,8 @@ Known weaknesses:
   a single-byte error at byte 63 or 20, and two that only delay block lock
   within the bench's allowance (doc/lane_bench.rst, doc/top_bench.rst).
   After release 1.0, a byte-position sweep on every lane catches the second
-  (top bench, mutants 96.7% of all and 90% of control in its
-  `--only bench,coverage,mutants` run, doc/top_bench.rst, section 6); the
-  other three survive.
+  (top mutants 96.7% of all and 90% of control in CI's run at commit
+  `0f483f4`, doc/top_bench.rst, section 6); the other three survive.
 - Both benches assume the lane's `LOCK_OFFSETS` of 33 for the block-lock
   timing check, since a bench may not read parameters.
 - At skews of 21 and 24 cycles the relock phases are sampled, not swept, and
@@ -134,11 +134,12 @@ The test command, which CI runs, is:
 It needs these installed tools: `signoff` (the project's sign-off; only its
 SIGNOFF PASS counts as signed off), OpenROAD, OpenSTA, Yosys with `read_slang`,
 Verilator, Icarus Verilog, KLayout and OpenROAD-flow-scripts with its ASAP7
-platform in `$FLOW_HOME`. `.ci/run` passed in 16 min 50 s from a fresh clone
-of commit `a6215d1` with an empty HOME and build folder. The top's bench,
-coverage and mutant runs are the longest part, 16.3 min, beside the lane's
-function run and the flow through placement; the lane's function run took
-2.9 min. Other entry points:
+platform in `$FLOW_HOME`. `.ci/run` passed in 20 min 31 s from a fresh clone
+of commit `0f483f4` with an empty HOME and build folder, on an otherwise idle
+machine (16 min 50 s at `a6215d1`, before the byte sweep). The top's bench,
+coverage and mutant runs are the longest part, 19.8 min, beside the lane's
+function run (3.6 min) and the flow through the lane's placement; the byte
+sweep added 3.5 min to them. Other entry points:
 
 | Command | Result |
 |---|---|
