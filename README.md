@@ -20,6 +20,9 @@ every project check in 71 min 8 s, with exit 0 (runs/release_run.rst). On
 that build, at the tagged commit, `signoff run --release` gives
 `SIGNOFF PASS pcs_lane: 29 passed` and `SIGNOFF PASS pcs_top: 30 passed`,
 and every project check passes: the design is signed off at release 1.0.
+The commits after the tag change only the reference model, its test cases,
+the top bench's runs and the documents; the RTL, constraints and flow are
+those of release 1.0.
 
 The specification is in `doc/` (Totanar-PCS Specification, Interface,
 Integration Notes, Pin Order, Manufacturability Rules, the design review
