@@ -82,7 +82,7 @@
       "+test=workload,errors +case=top_sustained,top_byte_sweep_a,top_byte_sweep_b",
       "+test=sweep,bond_phases +case=top_lock_sweep_a,top_relock_skew1_24_random",
       "+test=sweep,bond_phases +case=top_lock_sweep_b,top_relock_skew10_21_random",
-      "+test=relock +case=top_relock"
+      "+test=relock,hunts +case=top_relock,top_lock_offsets"
     ]
   },
   "spec": "doc/interface.rst",

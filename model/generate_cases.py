@@ -276,6 +276,17 @@ def top_lock_sweep(modes, first_starts, seed, codewords):
     return top_case(settings, codewords, "full", 0, seed, error_step=8)
 
 
+def top_lock_offsets(seed, codewords):
+    # Every lane valid in every cycle, so that the lock phase test's restarts,
+    # which move by one word of lane 1, move every lane by one word too. The
+    # TBT3 lanes sit at both bit parities and the USB4 lanes at bit phases 2
+    # and 3 of 4, so the 33 restarts start the hunt from every TBT3 offset
+    # and from half of the USB4 offsets, the last two of each mode among them.
+    settings = [top.LaneSetting(TBT3, 800), top.LaneSetting(TBT3, 131),
+                top.LaneSetting(USB4, 1302), top.LaneSetting(USB4, 503)]
+    return top_case(settings, codewords, "full", 0, seed)
+
+
 def top_relock(seed, codewords):
     # Port 0 TBT3 without skew, its two lanes with corrected codewords at the
     # same indices so that they slip together in a hunt. Port 1 USB4 with
@@ -391,6 +402,8 @@ CASES = [
      lambda: top_lock_sweep((USB4, USB4, TBT3, TBT3), (1001, 350, 1203, 62), 1800, 1400)),
     ("top_lock_sweep_b", "TBT3 on lanes 0 and 1, USB4 on lanes 2 and 3, unbonded, every cycle valid",
      lambda: top_lock_sweep((TBT3, TBT3, USB4, USB4), (777, 130, 1299, 500), 1900, 1400)),
+    ("top_lock_offsets", "TBT3 on lanes 0 and 1, USB4 on lanes 2 and 3, every cycle valid, no errors",
+     lambda: top_lock_offsets(3000, 700)),
     ("top_relock", "Port 0 TBT3 skew 0, port 1 USB4 skew 20, port 1 bonded, every cycle valid",
      lambda: top_relock(2000, 3100)),
     ("top_resets", "TBT3, port 0 skew 4 bonded, port 1 skew 20 unbonded, 165 in 256",

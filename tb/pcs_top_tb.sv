@@ -1622,10 +1622,11 @@ module pcs_top_tb;
       // Lane 1 restarts with a word count that moves by one each reset
       count = 0;
       for (int cycle = 0; cycle < play_index; cycle++) if (lane_word(1, cycle) >> 32 & 1) count++;
-      while (count % 33 != trial || !(lane_word(1, play_index) >> 32 & 1)) begin
+      while ((count % 33 != trial || !(lane_word(1, play_index) >> 32 & 1)) && play_index < cycles) begin
         if (lane_word(1, play_index) >> 32 & 1) count++;
         play_index++;
       end
+      if (play_index >= cycles) fail($sformatf("lock phase %0d: the case ends at case cycle %0d", trial, cycles));
       core_reset_release();
       wait_cycles(8);
       for (int lane = 0; lane < 4; lane++) begin
@@ -1652,6 +1653,9 @@ module pcs_top_tb;
             seen[lane] = 1'b1;
             margin = lock_edge[lane] - access_start_edge;
             if (margin < closest) closest = margin;
+            if ($test$plusargs("hunt_trace"))
+              $display("lock phase %0d: lane %0d, %0d groups, seen %0d cycles inside its bound", trial, lane,
+                       groups[lane], margin);
             if (margin < 0)
               fail($sformatf("lock phase %0d: lane %0d block lock seen %0d cycles after its bound (%0d groups)", trial,
                              lane, -margin, groups[lane]));
@@ -1661,6 +1665,21 @@ module pcs_top_tb;
       if (seen != 4'b1111) fail($sformatf("lock phase %0d: block lock on lanes %b only", trial, seen));
     end
     $display("phases: block lock seen at least %0d cycles inside its bound over 33 restarts", closest);
+  endtask
+
+  // Block hunts from 33 restarts on a case whose lanes are valid in every
+  // cycle, so that the restarts start each lane's hunt from every offset of
+  // its bit phase (model/generate_cases.py, top_lock_offsets)
+  task automatic run_hunts();
+    start_case();
+    wait_deliveries(pairing_lanes(), 3, "first lock");
+    if (!every_cycle_valid) fail("hunts: the case must be valid in every cycle");
+    $display("hunts: block hunts from 33 restarts from edge %0d", core_edge);
+    run_lock_phases();
+    core_reset_pulse(RESET_NS);
+    wait_deliveries(pairing_lanes(), 4, "after the restarts");
+    wait_locked("after the restarts");
+    check_status_locked("after the restarts");
   endtask
 
   // Core reset in every core cycle of a count read and of a count clear,
@@ -1692,6 +1711,43 @@ module pcs_top_tb;
       apb_read(ADDR_CORRECTED + 12'hC, value, error, waits);
       if (value != 0) fail($sformatf("count read after core reset at %0d ns: %08h, PSLVERR %0d", phase, value, error));
     end
+
+    // Both resets together, asserted and released at once, in every core
+    // cycle of a count read and of a count clear. The transfer presented as
+    // they end is answered within 3 wait states, CONTROL reads 0, and the
+    // count reads 0.
+    $display("phases: both resets in count accesses from edge %0d", core_edge);
+    @(negedge core_clk);
+    playing = 0;
+    for (int trial = 0; trial < 120; trial++) begin
+      int phase;
+      phase = trial / 2;
+      control_bond = 0;
+      @(posedge apb_clk);
+      fork
+        begin
+          apb_access(1'(trial % 2), ADDR_CORRECTED + 12'h8, 32'h0, 4'b1111, value, error, waits, ended);
+          if (ended && error && value != 0) fail($sformatf("count access with PSLVERR returned %08h", value));
+        end
+        begin
+          #(real'(phase) + 0.25);
+          fork
+            core_reset_pulse(RESET_NS);
+            apb_reset_pulse(RESET_NS);
+          join
+        end
+      join
+      present_now = 1;
+      apb_read(ADDR_ID, value, error, waits);
+      if (value != ID_VALUE || error || waits > 3)
+        fail($sformatf("ID read as both resets at %0d ns of a count access end: %08h, PSLVERR %0d, %0d wait states",
+                       phase, value, error, waits));
+      expect_register(ADDR_CONTROL, 32'hFFFF_FFFF, 32'h0, $sformatf("CONTROL after both resets at %0d ns", phase));
+      apb_read(ADDR_CORRECTED + 12'hC, value, error, waits);
+      if (value != 0) fail($sformatf("count read after both resets at %0d ns: %08h, PSLVERR %0d", phase, value, error));
+    end
+    @(negedge core_clk);
+    playing = 1;
 
     // Port 1 idle from here: its PHY is silent, so after a core reset its
     // lanes never lock again. Port 0 is requested unbonded throughout.
@@ -1756,6 +1812,42 @@ module pcs_top_tb;
       expect_register(ADDR_CONTROL, 32'hFFFF_FFFF, 32'h0, $sformatf("APB reset %0d cycles after a BOND1 write", offset));
       wait_status(32'h3, 32'h0, 200, $sformatf("APB reset %0d cycles after a BOND1 write", offset));
     end
+
+    // Both resets together, asserted and released at once, in every core
+    // cycle of a relock of port 1 and of a BOND1 change. The transfer
+    // presented as they end is answered within 3 wait states, CONTROL reads
+    // 0, and the effective bonding of both ports returns to 0.
+    $display("phases: both resets in relocks and bonding requests from edge %0d", core_edge);
+    @(negedge core_clk);
+    playing = 0;
+    for (int offset = -20; offset < 210; offset++) begin
+      logic [31:0] request;
+      request = (offset < 150) ? (32'((offset & 1) << 1) | 32'h200) : 32'(((offset & 1) ^ 1) << 1);
+      control_bond = 0;
+      @(posedge apb_clk);
+      fork
+        apb_write(ADDR_CONTROL, request, 4'b1111, error, waits);
+        begin
+          #(30.25 + real'((offset < 150) ? offset : offset - 170));
+          fork
+            core_reset_pulse(RESET_NS);
+            apb_reset_pulse(RESET_NS);
+          join
+        end
+      join
+      present_now = 1;
+      apb_read(ADDR_ID, value, error, waits);
+      if (value != ID_VALUE || error || waits > 3)
+        fail($sformatf("ID read as both resets end, %0d cycles after a CONTROL write of %08h: %08h, PSLVERR %0d, %0d wait states",
+                       (offset < 150) ? offset : offset - 170, request, value, error, waits));
+      expect_register(ADDR_CONTROL, 32'hFFFF_FFFF, 32'h0,
+                      $sformatf("both resets %0d cycles after a CONTROL write of %08h", (offset < 150) ? offset : offset - 170,
+                                request));
+      wait_status(32'h3, 32'h0, 200, $sformatf("both resets %0d cycles after a CONTROL write of %08h",
+                                              (offset < 150) ? offset : offset - 170, request));
+    end
+    @(negedge core_clk);
+    playing = 1;
 
     // Port 1 back on its PHY, through core resets with the case's bonding
     @(negedge core_clk);
@@ -2384,6 +2476,7 @@ module pcs_top_tb;
           "sweep":   run_sweep();
           "relock":  run_relock();
           "bond_phases": run_phase_sweep();
+          "hunts":   run_hunts();
           "errors":  run_workload();
           default:   run_workload();
         endcase
