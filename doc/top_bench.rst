@@ -39,12 +39,13 @@ Run                                                 Checks
 ``+test=bond``, three entries                       Bonded ports relocked again and again at moving phases, pairing, deskew counts around each relock, skew status
 ``+test=toggle,bond_phases``                        BOND changes and an APB reset under codeword lock change nothing until a relock, then the relock phase sweep
 ``+test=resets +case=top_resets +start=core_first`` Resets alone and together in mid-traffic, APB reset sweeps, relocks after a PHY pause
-``+test=phases +case=top_resets +start=apb_first``  Core reset sweeps, resets in relocks and bonding requests, block hunts from 33 restarts
+``+test=phases +case=top_resets +start=apb_first``  Core reset sweeps, both resets in count accesses, relocks and bonding requests, block hunts from 33 restarts
 ``+test=apb +case=top_sustained +start=together``   Count windows at moving phases, count access while the core is in reset
 ``+test=workload,errors``                           Sustained 165 in 256 on four lanes, lost words (``top_sustained``); then one bad byte at every one of the
                                                     198 byte positions on every lane, in both modes on each lane (``top_byte_sweep_a`` and ``_b``)
 ``+test=sweep,bond_phases``, two entries            Word skips that move every lane through the block offsets of its bit phase, then the relock phase sweep
-``+test=relock +case=top_relock``                   Events that meet a relock, then the relock phase sweep
+``+test=relock,hunts``                              Events that meet a relock, then the relock phase sweep (``top_relock``); then block hunts from 33 restarts
+                                                    with every lane valid in every cycle, from every block offset of each lane's bit phase (``top_lock_offsets``)
 =================================================== ==============================================================================================================
 
 ``top_resets`` holds four TBT3 lanes at 165 valid cycles in 256, with a
@@ -78,6 +79,9 @@ Core reset in each cycle of a relock                 phases ``run_reset_phases``
 APB reset in each cycle of a relock                  resets ``run_resets``, relock sweep      Port 1 in traffic, the same offsets. CONTROL reads 0 up to the relock bound, port 1 locks again and delivers
 Core reset in each cycle of a bonding request        phases ``run_reset_phases``              Port 1 idle, from 20 cycles before to 39 cycles after the write. BOND kept and applied after the reset
 APB reset in each cycle of a bonding request         phases ``run_reset_phases``              The same offsets. CONTROL 0 and the effective bonding back to 0
+Both resets in each cycle of a count read or clear   phases ``run_reset_phases``              Asserted and released together, each core cycle from 0 to 59 ns after the access starts, PHYs paused. ID answered within 3 wait states as they end, CONTROL 0, the count reads 0
+Both resets in each cycle of a relock                phases ``run_reset_phases``              Port 1 idle, PHYs paused, from 20 cycles before to 149 cycles after a RELOCK1 write. ID answered within 3 wait states, CONTROL 0, effective bonding of both ports back to 0
+Both resets in each cycle of a bonding request       phases ``run_reset_phases``              The same, from 20 cycles before to 39 cycles after a BOND1 write
 ==================================================== ====== ================================= ===================================================================================================================================================================================
 
 3.2 Limits
@@ -85,13 +89,63 @@ APB reset in each cycle of a bonding request         phases ``run_reset_phases``
 
 The relock and bonding sweeps with a core reset run on port 1 with its PHY
 silent, so every trial sees the same short hold of an idle port. A core reset
-in each cycle of a relock of a port in traffic is not run. The two resets
-together are run in mid-traffic and at power-up, not at every phase of a
-handshake. ``scan_mode`` is held at 0, so the reset bypass of the
-synchronizers is not simulated here.
+in each cycle of a relock of a port in traffic is not run: after each of its
+170 trials the port would need a new block and codeword lock, some thousands
+of cycles each: several hundred thousand cycles, more than any whole run of
+the bench takes today.
+
+The sweeps of both resets together pause every PHY, so that their 350 trials
+use none of the case that the block hunts after them play. The counts that
+they read are therefore 0 with or without the reset's clear, and the count
+check there holds only for the first trial; the check that CONTROL reads 0
+failed once on a copy of the RTL with BOND reset to 2, in a run of the
+phases entry built from that copy (not committed). ``scan_mode`` is held at
+0, so the reset bypass of the synchronizers is not simulated here.
 
 4. Relock and bonding sweep
 ===========================
+
+The relock phase sweep (``run_bond_phases``: the test ``bond_phases``, and the
+second half of ``relock``) relocks both ports again and again, to bonded and
+to unbonded in turn. Each CONTROL write is timed to end at a phase of a port
+not yet met in that direction, until every phase of every swept port has
+been met in both. A phase is the core cycle of the write after the last
+codeword end of the port's earlier lane: 99 phases with every cycle valid,
+and the shortest codeword period of that lane at a valid pattern. After each
+relock the run checks, besides the data, flags and pairing of every codeword
+(the stream checkers and the pairing monitor run throughout):
+
+- every lane without errors delivers its first codeword within three times
+  the case's longest codeword period, plus the east latency bound of 23
+  cycles and the largest skew of 20, after RELOCK reads 0;
+- a port at skew 0 counts no deskew error, and a port at a skew of 20 or less
+  at most one, a first codeword dropped in pairing;
+- a port past the largest skew, once bonded, sets its skew status with its
+  first two drops; after one relock in four of each direction, such a port
+  drops steadily when bonded and counts nothing when unbonded;
+- STATUS shows every lane in codeword lock.
+
+The sweeps of the function run at commit ``edf8aa7`` (``signoff run
+signoff/pcs_top.toml --only lock,design,bench,coverage,mutants -j 8``) are
+below. Drops are the relocks in which a port dropped one codeword, to
+unbonded and to bonded.
+
+================================ =========== ============ ============ ======= ======= ================ ===========
+Case                             Valid       Port 0       Port 1       Phases  Relocks Drops            First out
+================================ =========== ============ ============ ======= ======= ================ ===========
+``top_relock``                   every cycle TBT3, 0      USB4, 20     99      198     0, 0 and 40, 0   4 cycles
+``top_relock_skew19_0_random``   near 64%    TBT3, 19     USB4, 0      59      187     28, 7 and 0, 0   51 cycles
+``top_relock_skew1_24_random``   near 64%    TBT3, 1      USB4, 24     60      120     1, 0             43 cycles
+``top_relock_skew10_21_random``  near 64%    USB4, 10     TBT3, 21     57      114     10, 0            43 cycles
+================================ =========== ============ ============ ======= ======= ================ ===========
+
+A port at skew 21 or 24 lies past the largest skew that pairing removes. At a
+valid pattern its phases are not swept, only sampled by the relocks of the
+other port's sweep, with its skew status and steady drops checked. The
+``bond`` entries add five or six relocks at moving phases on each of the
+seven skew pairs of their cases (0 and 0, 1 and 19, 24 and 10, 20 and 21, 10
+and 21, 21 and 20, 24 and 0), with the deskew counts read around each relock.
+None of the skews 1, 10, 19 and 24 runs at 165 valid cycles in 256.
 
 5. Mutant Survivors
 ===================
@@ -107,8 +161,8 @@ Mutant Place                               Change                               
 4      ``pcs_bond_control.sv:218``, port 0 RELOCK_DONE left only while ``apply_ready`` holds            Deskew errors counted around each relock of a bonded port         bond
 8      ``pcs_output_stage.sv:92``, lane 2  ``stat_block_lock`` without its reset                        Equivalent at the top (below)                                     none
 10     ``pcs_gf_position.sv:24``, lane 0   Entry of locator 0xDA decoded at 0xDB                        Data and flags of a codeword with one bad byte at that position   errors
-92     ``pcs_block_lock.sv:99``, lane 1    Header end of candidate slot 26 in USB4 never wrapped        Not caught (below)                                                none
-93     ``pcs_block_lock.sv:142``, lane 0   Bit 1 of ``base`` inverted whenever it is not loaded         Not caught (below)                                                none
+92     ``pcs_block_lock.sv:99``, lane 1    Header end of candidate slot 26 in USB4 never wrapped        Not observable against the specification (below)                  none
+93     ``pcs_block_lock.sv:142``, lane 0   Bit 1 of ``base`` inverted in each group's load cycle        Block lock within the hunt bound from every offset of its phase   relock
 95     ``pcs_block_lock.sv:99``, lane 1    Bit 3 of the header end of candidate slot 6 in TBT3 inverted Block lock within the hunt of the specification after 33 restarts phases
 99     ``pcs_block_lock.sv:99``, lane 2    Wrap test of the header end of candidate slot 4 inverted     Block lock within the hunt of the specification after 33 restarts phases
 105    ``pcs_bond_control.sv:192``, port 1 ``relock_start`` stuck at 0                                  Relock to bonded after a PHY pause counts no deskew error         resets
@@ -151,11 +205,34 @@ the workload run, under the test name ``errors``, which plays the case and
 checks every codeword without the workload's figures. That run catches
 mutant 10 (section 6).
 
-Mutant 92 starts one candidate one header (132 bits) late, which the hunt
-bound allows, and its slot is a USB4 candidate, which fails on the TBT3
-lanes of ``top_resets`` in any case. Mutant 93 moves the group bases by 2, so a few
-offsets wait for a later round, and none of the 33 restarts of lane 0 met
-one by more than the allowance.
+Mutant 92 leaves the header end of slot 26 unwrapped only when lane 1 loads
+a USB4 group in a cycle without ``phy_valid``. That candidate then starts
+with its second whole header after the load instead of its first: at the
+true offset, block lock comes one USB4 header (132 bits) later, and at any
+other offset the candidate may fail a header or a few later, so that the
+next group may load that much later. Totanar-PCS Interface, section 6.1,
+does not fix when a group is loaded once its last candidate has failed, and
+a design that loaded that group, or the next, that much later would show
+the same lock at every port. The STATUS crossing and the
+codeword hunt that follows leave no other trace of it, so no check written
+from the specification can tell the two apart. The mutant is not
+equivalent in the RTL, and it stays listed as a survivor.
+
+Mutant 93 inverts bit 1 of ``base`` in each group's load cycle, so every
+later group is numbered 2 away from the header positions that its candidates
+test. Read from the RTL, TBT3 offsets 64 and 65 are then tested as USB4
+offsets 130 and 131 in the first round and wait for a later round. The
+restarts on ``top_resets`` did not catch it: they are one valid word of lane
+1 apart, and lane 0's valid pattern runs four cycles from lane 1's, so lane
+0's restarts are not one word apart and need not reach those offsets. The case ``top_lock_offsets`` holds every lane valid in every
+cycle, so the 33 restarts, one word of lane 1 apart, start every lane's hunt
+from all 33 offsets of its bit phase: the TBT3 lanes 0 and 1 at both
+parities, and the USB4 lanes 2 and 3 at phases 2 and 3 of 4. The relock run
+plays it under the test name ``hunts`` (``run_hunts``). With mutant 93
+selected in a bench built from the sign-off's mutated sources, lane 0's
+hunt at restart 23 showed block lock 147 cycles after its bound, where
+every restart without the mutant shows it at least 62 cycles inside. The sign-off's mutant run then lists 93 as caught by the relock
+run (section 6).
 
 6. Run Record
 =============
@@ -191,3 +268,16 @@ sweep cases, and 8, 92 and 93 still survive. Lines and branches stay at
 with the sweep as a thirteenth run failed the sign-off's design check, which
 allows at most twelve runs. Release 1.0 carries the figures of its release
 run, 93.3 % and 90 %.
+
+With the block hunts of ``top_lock_offsets`` and the sweeps of both resets
+added, the function run at commit ``edf8aa7`` (``signoff run
+signoff/pcs_top.toml --only lock,design,bench,coverage,mutants -j 8``, in
+this repository's working copy, on an otherwise idle machine) gives 96.667 %
+of all modules (29 of 30) and 95 % of the control draw (19 of 20) on the
+same draw. Mutant 93 is caught by the relock run (``+test=relock,hunts``),
+and 8 and 92 survive (section 5). Lines and branches stay at 97.622 % and
+96.812 %, the bench passes 16 of 16 items with its twelve runs, and
+``rtl_simulation_s`` is 32.713. The bench, coverage and mutant checks took
+335 s, 415 s and 810 s of that run. In its bench check the ``phases`` run
+simulated for 4.8 s and the relock run for 5.4 s, against 3.9 s each in a bench
+check with the byte sweep and without this change.

@@ -21,8 +21,8 @@ that build, at the tagged commit, `signoff run --release` gives
 `SIGNOFF PASS pcs_lane: 29 passed` and `SIGNOFF PASS pcs_top: 30 passed`,
 and every project check passes: the design is signed off at release 1.0.
 The commits after the tag change only the reference model, its test cases,
-the top bench's runs and the documents; the RTL, constraints and flow are
-those of release 1.0.
+the top bench and its runs, and the documents; the RTL, constraints and flow
+are those of release 1.0.
 
 The specification is in `doc/` (Totanar-PCS Specification, Interface,
 Integration Notes, Pin Order, Manufacturability Rules, the design review
@@ -89,8 +89,10 @@ Closed:
   blockage, and the top's east pins lie within 1.8 um of each partition's
   centre, its west pins 1.0 um from the partition's PHY pins.
 - Relock and bonding swept at a random valid pattern of 0.64 and skews of 1,
-  10, 19, 21 and 24 cycles; the reset cases of the requirements run in the
-  top bench (doc/top_bench.rst lists the few that do not).
+  10, 19, 21 and 24 cycles (doc/top_bench.rst, section 4); the reset cases of
+  the requirements run in the top bench, both resets together in every cycle
+  of the count access, the relock and the bonding request among them since
+  commit `edf8aa7` (doc/top_bench.rst, section 3 lists what does not run).
 - Hand-off: `make handoff` ran on the release build after `make signoff` in
   30 s and wrote its 20 files with a MANIFEST; the pin order it regenerates
   came out unchanged but for its source line. The pin order, rules report
@@ -106,20 +108,23 @@ Open:
 
 Known weaknesses:
 - Mutants that no test catches: lane 2 of 50 drawn, both argued equivalent
-  from the RTL but not proved by the tool; top 4 of 50 drawn in the release
-  run, one argued equivalent, one (a GF(2^8) position bit of lane 0) needing
-  a single-byte error at byte 63 or 20, and two that only delay block lock
-  within the bench's allowance (doc/lane_bench.rst, doc/top_bench.rst).
-  After release 1.0, a byte-position sweep on every lane catches the second
-  (top mutants 96.7% of all and 90% of control in CI's run at commit
-  `0f483f4`, doc/top_bench.rst, section 6); the other three survive.
+  from the RTL but not proved by the tool; top 2 of 50 drawn since commit
+  `edf8aa7`: 8, argued equivalent, and 92, whose only effect (block lock a
+  few USB4 headers later at most on lane 1, when a group is loaded in a
+  cycle without `phy_valid`) the specification's open group-load time allows, so
+  that no check written from it can see it (doc/lane_bench.rst, doc/top_bench.rst,
+  section 5). The release run's draw left 4 top survivors (93.3% and 90%);
+  after release 1.0 a byte-position sweep on every lane catches mutant 10,
+  and block hunts from every offset of each lane's bit phase catch 93: the
+  function run at commit `edf8aa7` gives 96.7% of all modules and 95% of the
+  control draw on the same draw (doc/top_bench.rst, section 6).
 - Both benches assume the lane's `LOCK_OFFSETS` of 33 for the block-lock
   timing check, since a bench may not read parameters.
 - At skews of 21 and 24 cycles the relock phases are sampled, not swept, and
   none of the new skews runs at 165 valid cycles in 256.
 - Not run: a core reset in every cycle of a relock on a port in traffic,
-  both resets in every cycle of a handshake, and the `scan_mode` reset
-  bypass.
+  and the `scan_mode` reset bypass. The sweeps of both resets together run
+  with the PHYs paused, so their count check holds only in the first trial.
 - Hold margins are thin: lane +6.8 ps at FF, top +7.5 ps (an SRAM input, an
   estimate), flat +3.8 ps inside the hierarchy.
 - The hand-off Liberty's clock-tree arcs are replaced by the measured
