@@ -4,13 +4,16 @@
 
 CI_DIR     := $(BUILD)/ci
 CI_CORES   ?= 4
+CI_TOP_CORES ?= 7
 SIGNOFF    ?= signoff
 FUNCTION   := lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-build ci-model ci-function ci-function-lane ci-function-top ci-flow ci-gate ci-gate-refuses ci-early ci-floorplan
 
 # The benches take most of the time, so the flow and its checks run beside
-# them, on CI_CORES threads each (12 of the machine's 15 cores).
+# them. The top's function checks are the longest job (its mutant runs) and
+# take CI_TOP_CORES threads; the lane's and the flow take CI_CORES each: 15,
+# the machine's cores.
 ci:
 	$(MAKE) -j 4 ci-model ci-function-lane ci-function-top ci-build
 	@echo "ci: PASS"
@@ -27,7 +30,7 @@ ci-model: model-test vectors-check unit-decoder check-reset-x
 # ============================================================================
 # Benches and mutants at both levels
 # ============================================================================
-# The two levels run side by side, on CI_CORES each.
+# The two levels run side by side.
 ci-function:
 	$(MAKE) -j 2 ci-function-lane ci-function-top
 
@@ -35,7 +38,7 @@ ci-function-lane:
 	$(SIGNOFF) run signoff/pcs_lane.toml --only $(FUNCTION) -j $(CI_CORES) --out $(CI_DIR)/pcs_lane_function
 
 ci-function-top:
-	$(SIGNOFF) run signoff/pcs_top.toml --only $(FUNCTION) -j $(CI_CORES) --out $(CI_DIR)/pcs_top_function
+	$(SIGNOFF) run signoff/pcs_top.toml --only $(FUNCTION) -j $(CI_TOP_CORES) --out $(CI_DIR)/pcs_top_function
 
 # ============================================================================
 # Lane flow through placement, with its gate
