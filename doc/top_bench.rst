@@ -18,7 +18,8 @@ selects the scenario and ``+case`` the vectors in ``tests/cases``. By default
 both resets are held for 100 ns at the start and CONTROL is written while the
 core is still in reset. ``+start`` replaces that with power-up resets of the
 minimum length from the random start state that ``+verilator+rand+reset+2``
-gives (section 3).
+gives (section 3). ``+hunt_trace`` prints the margin of every lane's block
+lock in each restart of the lock phase test.
 
 Every reset in the reset scenarios is held for exactly 40 ns. APB resets are
 asserted at least 0.25 ns away from an APB edge, and a transfer presented as

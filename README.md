@@ -99,7 +99,11 @@ Closed:
   and integration notes carry the release run's figures.
 - CI: `.ci/run` passed in 16 min 50 s from a fresh clone of commit `a6215d1`
   with an empty HOME and an empty build folder, on an otherwise idle machine,
-  and in 20 min 31 s at commit `0f483f4`, with the byte sweep.
+  in 20 min 31 s at commit `0f483f4`, with the byte sweep, and in 23 min 20 s
+  at commit `edf8aa7`, with the block hunts and both-reset sweeps. There the
+  top's function run on 4 threads was the long pole (its mutant runs ended
+  22.5 min in); on 7 threads, at commit `61a4337`, CI passed in 14 min 30 s,
+  with top mutants at 96.7% and 95% and lane mutants at 100% and 90%.
 
 Open:
 - No target or project check is open at release 1.0; `signoff/pending` is
