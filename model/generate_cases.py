@@ -353,6 +353,12 @@ def top_relock_random(modes, skews, seed, codewords):
     return random_bonded_lanes(modes, skews, codewords, seed, [{}, {}, {}, {}])
 
 
+def top_relock_nominal(modes, skews, seed, codewords):
+    # The relock sweep at 165 valid cycles in 256, without errors
+    settings = [top.LaneSetting(modes[number], RANDOM_FIRST_STARTS[number], skews[number]) for number in range(4)]
+    return top_case(settings, codewords, "nominal", 3, seed)
+
+
 # ==============================================================================
 # Case list
 # ==============================================================================
@@ -426,6 +432,10 @@ CASES = [
      lambda: top_relock_random((USB4, USB4, TBT3, TBT3), (0, 10, 21, 0), 2500, 1280)),
     ("top_relock_skew19_0_random", "Port 0 TBT3 skew 19, port 1 USB4 skew 0, random valid near 64%, no errors",
      lambda: top_relock_random((TBT3, TBT3, USB4, USB4), (19, 0, 0, 0), 2600, 1560)),
+    ("top_relock_skew1_19_nominal", "Port 0 TBT3 skew 1, port 1 USB4 skew 19, 165 in 256, no errors",
+     lambda: top_relock_nominal((TBT3, TBT3, USB4, USB4), (0, 1, 19, 0), 3100, 2000)),
+    ("top_relock_skew10_24_nominal", "Port 0 USB4 skew 10, port 1 TBT3 skew 24, 165 in 256, no errors",
+     lambda: top_relock_nominal((USB4, USB4, TBT3, TBT3), (10, 0, 0, 24), 3200, 2000)),
 ]
 
 

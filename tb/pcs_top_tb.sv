@@ -2351,8 +2351,9 @@ module pcs_top_tb;
     end
     if (phases_missing() != 0)
       fail($sformatf("phase sweep: %0d port, direction and phase triples not reached in %0d relocks", phases_missing(), trial));
-    $display("phase sweep: %0d relocks up to case cycle %0d, every phase of ports %b in both directions", trial, play_index,
-             {phase_ports[1][0], phase_ports[0][0]});
+    else
+      $display("phase sweep: %0d relocks up to case cycle %0d, every phase of ports %b in both directions", trial, play_index,
+               {phase_ports[1][0], phase_ports[0][0]});
     for (int port = 0; port < 2; port++)
       if (port_skew[port] <= LARGEST_SKEW)
         $display("phase sweep: port %0d skew %0d dropped one codeword in %0d relocks to unbonded and %0d to bonded", port,
