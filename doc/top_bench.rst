@@ -38,13 +38,13 @@ Run                                                 Checks
 =================================================== ==============================================================================================================
 ``+test=latency +case=top_latency``                 Register map and strobes, unmapped addresses, east latency figures
 ``+test=bond``, three entries                       Bonded ports relocked again and again at moving phases, pairing, deskew counts around each relock, skew status
-``+test=toggle,bond_phases``                        BOND changes and an APB reset under codeword lock change nothing until a relock, then the relock phase sweep
+``+test=toggle,bond_phases``                        BOND changes and an APB reset under codeword lock change nothing until a relock, then two relock phase sweeps
 ``+test=resets +case=top_resets +start=core_first`` Resets alone and together in mid-traffic, APB reset sweeps, relocks after a PHY pause
 ``+test=phases +case=top_resets +start=apb_first``  Core reset sweeps, both resets in count accesses, relocks and bonding requests, block hunts from 33 restarts
 ``+test=apb +case=top_sustained +start=together``   Count windows at moving phases, count access while the core is in reset
 ``+test=workload,errors``                           Sustained 165 in 256 on four lanes, lost words (``top_sustained``); then one bad byte at every one of the
                                                     198 byte positions on every lane, in both modes on each lane (``top_byte_sweep_a`` and ``_b``)
-``+test=sweep,bond_phases``, two entries            Word skips that move every lane through the block offsets of its bit phase, then the relock phase sweep
+``+test=sweep,bond_phases``, two entries            Word skips that move every lane through the block offsets of its bit phase, then one or two relock phase sweeps
 ``+test=relock,hunts``                              Events that meet a relock, then the relock phase sweep (``top_relock``); then block hunts from 33 restarts
                                                     with every lane valid in every cycle, from every block offset of each lane's bit phase (``top_lock_offsets``)
 =================================================== ==============================================================================================================
@@ -126,9 +126,10 @@ relock the run checks, besides the data, flags and pairing of every codeword
   drops steadily when bonded and counts nothing when unbonded;
 - STATUS shows every lane in codeword lock.
 
-The sweeps of the function run at commit ``edf8aa7`` (``signoff run
+The sweeps of the function run at commit ``1706787`` (``signoff run
 signoff/pcs_top.toml --only lock,design,bench,coverage,mutants -j 8``) are
-below. Drops are the relocks in which a port dropped one codeword, to
+below, and the first four rows are the same in the run at commit
+``edf8aa7``. Drops are the relocks in which a port dropped one codeword, to
 unbonded and to bonded.
 
 ================================ =========== ============ ============ ======= ======= ================ ===========
@@ -138,15 +139,24 @@ Case                             Valid       Port 0       Port 1       Phases  R
 ``top_relock_skew19_0_random``   near 64%    TBT3, 19     USB4, 0      59      187     28, 7 and 0, 0   51 cycles
 ``top_relock_skew1_24_random``   near 64%    TBT3, 1      USB4, 24     60      120     1, 0             43 cycles
 ``top_relock_skew10_21_random``  near 64%    USB4, 10     TBT3, 21     57      114     10, 0            43 cycles
+``top_relock_skew1_19_nominal``  165 in 256  TBT3, 1      USB4, 19     76      225     1, 0 and 26, 0   32 cycles
+``top_relock_skew10_24_nominal`` 165 in 256  USB4, 10     TBT3, 24     76      152     10, 0            31 cycles
 ================================ =========== ============ ============ ======= ======= ================ ===========
 
-A port at skew 21 or 24 lies past the largest skew that pairing removes. At a
-valid pattern its phases are not swept, only sampled by the relocks of the
-other port's sweep, with its skew status and steady drops checked. The
+A port at skew 21 or 24 lies past the largest skew that pairing removes.
+The sweep covers such a port's phases only with every cycle valid, and no
+case holds one in a sweep at that pattern. Its phases are therefore only
+sampled by the relocks of the other port's sweep, with its skew status and
+steady drops checked. The
 ``bond`` entries add five or six relocks at moving phases on each of the
 seven skew pairs of their cases (0 and 0, 1 and 19, 24 and 10, 20 and 21, 10
 and 21, 21 and 20, 24 and 0), with the deskew counts read around each relock.
-None of the skews 1, 10, 19 and 24 runs at 165 valid cycles in 256.
+Skews 1, 10 and 19 are swept at 165 valid cycles in 256 as well, and skew
+24 sampled, in the cases ``top_relock_skew1_19_nominal`` and ``top_relock_skew10_24_nominal``
+(since commit ``1706787``). The periodic pattern meets a given phase on the APB
+edges less often than the random one, so these cases hold 2,000 codewords.
+At 1,280 codewords their sweeps left 57 and 17 port, direction and phase
+triples unmet, in runs of the bench built from this repository's sources.
 
 5. Mutant Survivors
 ===================
@@ -282,3 +292,17 @@ and 8 and 92 survive (section 5). Lines and branches stay at 97.622 % and
 335 s, 415 s and 810 s of that run. In its bench check the ``phases`` run
 simulated for 4.8 s and the relock run for 5.4 s, against 3.9 s each in a bench
 check with the byte sweep and without this change.
+
+The nominal relock sweeps of commit ``1706787`` leave the figures of the
+function run (same command) unchanged: 96.667 % and 95 % of the mutants,
+97.622 % of lines and 96.812 % of branches, 16 of 16 bench items. They add
+about 5 s to each of two runs, and ``rtl_simulation_s`` rises to 51.944.
+The sign-off notes that bench runs over 40 s in all make its netlist
+simulation and mutant runs slow. The mutant check took 797 s of that run.
+
+The bench of commit ``1706787`` also passes the sign-off's netlist
+simulation of the release 1.0 top (``signoff run signoff/pcs_top.toml --only
+gatesim -j 8``, on the databases of the release run): 24 of 24 items in
+408 s. Every one of the twelve runs passed on the synthesized and on the
+final netlist, each with all flops starting at one and from three random
+start states.

@@ -89,7 +89,9 @@ Closed:
   blockage, and the top's east pins lie within 1.8 um of each partition's
   centre, its west pins 1.0 um from the partition's PHY pins.
 - Relock and bonding swept at a random valid pattern of 0.64 and skews of 1,
-  10, 19, 21 and 24 cycles (doc/top_bench.rst, section 4); the reset cases of
+  10, 19, 21 and 24 cycles, and since commit `1706787` at 165 valid cycles
+  in 256 with skews of 1, 10 and 19, skew 24 sampled beside them
+  (doc/top_bench.rst, section 4); the reset cases of
   the requirements run in the top bench, both resets together in every cycle
   of the count access, the relock and the bonding request among them since
   commit `edf8aa7` (doc/top_bench.rst, section 3 lists what does not run).
@@ -120,12 +122,14 @@ Known weaknesses:
   section 5). The release run's draw left 4 top survivors (93.3% and 90%);
   after release 1.0 a byte-position sweep on every lane catches mutant 10,
   and block hunts from every offset of each lane's bit phase catch 93: the
-  function run at commit `edf8aa7` gives 96.7% of all modules and 95% of the
-  control draw on the same draw (doc/top_bench.rst, section 6).
+  function runs at commits `edf8aa7` and `1706787` give 96.7% of all modules
+  and 95% of the control draw on the same draw, and the bench of `1706787`
+  passes the sign-off's netlist simulation of the release 1.0 top
+  (doc/top_bench.rst, section 6).
 - Both benches assume the lane's `LOCK_OFFSETS` of 33 for the block-lock
   timing check, since a bench may not read parameters.
-- At skews of 21 and 24 cycles the relock phases are sampled, not swept, and
-  none of the new skews runs at 165 valid cycles in 256.
+- At skews of 21 and 24 cycles, past the largest skew that pairing removes,
+  the relock phases are sampled by the other port's sweep, not swept.
 - Not run: a core reset in every cycle of a relock on a port in traffic,
   and the `scan_mode` reset bypass. The sweeps of both resets together run
   with the PHYs paused, so their count check holds only in the first trial.
