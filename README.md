@@ -105,7 +105,9 @@ Closed:
   at commit `edf8aa7`, with the block hunts and both-reset sweeps. There the
   top's function run on 4 threads was the long pole (its mutant runs ended
   22.5 min in); on 7 threads, at commit `61a4337`, CI passed in 14 min 30 s,
-  with top mutants at 96.7% and 95% and lane mutants at 100% and 90%.
+  and at commit `1eadf60`, with the nominal relock sweeps, in 14 min 16 s,
+  with top mutants at 96.7% and 95% and lane mutants at 100% and 90% in
+  both.
 
 Open:
 - No target or project check is open at release 1.0; `signoff/pending` is
