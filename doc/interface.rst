@@ -433,16 +433,21 @@ The registers are 32 bits wide on the APB port and are listed below.
 =============== ======================= ========== =========== ==================================
 Address         Register                Access     Reset       Content
 =============== ======================= ========== =========== ==================================
-0x000           ID                      RO         0x5043_5301 Identification
+0x000           ID                      RO         0x5043_5302 Identification
 0x004           CONTROL                 RW         0x0000_0000 Bonding request and relock
 0x008           STATUS                  RO         0x0000_0000 Lock, mode, bonding and skew status
+0x00C           LOCK_LOST               RO, W1C    0x0000_0FF0 Lock lost since the last clear
 0x010 + 4L      CORRECTED[L]            RO, WC     0x0000_0000 Corrected codewords of lane L
 0x020 + 4L      UNCORRECTABLE[L]        RO, WC     0x0000_0000 Uncorrectable codewords of lane L
 0x030 + 4p      DESKEW_ERRORS[p]        RO, WC     0x0000_0000 Dropped codewords of port p
 =============== ======================= ========== =========== ==================================
 
-WC means that a write of any data clears the count. CONTROL is reset by APB
-reset, and STATUS and the counts by core reset.
+WC means that a write of any data clears the count, and W1C that a write of 1
+clears the bit. CONTROL is reset by APB reset, and STATUS, LOCK_LOST and the
+counts by core reset.
+
+Release 1.0 reads ID as 0x5043_5301 and has no LOCK_LOST, so 0x00C is unmapped
+there. Everything else in this document applies to both releases.
 
 10.2 CONTROL
 ------------
@@ -497,6 +502,40 @@ The value returned is the count in the core cycle in which the copy is taken.
 A write to a count clears it through the same handshake, and its data and
 strobes are ignored.
 
+10.5 LOCK_LOST
+--------------
+
+LOCK_LOST records each fall of a lane's block lock and codeword lock, so that
+software polling STATUS also sees a loss that was followed by a relock between
+two reads. Its fields are listed below.
+
+====== ================ ====== ================================================
+Bits   Field            Reset  Function
+====== ================ ====== ================================================
+3:0    Reserved         0      Read 0, writes ignored
+7:4    BLOCK_LOCK_LOST  0xF    Block lock of lanes 0 to 3 was lost
+11:8   CW_LOCK_LOST     0xF    Codeword lock of lanes 0 to 3 was lost
+31:12  Reserved         0      Read 0, writes ignored
+====== ================ ====== ================================================
+
+The bits live in the core domain. A bit is set in the core cycle after the
+partition's ``stat_block_lock`` or ``stat_cw_lock`` of its lane goes from 1 to
+0, which is the cycle in which the lock bit that STATUS synchronizes falls. The
+cause does not matter: a loss of lock in traffic (section 6.3), a relock or a
+bonding change (section 9.3) all set the bit. Gaining lock sets nothing.
+
+LOCK_LOST is read and written through the handshake of the counts, with the
+same wait states. A read returns the bits in the core cycle in which the copy
+is taken. Writing 1 to a bit clears it, and writing 0 leaves it. Byte lane 0
+(``apb_pstrb[0]``) enables the write of bits 7:4 and byte lane 1 that of bits
+11:8. The write data and strobes are registered on the APB side with the
+request and held until the acknowledge returns, so the core domain applies the
+clear in the cycle that a count clear would take.
+
+Core reset sets bits 11:4, since every lane is out of lock while the core is in
+reset. A core reset between two reads is therefore seen as a loss of every
+lock. Software clears the bits after bring-up.
+
 11. APB Transfers
 =================
 
@@ -509,8 +548,8 @@ Access                                           Wait states  PSLVERR     PRDATA
 Read of ID, CONTROL or STATUS                    0            0           Register
 Write of CONTROL                                 0            0           0
 Write of ID or STATUS (ignored)                  0            0           0
-Read of a count, core running                    1 to 10      0           Count
-Write of a count (clears), core running          1 to 10      0           0
+Read of a count or LOCK_LOST, core running       1 to 10      0           Count or LOCK_LOST
+Write of a count or LOCK_LOST, core running      1 to 10      0           0
 Count access while the core is in reset          0            1           0
 Count access waiting when core reset asserts     ends early   1           0
 Unmapped address (write ignored)                 0            1           0
@@ -518,6 +557,9 @@ Unmapped address (write ignored)                 0            1           0
 
 A count access that follows another one closely first waits for the previous
 handshake to return to idle, which is included in the bound of 10 wait states.
+
+In this table and in sections 12 and 13, a count access is any read or write of
+a count or of LOCK_LOST.
 
 12. Resets
 ==========
@@ -545,8 +587,8 @@ The effect of each reset is listed below.
 =================== ===================================================================
 Reset               Effect
 =================== ===================================================================
-APB reset alone     CONTROL returns to 0, so the requested bonding becomes 0 and takes effect at the port's next idle period. A transfer in progress is ended without a response. Traffic, lock, counts and effective bonding are unchanged. A relock or count handshake already in the core domain finishes there.
-Core reset alone    Every lane and the top's core logic return to reset: lock, deskew buffers, east outputs, counts and effective bonding. ``lane_valid`` goes low. CONTROL is kept, and the requested bonding takes effect in the first idle period after the release, before either lane can reach codeword lock.
+APB reset alone     CONTROL returns to 0, so the requested bonding becomes 0 and takes effect at the port's next idle period. A transfer in progress is ended without a response. Traffic, lock, counts, LOCK_LOST and effective bonding are unchanged. A relock or count handshake already in the core domain finishes there, so a LOCK_LOST write in progress may or may not clear the bits written.
+Core reset alone    Every lane and the top's core logic return to reset: lock, deskew buffers, east outputs, counts and effective bonding. LOCK_LOST reads 0x0000_0FF0. ``lane_valid`` goes low. CONTROL is kept, and the requested bonding takes effect in the first idle period after the release, before either lane can reach codeword lock.
 Both together       Every register returns to its reset value. The two resets can be released in either order with the same result.
 =================== ===================================================================
 
@@ -587,6 +629,11 @@ Count saturated and incremented                       The count stays at 0xFFFF_
 Count access while the previous handshake returns     The access waits, then runs its own handshake
 Core reset during a count access                      PSLVERR = 1, PRDATA = 0, and the count is 0 after the reset
 APB reset during a count access                       No response. The core side finishes the copy or clear, so a clear may or may not have taken effect
+LOCK_LOST copied for a read in the cycle a bit is set The read returns the bit as 0, and the bit is 1 afterwards
+LOCK_LOST bit cleared in the cycle it is set          The bit stays 1, so the loss is kept
+Both locks of a lane lost in the same cycle           Both bits are set in the next cycle
+Core reset during a LOCK_LOST access                  PSLVERR = 1, PRDATA = 0, and LOCK_LOST is 0x0000_0FF0 after the reset
+APB reset during a LOCK_LOST write                    No response. The bits written may or may not be cleared, and no other bit changes
 CONTROL write during a relock of the same port        BOND bits are written as the new request. RELOCK 1 to the busy port is ignored
 RELOCK written for both ports at once                 Two independent sequences
 Bonding request changed during a relock               The request seen in the core domain in the first idle cycle is applied and ends the relock. A later change waits for the next idle period
