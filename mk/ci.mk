@@ -7,15 +7,19 @@ CI_CORES   ?= 4
 CI_TOP_CORES ?= 7
 SIGNOFF    ?= signoff
 FUNCTION   := lock,design,bench,coverage,mutants
+# Release 1.0's top RTL is frozen, so CI runs its bench alone, and coverage and
+# mutants on the patched RTL of release 1.1.
+FUNCTION_FROZEN := lock,design,bench
 
-.PHONY: ci ci-build ci-model ci-function ci-function-lane ci-function-top ci-flow ci-gate ci-gate-refuses ci-early ci-floorplan
+.PHONY: ci ci-build ci-model ci-function ci-function-lane ci-function-top ci-function-eco ci-flow ci-gate ci-gate-refuses \
+        ci-early ci-floorplan
 
 # The benches take most of the time, so the flow and its checks run beside
-# them. The top's function checks are the longest job (its mutant runs) and
-# take CI_TOP_CORES threads; the lane's and the flow take CI_CORES each: 15,
-# the machine's cores.
+# them. The ECO top's function checks are the longest job (its mutant runs)
+# and take CI_TOP_CORES threads; the lane's and the flow take CI_CORES each,
+# and the release 1.0 top's short bench run shares them.
 ci:
-	$(MAKE) -j 4 ci-model ci-function-lane ci-function-top ci-build
+	$(MAKE) -j 5 ci-model ci-function-lane ci-function-top ci-function-eco ci-build
 	@echo "ci: PASS"
 
 ci-build:
@@ -32,13 +36,17 @@ ci-model: model-test vectors-check unit-decoder check-reset-x
 # ============================================================================
 # The two levels run side by side.
 ci-function:
-	$(MAKE) -j 2 ci-function-lane ci-function-top
+	$(MAKE) -j 3 ci-function-lane ci-function-top ci-function-eco
 
 ci-function-lane:
 	$(SIGNOFF) run signoff/pcs_lane.toml --only $(FUNCTION) -j $(CI_CORES) --out $(CI_DIR)/pcs_lane_function
 
 ci-function-top:
-	$(SIGNOFF) run signoff/pcs_top.toml --only $(FUNCTION) -j $(CI_TOP_CORES) --out $(CI_DIR)/pcs_top_function
+	$(SIGNOFF) run signoff/pcs_top.toml --only $(FUNCTION_FROZEN) -j $(CI_CORES) --out $(CI_DIR)/pcs_top_function
+
+ci-function-eco: eco-source
+	$(SIGNOFF) run signoff/pcs_top_$(ECO_NAME).toml --only $(FUNCTION) -j $(CI_TOP_CORES) \
+	  --out $(CI_DIR)/pcs_top_$(ECO_NAME)_function
 
 # ============================================================================
 # Lane flow through placement, with its gate

@@ -9,9 +9,9 @@ design  = "designs/pcs_top_lock_lost.json"
 # Built views
 # ============================================================================
 [files]
-synth = "build/eco/lock_lost/synth/1_synth.v"
-odb   = "build/eco/lock_lost/final.odb"
-gds   = "build/eco/lock_lost/final.gds"
+synth = "build/eco/lock_lost/patched.v"
+odb   = "build/eco/lock_lost/layout/pcs_top/final.odb"
+gds   = "build/eco/lock_lost/layout/pcs_top/final.gds"
 
 # ============================================================================
 # Frozen against the routed release 1.0 top
