@@ -347,11 +347,12 @@ module pcs_top_tb;
 
     for (int lane = 0; lane < 4; lane++) if (lane_valid[lane]) east_words[lane]++;
 
-    // East data holds while valid is low, and is 0 after a core reset
+    // East data holds while valid is low, and is 0 after a core reset. The
+    // output clock gate is open in test mode.
     for (int lane = 0; lane < 4; lane++) begin
       if (!core_rst_n && core_edge - core_reset_edge > 4) east_cleared[lane] = 1;
-      if (lane_valid[lane]) east_cleared[lane] = 0;
-      if (!lane_valid[lane] && core_edge - core_reset_edge > 4) begin
+      if (lane_valid[lane] || scan_mode) east_cleared[lane] = 0;
+      if (!lane_valid[lane] && !scan_mode && core_edge - core_reset_edge > 4) begin
         if (east_cleared[lane] && (lane_data[32 * lane +: 32] != 0 || lane_type[3 * lane +: 3] != 0))
           fail($sformatf("lane %0d data or flags not 0 after core reset at edge %0d", lane, core_edge));
         if (!east_cleared[lane] && core_rst_n &&
@@ -364,7 +365,7 @@ module pcs_top_tb;
 
     // Bonded lanes move in step
     for (int port = 0; port < 2; port++) begin
-      if (bond_effective[port] && core_rst_n && lane_valid[2 * port] != lane_valid[2 * port + 1])
+      if (bond_effective[port] && core_rst_n && !scan_mode && lane_valid[2 * port] != lane_valid[2 * port + 1])
         fail($sformatf("port %0d bonded but lane_valid %b at edge %0d", port, lane_valid, core_edge));
     end
   end
@@ -1124,6 +1125,104 @@ module pcs_top_tb;
     core_reset_release();
   endtask
 
+  // APB cycles from the release of a core reset to the first count read
+  // that is served, each read presented in a reset of its own. In test mode
+  // the core reset is driven alone, since the stream is not judged there.
+  task automatic core_seen_delay(input string what, output int delay);
+    logic [31:0] value;
+    logic        error;
+    int          waits;
+    delay = -1;
+    for (int edges = 0; edges < 8 && delay < 0; edges++) begin
+      @(posedge apb_clk);
+      #(2.25);
+      if (scan_mode) begin
+        core_rst_n      = 1'b0;
+        core_reset_edge = core_edge;
+        #(RESET_NS);
+        core_rst_n = 1'b1;
+      end else begin
+        core_reset_pulse(RESET_NS);
+      end
+      repeat (edges) @(posedge apb_clk);
+      present_now = 1;
+      apb_read(ADDR_CORRECTED + 12'h8, value, error, waits);
+      if (error && (value != 0 || waits != 0) || !error && (value != 0 || waits == 0 || waits > 10))
+        fail($sformatf("%s: count read %0d APB cycles after a core reset: %08h, PSLVERR %0d, %0d wait states", what,
+                       edges, value, error, waits));
+      if (!error) delay = edges;
+    end
+    if (delay < 0) fail($sformatf("%s: core not seen running within 8 APB cycles of a core reset", what));
+  endtask
+
+  // Reset synchronizers bypassed under scan_mode. A transfer presented as
+  // the APB reset ends is answered without a wait state, where the two-flop
+  // synchronizer costs at least one. The APB side sees a core reset end
+  // at least two APB cycles sooner than through its synchronizer.
+  task automatic check_scan_bypass();
+    logic [31:0] value;
+    logic        error;
+    int          waits;
+    int          functional_delay;
+    int          bypass_delay;
+    realtime     released;
+
+    // Synchronizer delays with scan_mode at 0
+    #(2.25);
+    apb_reset_pulse(RESET_NS);
+    present_now = 1;
+    apb_read(ADDR_ID, value, error, waits);
+    if (value != ID_VALUE || error || waits < 1 || waits > 3)
+      fail($sformatf("scan_mode 0: ID read as the APB reset ends: %08h, PSLVERR %0d, %0d wait states", value, error,
+                     waits));
+    core_seen_delay("scan_mode 0", functional_delay);
+
+    // Test mode opens every clock gate, so the lanes' output is not judged
+    // again before a core reset in functional mode
+    @(negedge core_clk);
+    checking  = '0;
+    scan_mode = 1'b1;
+    @(posedge apb_clk);
+    #(2.25);
+    apb_reset_pulse(RESET_NS);
+    present_now = 1;
+    apb_read(ADDR_ID, value, error, waits);
+    if (value != ID_VALUE || error || waits != 0)
+      fail($sformatf("scan_mode 1: ID read as the APB reset ends: %08h, PSLVERR %0d, %0d wait states", value, error,
+                     waits));
+    expect_register(ADDR_CONTROL, 32'hFFFF_FFFF, 32'h0, "scan_mode 1: CONTROL after APB reset");
+    core_seen_delay("scan_mode 1", bypass_delay);
+    $display("reset bypass: core seen running %0d APB cycles after a core reset, %0d with scan_mode at 0", bypass_delay,
+             functional_delay);
+    if (functional_delay > 5 || bypass_delay + 2 > functional_delay)
+      fail($sformatf("core seen running %0d APB cycles after a core reset with scan_mode at 1, %0d at 0", bypass_delay,
+                     functional_delay));
+
+    // Functional mode from inside a core reset, with port 0 unbonded by the
+    // APB reset
+    core_reset_assert();
+    @(negedge core_clk);
+    scan_mode = 1'b0;
+    #(RESET_NS);
+    core_reset_release();
+    released = $realtime;
+    wait_core_seen(released);
+    expect_register(ADDR_STATUS, 32'h0000_0FFF, 32'h0, "scan_mode 0: STATUS after core reset");
+    for (int lane = 0; lane < 4; lane++) begin
+      check_count(lane, 1);
+      check_count(lane, 2);
+    end
+    wait_deliveries(pairing_lanes(), 3, "after scan_mode returns to 0");
+    wait_locked("after scan_mode returns to 0");
+    check_status_locked("after scan_mode returns to 0");
+
+    // The case's bonding back through a core reset
+    write_register(ADDR_CONTROL, 32'(bonding_case));
+    control_bond = bonding_case;
+    expect_register(ADDR_CONTROL, 32'hFFFF_FFFF, 32'(bonding_case), "CONTROL after scan_mode returns to 0");
+    core_reset_pulse(RESET_NS);
+  endtask
+
   // ==========================================================================
   // Scenarios
   // ==========================================================================
@@ -1860,7 +1959,73 @@ module pcs_top_tb;
     wait_deliveries(pairing_lanes(), 4, "after the reset sweeps");
     wait_locked("after the reset sweeps");
     check_status_locked("after the reset sweeps");
+
+    $display("phases: reset bypass under scan_mode from edge %0d", core_edge);
+    check_scan_bypass();
+    wait_deliveries(pairing_lanes(), 4, "after the reset bypass");
+    wait_locked("after the reset bypass");
+    check_status_locked("after the reset bypass");
     $display("phases: done at case cycle %0d of %0d", play_index, cycles);
+  endtask
+
+  // Core reset in each core cycle of a relock of port 1 in traffic, from 20
+  // cycles before to 149 cycles after its RELOCK1 write ends, BOND1
+  // changing with each write. The count read presented as the reset ends
+  // gets PSLVERR, RELOCK reads 0, BOND is kept and applied, and every lane
+  // locks and delivers again. The sweep carries on over the cases of the
+  // run, each played from its start.
+  localparam int RELOCK_RESET_FIRST = -20;
+  localparam int RELOCK_RESET_LAST  = 149;
+  // Case cycles left for one trial
+  localparam int RELOCK_RESET_ROOM  = 6000;
+
+  int relock_reset_offset   = RELOCK_RESET_FIRST;
+  int relock_reset_selected = 0;
+
+  task automatic run_relock_resets();
+    logic [31:0] value;
+    logic        error;
+    int          waits;
+    string       what;
+    relock_reset_selected = 1;
+    start_case();
+    wait_deliveries(pairing_lanes(), 3, "first lock");
+    wait_locked("first lock");
+    $display("relock_resets: from offset %0d at edge %0d", relock_reset_offset, core_edge);
+    while (relock_reset_offset <= RELOCK_RESET_LAST && play_index + RELOCK_RESET_ROOM < cycles) begin
+      what = $sformatf("core reset %0d cycles after a RELOCK1 write in traffic", relock_reset_offset);
+      @(negedge core_clk);
+      relock_window &= 4'b0011;
+      @(negedge core_clk);
+      relock_window |= 4'b1100;
+      control_bond = (bonding_case & 1) | ((relock_reset_offset & 1) << 1);
+      @(posedge apb_clk);
+      fork
+        begin
+          apb_write(ADDR_CONTROL, 32'(control_bond) | 32'h200, 4'b1111, error, waits);
+          if (error || waits != 0) fail($sformatf("%s: RELOCK1 write gave PSLVERR %0d, %0d wait states", what, error, waits));
+          bond_pending[1] = control_bond >> 1 & 1;
+          pending_edge[1] = access_end_edge;
+        end
+        begin
+          #(30.0 + real'(relock_reset_offset));
+          core_reset_pulse(RESET_NS);
+        end
+      join
+      present_now = 1;
+      apb_read(ADDR_CORRECTED, value, error, waits);
+      if (!error || value != 0 || waits != 0)
+        fail($sformatf("%s: count read as the reset ends: %08h, PSLVERR %0d, %0d wait states", what, value, error, waits));
+      relock_window &= 4'b0011;
+      expect_register(ADDR_CONTROL, 32'hFFFF_FFFF, 32'(control_bond), what);
+      wait_status(32'h3, 32'(control_bond), 200, what);
+      wait_deliveries(4'b1111, 3, what);
+      wait_locked(what);
+      check_status_locked(what);
+      relock_reset_offset++;
+    end
+
+    $display("relock_resets: up to offset %0d at case cycle %0d", relock_reset_offset - 1, play_index);
   endtask
 
   // Register map, count reads and clears at moving phases, core-reset rules
@@ -2479,6 +2644,7 @@ module pcs_top_tb;
           "bond_phases": run_phase_sweep();
           "hunts":   run_hunts();
           "errors":  run_workload();
+          "relock_resets": run_relock_resets();
           default:   run_workload();
         endcase
 
@@ -2522,6 +2688,9 @@ module pcs_top_tb;
         end
       end
     end
+
+    if (relock_reset_selected && relock_reset_offset <= RELOCK_RESET_LAST)
+      fail($sformatf("relock_resets: the cases ended at offset %0d of %0d", relock_reset_offset, RELOCK_RESET_LAST));
 
     if (errors == 0 && lanes_used == 4 && lane_errors(0) + lane_errors(1) + lane_errors(2) + lane_errors(3) == 0)
       $display("BENCH PASS");
