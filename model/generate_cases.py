@@ -318,6 +318,33 @@ def top_resets(seed, codewords):
     return lanes, 1
 
 
+LOCK_LOST_SKEW = 12
+LOCK_LOST_SPACING = 26
+LOCK_LOST_SWEEPS = 2 * LOCK_LOST_SKEW
+
+
+def lock_lost_bursts():
+    """First codewords of the runs of four uncorrectable codewords, per lane."""
+    lead = max(LEAD_CODEWORDS.values())
+    alone = [lead + 30 + 40 * number for number in range(4)]
+    first_shared = alone[-1] + 8 * LOCK_LOST_SPACING
+    shared = [first_shared + LOCK_LOST_SPACING * step for step in range(LOCK_LOST_SWEEPS)]
+    return [[alone[number]] + shared for number in range(4)], shared[-1] + 80
+
+
+def top_lock_lost(seed):
+    # Four unbonded USB4 lanes carrying one stream, each later than the one
+    # before by LOCK_LOST_SKEW cycles, so that a codeword lock loss of the
+    # shared runs reaches the lanes in a fixed stagger. Each lane also has a
+    # run of its own.
+    bursts, codewords = lock_lost_bursts()
+    settings = [top.LaneSetting(USB4, 413, LOCK_LOST_SKEW * number, seed=seed) for number in range(4)]
+    errors = [{first + offset: "three_bytes" for first in bursts[number] for offset in range(4)}
+              for number in range(4)]
+    lanes = top.build_lanes(settings, codewords, valid="full", errors=errors, bonding=0, seed=seed)
+    return lanes, 0
+
+
 # ==============================================================================
 # Bonded top cases at a random valid pattern
 # ==============================================================================
@@ -436,6 +463,8 @@ CASES = [
      lambda: top_relock_nominal((TBT3, TBT3, USB4, USB4), (0, 1, 19, 0), 3100, 2000)),
     ("top_relock_skew10_24_nominal", "Port 0 USB4 skew 10, port 1 TBT3 skew 24, 165 in 256, no errors",
      lambda: top_relock_nominal((USB4, USB4, TBT3, TBT3), (10, 0, 0, 24), 3200, 2000)),
+    ("top_lock_lost", "Four USB4 lanes 12 cycles apart, runs of four uncorrectable codewords",
+     lambda: top_lock_lost(3400)),
 ]
 
 
@@ -447,6 +476,8 @@ def generate(root, names):
         lanes, bonding = build()
         if not name.startswith("lane_hunt_failure"):
             wanted_runs = 1 if name.startswith("lane_relock") else 0
+            if name == "top_lock_lost":
+                wanted_runs = len(lock_lost_bursts()[0][0])
             for lane_stream in lanes:
                 if len(stream.uncorrectable_run_positions(lane_stream.codewords)) != wanted_runs:
                     raise ValueError("%s: unexpected runs of four uncorrectable codewords" % name)
