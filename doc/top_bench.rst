@@ -40,7 +40,7 @@ Run                                                 Checks
 ``+test=bond``, three entries                       Bonded ports relocked again and again at moving phases, pairing, deskew counts around each relock, skew status
 ``+test=toggle,bond_phases``                        BOND changes and an APB reset under codeword lock change nothing until a relock, then two relock phase sweeps
 ``+test=resets +case=top_resets +start=core_first`` Resets alone and together in mid-traffic, APB reset sweeps, relocks after a PHY pause
-``+test=phases +case=top_resets +start=apb_first``  Core reset sweeps, both resets in count accesses, relocks and bonding requests, block hunts from 33 restarts
+``+test=phases +case=top_resets +start=apb_first``  Core reset sweeps, both resets in count accesses, relocks and bonding requests, block hunts from 33 restarts, reset bypass
 ``+test=apb +case=top_sustained +start=together``   Count windows at moving phases, count access while the core is in reset
 ``+test=workload,errors``                           Sustained 165 in 256 on four lanes, lost words (``top_sustained``); then one bad byte at every one of the
                                                     198 byte positions on every lane, in both modes on each lane (``top_byte_sweep_a`` and ``_b``)
@@ -83,25 +83,26 @@ APB reset in each cycle of a bonding request         phases ``run_reset_phases``
 Both resets in each cycle of a count read or clear   phases ``run_reset_phases``              Asserted and released together, each core cycle from 0 to 59 ns after the access starts, PHYs paused. ID answered within 3 wait states as they end, CONTROL 0, the count reads 0
 Both resets in each cycle of a relock                phases ``run_reset_phases``              Port 1 idle, PHYs paused, from 20 cycles before to 149 cycles after a RELOCK1 write. ID answered within 3 wait states, CONTROL 0, effective bonding of both ports back to 0
 Both resets in each cycle of a bonding request       phases ``run_reset_phases``              The same, from 20 cycles before to 39 cycles after a BOND1 write
+Reset bypass under ``scan_mode``                     phases ``check_scan_bypass``             Both resets alone with ``scan_mode`` at 0 and at 1 (section 7.1), then traffic, counts and STATUS after a core reset back in functional mode
+Core reset in each cycle of a relock in traffic      none   ``run_relock_resets``             ``make bench-relock-resets``, outside CI (section 7.2). Port 1 in traffic, from 20 cycles before to 149 cycles after a RELOCK1 write
 ==================================================== ====== ================================= ===================================================================================================================================================================================
 
 3.2 Limits
 ----------
 
-The relock and bonding sweeps with a core reset run on port 1 with its PHY
-silent, so every trial sees the same short hold of an idle port. A core reset
-in each cycle of a relock of a port in traffic is not run: after each of its
-170 trials the port would need a new block and codeword lock, some thousands
-of cycles each: several hundred thousand cycles, more than any whole run of
-the bench takes today.
+The relock and bonding sweeps with a core reset in the phases run use port 1
+with its PHY silent, so every trial sees the same short hold of an idle port.
+The same relock sweep on a port in traffic needs a new block and codeword
+lock after each of its 170 trials, about 310,000 core cycles in all, so it
+runs outside CI as its own test (section 7.2).
 
 The sweeps of both resets together pause every PHY, so that their 350 trials
 use none of the case that the block hunts after them play. The counts that
 they read are therefore 0 with or without the reset's clear, and the count
 check there holds only for the first trial; the check that CONTROL reads 0
 failed once on a copy of the RTL with BOND reset to 2, in a run of the
-phases entry built from that copy (not committed). ``scan_mode`` is held at
-0, so the reset bypass of the synchronizers is not simulated here.
+phases entry built from that copy (not committed). Every run holds
+``scan_mode`` at 0 except the reset bypass step of the phases run.
 
 4. Relock and bonding sweep
 ===========================
@@ -306,3 +307,226 @@ gatesim -j 8``, on the databases of the release run): 24 of 24 items in
 408 s. Every one of the twelve runs passed on the synthesized and on the
 final netlist, each with all flops starting at one and from three random
 start states.
+
+7. Reset Bypass and Core Resets in a Relock
+===========================================
+
+7.1 Reset Bypass
+----------------
+
+The step ``check_scan_bypass`` closes the phases run, after the block hunts,
+while the case still has traffic. It first takes each reset with
+``scan_mode`` at 0, then sets ``scan_mode`` to 1 and takes them again.
+
+- An ID read presented 1 ps after an APB reset ends is answered within 1 to
+  3 wait states at 0, since the two-flop synchronizer holds the APB logic in
+  reset over the setup edge, and with no wait state at 1.
+- After a core reset, count reads are presented 0, 1, 2 and more APB cycles
+  after the release, each in a reset of its own, until one is served. At 1
+  the first read served must come at least two APB cycles sooner than at 0,
+  and at 0 within 5 cycles.
+- CONTROL reads 0 after the APB reset at 1.
+
+The core is not seen running at once at 1. Its reset reaches the APB side
+through a second, level synchronizer that the bypass leaves in place, so
+the check asks for the two cycles of the bypassed synchronizer and not for
+no delay.
+
+Test mode opens every clock gate, so the east outputs and the stream are
+not judged while ``scan_mode`` is 1, and the monitor's hold and pairing
+checks skip those cycles. ``scan_mode`` returns to 0 inside a core reset,
+after which STATUS, every count, the lock of all four lanes and the data of
+every codeword are checked as after any core reset, and the case's bonding
+comes back through a second core reset.
+
+In the bench check of commit ``2bb38aa`` (``signoff run signoff/pcs_top.toml
+--only lock,design,bench -j 6``) the core was seen running 2 APB cycles
+after the release at 1 and 4 at 0, and all 16 bench items passed. The step
+uses traffic that the phases run played idle before, so the run still ends
+at 199 us of simulated time. Its simulation took 5.8 s there against 5.3 s
+in the same check at commit ``d129dee``, and the twelve runs 44 s in all
+against 43 s.
+
+7.2 Core Reset in Each Cycle of a Relock in Traffic
+---------------------------------------------------
+
+The test ``relock_resets`` (``run_relock_resets``) is not in the design
+file's runs. ``make bench-relock-resets`` builds the top bench with
+Verilator from the sources that ``designs/pcs_top.json`` lists (and
+``BENCH_DESIGN`` selects another design file), runs the test on
+``top_relock`` played twice, prints its wall time and fails unless the last
+line is BENCH PASS.
+
+Port 1 of ``top_relock`` is USB4 with lane 3 20 cycles late, and every lane
+delivers. Each trial writes RELOCK1 with BOND1 set in every other trial, and
+asserts a core reset for 40 ns at one core cycle from 20 cycles before to 149
+cycles after the end of the write. A count read presented as the reset ends
+must get PSLVERR with no wait state and PRDATA 0, CONTROL must read the
+written BOND with RELOCK at 0, STATUS must show the bonding applied within
+200 cycles, and all four lanes must lock and deliver three codewords with
+correct data and flags. The sweep carries on into the second play of the
+case, and the run fails if the cases end before offset 149.
+
+At commit ``2bb38aa`` the target ran the 170 trials in 9.8 s of wall time
+(309 us of simulated time), 100 in the first play of the case and 70 in the
+second, and passed. The target builds with the kit cell models of
+``sim/asap7_cells.v``, whose flops take an asynchronous reset only on its
+edge, so runs from the random start state of ``+verilator+rand+reset+2``
+belong in the sign-off's bench check, which models the cells itself.
+
+7.3 Bad Inputs
+--------------
+
+Each check failed on a copy of the release 1.0 RTL changed as listed below,
+in a bench built from commit ``2bb38aa`` with that copy (not committed).
+
+=========================================================== ========================= =====================================================================================
+Change                                                      Run                       Failure
+=========================================================== ========================= =====================================================================================
+Both reset synchronizers and the registered core reset      phases                    ID read with 2 wait states as the APB reset ends at ``scan_mode`` 1, and the core seen
+kept under ``scan_mode``                                                              running 4 APB cycles after a core reset at both settings
+``cw_hold`` left out of the core reset of                   relock_resets             From offset 2 on, port 1 out of codeword lock after the reset and no codeword
+``pcs_bond_control``                                                                  delivered
+=========================================================== ========================= =====================================================================================
+
+8. LOCK_LOST Tests (Release 1.1)
+================================
+
+8.1 Patch and Runs
+------------------
+
+The release 1.1 bench is ``eco/lock_lost/bench.patch``, which ``make
+eco-source`` applies after the RTL patch to the copy of the bench in
+``build/eco/lock_lost/src/tb``. Its tests are written from Totanar-PCS
+Interface, sections 10.1, 10.5, 11, 12 and 13. It changes the release 1.0
+steps where release 1.1 differs, and adds the test ``lock_lost``, which the
+third bond entry of ``designs/pcs_top_lock_lost.json`` plays on the case
+``top_lock_lost`` after its two bond cases. The steps that it changes or adds
+are listed below.
+
+=============================== ============== ======================================================================================================
+Step                            Run            Checks
+=============================== ============== ======================================================================================================
+``check_register_map``          latency, apb   ID 0x5043_5302, LOCK_LOST at 0x00C to 0x00F with 1 to 10 wait states, 0x044 unmapped in place of 0x00C
+``start_with_resets``           resets, phases LOCK_LOST 0x0000_0FF0 after the power-up resets in each order
+                                apb
+``check_core_reset_access``     apb            LOCK_LOST read and write while the core is in reset: no wait state, PSLVERR 1, PRDATA 0
+``run_resets``                  resets         LOCK_LOST cleared in traffic and read 0 before the core reset alone, the second core reset and
+                                               each release of both resets, then 0x0000_0FF0 after each of them
+``run_lock_lost``               bond, third    Section 8.3
+=============================== ============== ======================================================================================================
+
+8.2 Case
+--------
+
+``top_lock_lost`` holds four unbonded USB4 lanes valid in every cycle. They
+carry one stream, each lane 12 cycles after the one before, so that a loss
+on the runs that they share reaches the lanes 12 cycles apart. Each lane has
+one run of four uncorrectable codewords of its own, and 24 runs are shared
+by all four, 26 codewords apart. A run drops codeword lock and keeps block
+lock, and the lane relocks from the codeword start in use within one round
+of 12 candidates.
+
+8.3 Test
+--------
+
+``run_lock_lost`` checks the steps below in order.
+
+1. After the first lock LOCK_LOST reads 0x0000_0FF0, set by the reset and
+   left by gaining lock, and 0 after a write of every bit.
+2. Once each lane's own run is over and the lane has relocked, LOCK_LOST
+   reads that lane's CW_LOCK_LOST bit alone. Its write through byte lane 1
+   clears it.
+3. One valid word dropped on one lane moves its block grid. LOCK_LOST reads
+   the lane's BLOCK_LOCK_LOST and CW_LOCK_LOST bits alone. Byte lane 0
+   clears the first and byte lane 1 the second, each read back.
+4. A relock of each port sets the two CW_LOCK_LOST bits of its lanes alone.
+5. A read and a clear are swept across the losses of the shared runs
+   (section 8.4).
+6. With the PHYs paused, a read and a write while the core is in reset get
+   no wait state, PSLVERR 1 and PRDATA 0, and LOCK_LOST reads 0x0000_0FF0
+   after the reset. Then, for each bit from 4 to 11, a write of the bit
+   through the other three byte lanes and a write of 1 to the bits already
+   cleared and 0 to those still set change nothing, and a write of the bit
+   with every reserved bit through its own byte lane clears that bit alone.
+7. A core reset at each core cycle from 0 to 59 ns after the start of a
+   clear, and every 5 ns of a read. An access that the reset cuts ends with
+   PSLVERR and PRDATA 0, one that it does not has 1 to 10 wait states, and
+   LOCK_LOST reads 0x0000_0FF0 after the reset although 0x0A50 was cleared
+   before it.
+8. An APB reset at each core cycle from 0 to 59 ns after the start of a
+   write of 0x0330 to LOCK_LOST holding 0x05A0. Bits 6, 7, 10 and 11, which
+   the write leaves, must keep their values, bits 4 and 9 must stay 0, and
+   bits 5 and 8 may or may not be cleared.
+9. Traffic starts again from a core reset, and LOCK_LOST reads 0x0000_0FF0
+   once every lane is locked.
+
+8.4 Sweeps of an Access Against a Loss
+--------------------------------------
+
+Each step of a sweep pauses every PHY 20 words before lane 0 plays the last
+word of a shared run, presents a LOCK_LOST access whose setup edge is the
+fifth APB edge after the pause, and resumes the PHYs k + 0.7 ns after the
+first of those edges, for k from 0 to 11. Lane L therefore loses codeword lock at offset 12 L + k
+of a window of 48 consecutive core cycles, fixed against the access. The
+first 12 runs serve a read and the next 12 a clear of the four CW_LOCK_LOST
+bits. After each step LOCK_LOST is read once every lane has delivered the
+run's last codeword, and must show the four codeword bits and no block bit.
+
+The window must reach from a loss seen by the read and cleared by the write
+at offset 0 to a loss missed by the read and kept after the clear at offset
+47, with one change of outcome in each sweep. The copy for a read and the
+clear are taken in the same core cycle of the handshake. A loss in that
+cycle is read as 0 (section 13) and survives the clear, so at each offset
+the bit read and the bit left after the clear must differ. A design where
+the clear wins, or where the read returns the new value, moves one of the
+two changes by one offset, and the test fails there.
+
+8.5 Bad Inputs
+--------------
+
+Each check of the test failed on a copy of the release 1.1 RTL, as patched
+by ``make eco-source``, changed as listed below, in a bench built from
+commit ``97c2e33`` with that copy (not committed).
+
+============================================================ ========== =========================================================================================
+Change                                                       Run        Failure
+============================================================ ========== =========================================================================================
+ID left at 0x5043_5301                                       latency    ID at 0x000 to 0x003 and after a write
+LOCK_LOST reset to 0x0000_0EF0                               lock_lost  First lock, core reset with the PHYs paused, every bit clear after it
+                                                             resets     After the power-up resets, the core reset alone, the second core reset and both resets
+A clear wins over a loss in the same cycle                   lock_lost  Offset 21 read 0 and cleared 0
+A read returns a loss of its copy cycle                      lock_lost  Offset 21 read 1 and kept 1 after the clear
+Block lock falls not recorded                                lock_lost  Each lane's block lock loss read with the codeword bit alone
+Write mask ignored, every bit cleared                        lock_lost  Each lane's codeword bit cleared with its block bit, every bit cleared by writes of 0
+Bits 7:4 written under ``apb_pstrb[1]``                      lock_lost  Each lane's block bit left by its write through byte lane 0
+LOCK_LOST answered with PSLVERR 0 while the core is in reset apb        Read and write of LOCK_LOST in core reset, with the reset value changed as well
+                                                             lock_lost  The same, in the step with the PHYs paused
+============================================================ ========== =========================================================================================
+
+8.6 Run Record
+--------------
+
+The function run of commit ``97c2e33`` (``signoff run
+signoff/pcs_top_lock_lost.toml --only lock,design,bench,coverage,mutants -j
+6``, after ``make eco-source``) passed every check. Its figures are below.
+
+=========================== ==============================
+Figure                      Function run of ``97c2e33``
+=========================== ==============================
+Bench runs                  12, all BENCH PASS, 16 of 16 items
+Mutants, all modules        96.667 %, 29 of 30
+Mutants, control logic      95 %, 19 of 20
+Lines covered               98.027 %, 795 of 811
+Branches covered            98.006 %, 344 of 351
+``rtl_simulation_s``        35.864
+=========================== ==============================
+
+The runs took 35.9 s in all by their own wall times, of which the third bond
+entry took 3.6 s, 0.6 s without ``top_lock_lost`` at commit ``d129dee``.
+The test spans about 95,000 core cycles. Both sweeps changed outcome at
+offset 21, the core reset cut 36 of its 72 accesses, and the APB reset left
+the written bits set in 20 of its 60 clears, so each sweep met both
+outcomes. One mutant of the draw lies in ``pcs_lock_lost.sv`` (27, bit 4
+of the register stuck at 1), and the resets run catches it. The survivors
+are 8 and 92 of section 5, as in release 1.0.

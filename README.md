@@ -132,8 +132,10 @@ Known weaknesses:
   timing check, since a bench may not read parameters.
 - At skews of 21 and 24 cycles, past the largest skew that pairing removes,
   the relock phases are sampled by the other port's sweep, not swept.
-- Not run: a core reset in every cycle of a relock on a port in traffic,
-  and the `scan_mode` reset bypass. The sweeps of both resets together run
+- A core reset in every cycle of a relock on a port in traffic runs only
+  outside CI, in `make bench-relock-resets`, and the `scan_mode` reset
+  bypass is shown in the phases run, both since commit `2bb38aa`
+  (doc/top_bench.rst, section 7). The sweeps of both resets together run
   with the PHYs paused, so their count check holds only in the first trial.
 - Hold margins are thin: lane +6.8 ps at FF, top +7.5 ps (an SRAM input, an
   estimate), flat +3.8 ps inside the hierarchy.
@@ -169,5 +171,6 @@ sweep added 3.5 min to them. Other entry points:
 | `make pin-order` | `doc/pin_order.rst` and `.csv` from the routed top |
 | `make checks`, `make check-selftest` | the project's own checks, and each on its bad input |
 | `make pictures` | pictures of both routed levels |
+| `make bench-relock-resets` | the top bench's core reset in each cycle of a relock in traffic, outside CI |
 
 `build/` holds every result and is never committed.
