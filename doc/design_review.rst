@@ -223,3 +223,68 @@ The findings are listed below.
        budget is minus 75 ps of level skew. In the release run (``a6215d1``),
        lane sign-off hold +6.8 ps at FF, flat hold +3.8 ps at FF, +19.6 ps on
        boundary paths (run, pass)
+
+2. Release 1.1
+==============
+
+The plan of release 1.1, the LOCK_LOST register made as a functional ECO on
+the routed release 1.0 top (Totanar-PCS Specification, section 12), was
+reviewed against the requirements, the plan and the release 1.0 documents and
+RTL. Each finding was checked against the top RTL and the sign-off's frozen
+check, and the plan was corrected before the patch was written.
+
+The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 7 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - The new ID moves ``hit_id`` from the logic of PRDATA bit 0 to bit 1,
+       and the register module is mapped again, so release 1.0 gates leave
+       the netlist. A frozen table that keeps ``placement`` fails on every
+       removed cell, and so does a timing repair that removes a buffer or
+       sizes up a 1.0 cell in place.
+     - Serious
+     - ``placement`` is not kept. The ECO's goals hold ``cells_moved`` to 0
+       and bound ``cells_added``, ``cells_removed`` and ``nets_rerouted``.
+       Unchanged modules keep their release 1.0 netlist, a pin whose driving
+       logic changed in structure but not in function keeps its 1.0 cone (a
+       SAT proof a pin), repair removes no buffer and resizes no 1.0 cell.
+     - ECO sign-off, items ``frozen`` and ``goals``; the removed cells are
+       listed in the run record LOCK_LOST ECO
+   * - E2
+     - A LOCK_LOST write of 0x10 is followed 1 ns later by a fall of
+       ``apb_rst_n``. The request is already in the core domain's
+       synchronizer, which finishes the handshake and clears bit 4, so a rule
+       that an APB reset leaves LOCK_LOST unchanged cannot be met.
+     - Serious
+     - An APB reset during a LOCK_LOST write may or may not clear the bits
+       written, and changes no other bit, as for a count clear (Totanar-PCS
+       Interface, sections 12.2 and 13).
+     - Top bench, test ``lock_lost``: APB reset in each cycle of a LOCK_LOST
+       clear, checking the unwritten bits
+   * - E3
+     - The write data must be registered on the APB side, since from the pins
+       it has 5 ns of input delay against a 1 ns crossing. A plan that splices
+       only new core flops into a core chain leaves 8 new ``apb_clk`` flops in
+       no chain.
+     - Serious
+     - Each new flop joins a chain of its own clock at one splice
+       (``apb_clk`` flops chain 4) and takes its clock from a leaf of its
+       clock's register tree.
+     - Scan shift through every chain of the ECO database
+       (``make eco-checks``), the floorplan and scan check on it
+   * - E4
+     - A 40 ns core reset between two reads drops every lane's lock. A
+       LOCK_LOST that resets to 0 hides it once the lanes lock again.
+     - Minor
+     - Core reset sets bits 11:4, so LOCK_LOST resets to 0x0000_0FF0, and
+       software clears the bits after bring-up (Totanar-PCS Interface,
+       section 10.5).
+     - Top bench, test ``lock_lost``: LOCK_LOST after each core reset case

@@ -261,17 +261,19 @@ defined in Totanar-PCS Interface, sections 10 and 11.
 =============== ======================= ========== =========== ==================================
 Address         Register                Access     Reset       Content
 =============== ======================= ========== =========== ==================================
-0x000           ID                      RO         0x5043_5301 Identification
+0x000           ID                      RO         0x5043_5302 Identification (0x5043_5301 in release 1.0)
 0x004           CONTROL                 RW         0x0000_0000 BOND0, BOND1 (bits 1:0), RELOCK0, RELOCK1 (bits 9:8)
 0x008           STATUS                  RO         0x0000_0000 Bonding, skew, block lock, codeword lock, mode
+0x00C           LOCK_LOST               RO, W1C    0x0000_0FF0 Block lock lost (bits 7:4), codeword lock lost (bits 11:8), release 1.1 only
 0x010 + 4L      CORRECTED[L]            RO, WC     0x0000_0000 Corrected codewords of lane L
 0x020 + 4L      UNCORRECTABLE[L]        RO, WC     0x0000_0000 Uncorrectable codewords of lane L
 0x030 + 4p      DESKEW_ERRORS[p]        RO, WC     0x0000_0000 Dropped codewords of port p
 =============== ======================= ========== =========== ==================================
 
-A count access takes 1 to 10 wait states while the count crosses from the core
-domain, and ends with PSLVERR while the core is in reset. Other accesses take
-no wait state. An unmapped address gives PSLVERR.
+A count or LOCK_LOST access takes 1 to 10 wait states while the value crosses
+from the core domain, and ends with PSLVERR while the core is in reset. Other
+accesses take no wait state. An unmapped address gives PSLVERR. LOCK_LOST reads
+0x0000_0FF0 after every core reset, so software clears it after bring-up.
 
 11. Bonding and Relock
 ======================

@@ -571,8 +571,10 @@ a count or of LOCK_LOST.
 through a two-flop synchronizer in the top's clock domain of each. The core
 reset reaches the partitions as a registered synchronous signal. The APB side
 sees the core reset through its own synchronizer of ``core_rst_n``, which also
-asserts asynchronously. With ``scan_mode`` at 1 the synchronizers are bypassed
-and each reset port drives its logic directly.
+asserts asynchronously. With ``scan_mode`` at 1 the three reset synchronizers
+are bypassed and each reset port drives its logic directly. The APB side's view
+of the core reset then still passes a two-flop level synchronizer, so it
+follows ``core_rst_n`` by 2 ``apb_clk`` cycles in that mode.
 
 Each reset must be held low for at least 40 ns (4 ``apb_clk`` periods), alone
 or together, with both clocks running. That length lets the APB side see a

@@ -530,5 +530,78 @@ locked limits. The project's own scripts cover the rest, listed below.
    layers against this document, in CI on the placed database.
 6. SLVT share, skew and insertion delay.
 
-No figure from a run exists yet. Results are recorded in ``runs/`` and the
-README as the runs are made.
+Results are recorded in ``runs/`` and the README, each with the run that made
+it.
+
+13. Release 1.1
+===============
+
+Release 1.1 adds LOCK_LOST, a sticky record of each lane's loss of block lock
+and codeword lock (Totanar-PCS Interface, section 10.5), so that software
+polling STATUS also sees a loss followed by a relock between two reads. It is
+made as a functional ECO on the routed release 1.0 ``pcs_top``, so that the
+partitions, the pins and the abstract of release 1.0 stay as they are.
+
+13.1 Logic
+----------
+
+The new logic is listed below.
+
+========================= ============ ==================================================
+Unit                      Clock        Function
+========================= ============ ==================================================
+``pcs_lock_lost``         ``core_clk`` Eight sticky bits, set when a partition's lock output falls while the captured copy still holds 1, cleared by the mask, reset to 1
+``pcs_count_handshake``   ``core_clk`` Takes the 8-bit clear mask with the select when the request arrives
+``pcs_apb_regs``          ``apb_clk``  Decodes 0x00C as a count access, registers the write data under the byte strobes as the clear mask, ID 0x5043_5302
+``pcs_top``               none         ORs LOCK_LOST into the snapshot path, where index 3 selects no count
+========================= ============ ==================================================
+
+The mask crosses as the count select does. It is held on the APB side while
+the request is raised and taken in the core domain after the request's
+synchronizer. ``pcs_lane`` does not change.
+
+13.2 ECO
+--------
+
+The release 1.0 RTL, constraints and flow scripts are unchanged, and ``make``
+still builds the release 1.0 databases. ``eco/lock_lost/`` holds the patches
+of the top RTL and the top bench, which ``make eco-source`` applies to a copy
+in the build folder. The ECO then runs in the steps below.
+
+1. The patched top is synthesized with the release 1.0 settings. Every module
+   whose RTL the patch leaves alone keeps its release 1.0 netlist, since a
+   second synthesis maps some of them differently (``scripts/eco_merge.py``).
+   The result is the ECO's synthesized netlist, which equivalence is checked
+   against.
+2. ``scripts/eco_diff.py`` compares that netlist with the release 1.0
+   synthesis. Registers, clock gates, macros and ports are matched by name,
+   gates by their structure back to those. A register or port whose driving
+   logic changed in structure is proved equal to its release 1.0 cone by a
+   SAT miter in Yosys, with the cells' functions from the kit's Liberty, and
+   keeps that cone when the proof holds.
+3. ``flow/eco/apply.tcl`` edits the routed release 1.0 database. New cells
+   start at the centre of the placed cells they connect to, and fillers give
+   way around them. Only the new cells are legalized, with the padding rule,
+   while every release 1.0 cell is locked. Release 1.0 gates left without
+   loads are removed.
+4. Each new register takes its clock from the nearest leaf buffer of its
+   clock's tree whose net clocks only ungated registers, with the registers
+   shared out over those leaves, and the tree is not rebuilt. The new
+   registers of each clock join one chain of that clock at one splice,
+   ahead of the nearest scan flop of the clock, so ``apb_clk`` registers join chain
+   4 and ``core_clk`` registers a core chain.
+5. Hold is mended with delay cells on the touched endpoints alone, at a margin
+   of 25 ps on the placement estimate. No release 1.0 cell is resized and no
+   buffer is removed.
+6. Only nets whose pins changed lose their wires and are routed again, with
+   the trunk nets held to their layers.
+7. Fill, the final database, parasitics, GDS and views come from the release
+   1.0 scripts, run in the patched copy.
+
+The ECO's sign-off configuration, ``signoff/pcs_top_lock_lost.toml``, includes
+the locked limits of ``pcs_top`` unchanged, points equivalence at the ECO's
+synthesized netlist and adds a frozen table against the release 1.0 database
+that keeps the pins, the pin order and the outline. Its own goals hold every
+release 1.0 cell in place and bound the cells added and removed and the nets
+routed again. The release 1.1 abstract must be the release 1.0 file, which
+``make eco-checks`` compares.

@@ -11,7 +11,8 @@ SIGNOFF_JOBS_TOP  ?= 8
 
 # Each step is a make of its own, since the top's stages choose the lane's
 # views by what exists when make starts. The lane's sign-off runs beside the
-# top's routing, and the release 1.1 ECO is built beside the top's sign-off.
+# top's routing, the release 1.1 ECO is built beside the top's sign-off, and
+# the project checks of both top databases run beside the ECO's sign-off.
 # Every step runs even when an earlier one fails, so each miss is seen, and
 # the target fails if any of them did.
 signoff:
@@ -19,9 +20,7 @@ signoff:
 	status=0; \
 	$(MAKE) -k -j 2 signoff-lane-run top-built || status=1; \
 	$(MAKE) -k -j 2 signoff-top-run eco-built || status=1; \
-	$(MAKE) signoff-eco-run || status=1; \
-	$(MAKE) -k own-checks || status=1; \
-	$(MAKE) -k eco-checks || status=1; \
+	$(MAKE) -k -j 3 signoff-eco-run own-checks eco-checks || status=1; \
 	$(MAKE) bench-relock-resets || status=1; \
 	exit $$status
 

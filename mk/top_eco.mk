@@ -20,6 +20,7 @@ $(ECO_SOURCE)/stamp: mk/top_eco.mk $(ECO_SOURCE_FILES) $(ECO_PATCHES)/rtl.patch 
 	@cp --parents $(ECO_SOURCE_FILES) $(ECO_SOURCE)/
 	patch -s -p1 -d $(ECO_SOURCE) < $(ECO_PATCHES)/rtl.patch
 	$(if $(wildcard $(ECO_PATCHES)/bench.patch),patch -s -p1 -d $(ECO_SOURCE) < $(ECO_PATCHES)/bench.patch)
+	@ln -sfn ../layout $(ECO_SOURCE)/build
 	@touch $@
 
 .PHONY: eco-source
@@ -116,8 +117,13 @@ $(ECO_TOP)/9_6_trunk_clean.odb: $(ECO_TOP)/apply.inputs
 	@grep -E '^eco:' $(ECO_DIR)/apply.log | awk '!seen[$$0]++'
 
 # Fill and final views by the release 1.0 finish script, in the patched root
-$(ECO_TOP)/final.odb: $(ECO_TOP)/9_6_trunk_clean.odb $(ECO_SOURCE)/stamp
-	@ln -sfn ../layout $(ECO_SOURCE)/build
+ECO_FINISH_INPUTS := $(ECO_TOP)/9_6_trunk_clean.odb flow/pcs_top/finish.tcl $(TOP_ROUTE_COMMON) $(TOP_ROUTE_SDC)
+
+$(ECO_TOP)/final.inputs: $(ECO_FINISH_INPUTS) FORCE
+	@sha256sum $(ECO_FINISH_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_TOP)/final.odb: $(ECO_TOP)/final.inputs | $(ECO_SOURCE)/stamp
 	@echo "eco: finish"
 	@cd $(ECO_SOURCE) && LEVEL=pcs_top THREADS=$(TOP_THREADS) FLOW_HOME=$(FLOW_HOME) SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) \
 	  LANE_SLOW_LIB=$(TOP_LANE_SLOW_LIB) LANE_FAST_LIB=$(TOP_LANE_FAST_LIB) \
@@ -171,8 +177,9 @@ eco-checks:
 	$(MAKE) -k $(ECO_CHECK_VARS) check-rules-top check-figures-top check-scan-top check-flat-timing \
 	  eco-check-floorplan eco-check-lef eco-check-lef-refuses eco-check-reset-x
 
+# The release 1.0 check judges a placed database, so the fill goes first.
 eco-check-floorplan: $(ECO_TOP)/final.odb
-	$(call run_check,floorplan_top,LEVEL=pcs_top DATABASE=$< $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl)
+	LEVEL=pcs_top DATABASE=$< EDIT=flow/eco/remove_fill.tcl $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
 eco-check-reset-x: $(ECO_SOURCE)/stamp
 	$(MAKE) $(ECO_CHECK_VARS) RTL_ALL="$(ECO_RTL)" check-reset-x
@@ -193,3 +200,28 @@ eco-check-lef-refuses: $(ECO_VIEW_FILES)
 	sed -f tests/cases/lef_equal_bad/move_pin.sed $(START_LEF) > $(ECO_CHECKS)/selftest/pcs_top_moved_pin.lef
 	@! cmp -s $(START_LEF) $(ECO_CHECKS)/selftest/pcs_top_moved_pin.lef || { echo "FAIL selftest lef_equal: the edit changed nothing"; exit 1; }
 	$(call expect_failure,lef_equal,bash -c '$(call LEF_EQUAL,$(START_LEF),$(ECO_CHECKS)/selftest/pcs_top_moved_pin.lef)')
+
+# ============================================================================
+# Hand-off of release 1.1
+# ============================================================================
+# The release 1.0 hand-off rules, pointed at the ECO's layout, write the
+# release 1.1 views into a folder of their own beside build/handoff.
+ECO_HANDOFF := $(BUILD)/handoff_$(ECO_NAME)
+
+.PHONY: handoff-eco
+handoff: handoff-eco
+
+handoff-eco: eco-built
+	$(MAKE) HANDOFF=$(ECO_HANDOFF) HANDOFF_TOP=$(ECO_TOP) $(ECO_HANDOFF)/MANIFEST
+
+# ============================================================================
+# Picture
+# ============================================================================
+$(ECO_TOP)/reports/eco.png: $(ECO_TOP)/final.odb flow/eco/eco_image.py
+	@mkdir -p $(@D)
+	$(KLAYOUT) -zz -r flow/eco/eco_image.py -rd def=$(ECO_TOP)/final.def -rd report=$(ECO_DIR)/eco_report.txt \
+	  -rd lefs="$(PICTURE_LEFS) $(wildcard $(BUILD)/pcs_lane/views/pcs_lane.lef)" -rd png=$@
+
+.PHONY: eco-picture
+eco-picture: $(ECO_TOP)/reports/eco.png
+pictures: eco-picture

@@ -130,6 +130,23 @@ reason = "write data bits of reserved fields, which writes ignore; bits 0, 1, 4 
 # ============================================================================
 # ECO goals
 # ============================================================================
+# No release 1.0 cell moves. The patch's netlist change adds 174 gates, 24
+# registers and 6 buffers of newly read ports (204 cells), and repair may add
+# one hold delay cell for each new register (24 more). It leaves 48 release
+# 1.0 gates without loads. Routing the 339 nets whose pins change also moves
+# some neighbours, allowed for by a third more.
 [[goal]]
 figure = "cells_moved"
 max    = 0
+
+[[goal]]
+figure = "cells_added"
+max    = 228
+
+[[goal]]
+figure = "cells_removed"
+max    = 48
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 460

@@ -119,7 +119,8 @@ proc resolve {reference} {
     }
     port {
       set net [[$block findBTerm $name] getNet]
-      # An input port's own buffer is looked through, as the logic reads its output.
+      # The logic reads an input port through the port's own buffer, which a
+      # port that release 1.0 left unread gets here, as the flow gives one.
       set loads [$net getITerms]
       if {[llength $loads] == 1} {
         set load [lindex $loads 0]
@@ -127,11 +128,20 @@ proc resolve {reference} {
           return [output_net [$load getInst] Y]
         }
       }
+      if {[llength $loads] == 0} {
+        set buffer [odb::dbInst_create $block [$::db findMaster $::port_buffer] "${::prefix}_input_[string map {[ _ ] _} $name]"]
+        lappend ::added $buffer
+        [$buffer findITerm A] connect $net
+        touch $net
+        return [output_net $buffer Y]
+      }
       return $net
     }
   }
   error "eco: unknown reference $reference"
 }
+
+set port_buffer BUFx2_ASAP7_75t_L
 
 proc eco_add {name master_name} {
   global block db added
@@ -651,7 +661,11 @@ set added_count 0
 foreach inst [$block getInsts] {
   if {![dict exists $start_cells [$inst getName]] && ![string match FILLER* [[$inst getMaster] getName]]} {
     incr added_count
-    puts $report "added [$inst getName] [[$inst getMaster] getName] [$inst getLocation]"
+    set box [$inst getBBox]
+    set unit [$block getDbUnitsPerMicron]
+    puts $report [format "added %s %s %.3f %.3f %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
+      [expr {double([$box xMin]) / $unit}] [expr {double([$box yMin]) / $unit}] \
+      [expr {double([$box xMax]) / $unit}] [expr {double([$box yMax]) / $unit}]]
   }
 }
 foreach item $removed {
