@@ -256,8 +256,9 @@ The findings are listed below.
        Unchanged modules keep their release 1.0 netlist, a pin whose driving
        logic changed in structure but not in function keeps its 1.0 cone (a
        SAT proof a pin), repair removes no buffer and resizes no 1.0 cell.
-     - ECO sign-off, items ``frozen`` and ``goals``; the removed cells are
-       listed in the run record LOCK_LOST ECO
+     - ECO sign-off, items ``frozen`` and ``goals``, with the removed cells
+       counted by type in the run record LOCK_LOST ECO (release run of commit
+       ``63d53df``: 223 added, 48 removed, none moved or resized, pass)
    * - E2
      - A LOCK_LOST write of 0x10 is followed 1 ns later by a fall of
        ``apb_rst_n``. The request is already in the core domain's
@@ -268,7 +269,8 @@ The findings are listed below.
        written, and changes no other bit, as for a count clear (Totanar-PCS
        Interface, sections 12.2 and 13).
      - Top bench, test ``lock_lost``: APB reset in each cycle of a LOCK_LOST
-       clear, checking the unwritten bits
+       clear, checking the unwritten bits (ECO sign-off bench and netlist
+       simulation, release run of ``63d53df``, pass)
    * - E3
      - The write data must be registered on the APB side, since from the pins
        it has 5 ns of input delay against a 1 ns crossing. A plan that splices
@@ -279,7 +281,8 @@ The findings are listed below.
        (``apb_clk`` flops chain 4) and takes its clock from a leaf of its
        clock's register tree.
      - Scan shift through every chain of the ECO database
-       (``make eco-checks``), the floorplan and scan check on it
+       (``make eco-checks``, chain 4 of 96 flops, chain 2 of 1,954), the
+       floorplan and scan check on it (release run of ``63d53df``, pass)
    * - E4
      - A 40 ns core reset between two reads drops every lane's lock. A
        LOCK_LOST that resets to 0 hides it once the lanes lock again.
@@ -287,4 +290,5 @@ The findings are listed below.
      - Core reset sets bits 11:4, so LOCK_LOST resets to 0x0000_0FF0, and
        software clears the bits after bring-up (Totanar-PCS Interface,
        section 10.5).
-     - Top bench, test ``lock_lost``: LOCK_LOST after each core reset case
+     - Top bench, tests ``resets`` and ``lock_lost``: LOCK_LOST after each
+       core reset case (release run of ``63d53df``, pass)

@@ -21,6 +21,17 @@ Figures that come from a layout name their run. Each is from the release
 run: one ``make signoff`` from a fresh clone of commit ``a6215d1``, with its
 sign-off runs and ``make handoff`` on the same build (runs/release_run.rst).
 
+Release 1.1 adds the register LOCK_LOST (section 10) as a functional ECO on
+the routed release 1.0 macro. Its outline, pins, pin order and abstract are
+those of release 1.0, so a chip floorplanned and routed against release 1.0
+takes release 1.1 without change. Its views are built into
+``build/handoff_lock_lost``. In its release run (commit ``63d53df``,
+runs/release_run_1_1.rst) the two ``pcs_top.lef`` files were the same file,
+the pin orders differed only in their source line, and the macro's sign-off
+gave +104.3 ps of setup and +7.5 ps of hold slack and 113.5 mW under the
+sustained workload, against +104.8 ps, +7.5 ps and 113.4 mW for release 1.0
+in the same run. The other figures of these notes are those of release 1.0.
+
 2. Placing the Macro
 ====================
 
@@ -238,18 +249,21 @@ PASS with 256 bits checked past each chain).
 
 Run: release run, commit ``a6215d1``.
 
-====== ============ ================ ================= ====== ==========
-Chain  Clock        Input            Output            Flops  Inversions
-====== ============ ================ ================= ====== ==========
-0      ``core_clk`` ``scan_in[0]``   ``scan_out[0]``   1934   1934
-1      ``core_clk`` ``scan_in[1]``   ``scan_out[1]``   1939   1939
-2      ``core_clk`` ``scan_in[2]``   ``scan_out[2]``   1938   1938
-3      ``core_clk`` ``scan_in[3]``   ``scan_out[3]``   1939   1939
-4      ``apb_clk``  ``scan_in[4]``   ``scan_out[4]``   88     88
-====== ============ ================ ================= ====== ==========
+====== ============ ================ ================= ============= ============= ==========
+Chain  Clock        Input            Output            Flops, 1.0    Flops, 1.1    Inversions
+====== ============ ================ ================= ============= ============= ==========
+0      ``core_clk`` ``scan_in[0]``   ``scan_out[0]``   1934          1934          As flops
+1      ``core_clk`` ``scan_in[1]``   ``scan_out[1]``   1939          1939          As flops
+2      ``core_clk`` ``scan_in[2]``   ``scan_out[2]``   1938          1954          As flops
+3      ``core_clk`` ``scan_in[3]``   ``scan_out[3]``   1939          1939          As flops
+4      ``apb_clk``  ``scan_in[4]``   ``scan_out[4]``   88            96            As flops
+====== ============ ================ ================= ============= ============= ==========
 
 Chains 0 to 3 hold 423 or 424 flops in each partition (chain 0 423, the others
 424), so each takes four times that in the lanes and the rest in the top.
+Release 1.1 splices its 16 new ``core_clk`` flops into chain 2 and its 8 new
+``apb_clk`` flops into chain 4 (``make eco-checks`` on the ECO database of
+commit ``bc738e1``, PASS with 256 bits checked past each chain).
 
 10. Registers
 =============

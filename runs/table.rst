@@ -89,3 +89,25 @@ S        Trunk ECO           93.9       0.0         7.5        --         0     
 S        Final               93.9       0.0         7.5        --         --    842.2
 S        Sign-off            104.8      --          7.5        --         0     842.2
 ======== =================== ========== =========== ========== ========== ===== ============
+
+The release 1.1 ECO's runs on the routed release 1.0 top (commit ``a6215d1``)
+are listed below in the same form (runs/lock_lost_eco.rst). Each is one run
+of ``make eco-route``, whose slacks are the flow's own after extraction. Run
+E4 is at commit ``bc738e1``, and its sign-off row is that of the sign-off
+run on it, whose ``drc`` and ``lvs`` read a stale GDS. Run F is the ECO of
+the release 1.1 run (commit ``63d53df``, runs/release_run_1_1.rst), whose
+sign-off row is its ``--record`` run.
+
+======== =================== ========== =========== ========== ========== ===== ============
+Run      Stage               WNS (ps)   TNS (ps)    Hold (ps)  Overflow   DRC   Area (um2)
+======== =================== ========== =========== ========== ========== ===== ============
+E1       ECO routed          95.6       0.0         7.5        --         0     --
+E2       ECO routed          92.5       0.0         -2.8       --         0     861.7
+E3       ECO routed          92.7       0.0         7.5        --         0     863.1
+E4       ECO routed          93.9       0.0         7.5        --         0     863.2
+E4       Final               93.6       0.0         7.5        --         --    863.2
+E4       Sign-off            104.3      --          7.5        --         --    863.2
+F        ECO routed          93.9       0.0         7.5        --         0     863.2
+F        Final               93.6       0.0         7.5        --         --    863.2
+F        Sign-off            104.3      --          7.5        --         0     863.2
+======== =================== ========== =========== ========== ========== ===== ============

@@ -11,18 +11,26 @@ placed four times inside the top `pcs_top`.
 
 <img src="runs/pcs_top_final.png" alt="pcs_top routed, release run" width="240">
 
-Release 1.0 is tagged `v1.0` on commit `3804f58`, whose design files are
-those of commit `a6215d1`. Every figure below comes from the release run: one
-`make signoff` from a fresh clone of commit `a6215d1`, with an empty build
-folder and the thread counts pinned (placement 4, routing 8), which built
-both levels to GDS and views, signed off each level with `--record` and ran
-every project check in 71 min 8 s, with exit 0 (runs/release_run.rst). On
-that build, at the tagged commit, `signoff run --release` gives
-`SIGNOFF PASS pcs_lane: 29 passed` and `SIGNOFF PASS pcs_top: 30 passed`,
-and every project check passes: the design is signed off at release 1.0.
-The commits after the tag change only the reference model, its test cases,
-the top bench and its runs, and the documents; the RTL, constraints and flow
-are those of release 1.0.
+Release 1.1 adds LOCK_LOST (0x00C), a sticky record of each lane's loss of
+block lock and codeword lock, and reads ID 0x5043_5302. It is made as a
+functional ECO on the routed release 1.0 top: the RTL, constraints and flow
+scripts of release 1.0 are unchanged, `eco/lock_lost/` holds the patches of
+the top RTL and bench, and `make eco-route` applies the change to the routed
+database by script (Totanar-PCS Specification, section 13; run record
+runs/lock_lost_eco.rst). The partitions, pins, pin order and abstract of
+release 1.0 stay as they are, and the release 1.1 LEF is the same file.
+
+Release 1.1 is tagged `v1.1`. Its release run is one `make signoff` from a
+fresh clone of commit `63d53df`, with an empty build folder and the thread
+counts pinned (placement 4, routing 8), which built both levels and the ECO
+to GDS and views, signed off all three with `--record` and ran every project
+check on both top databases, in 2 h 19 min 29 s with exit 0 (runs/release_run_1_1.rst).
+It gives `SIGNOFF PASS pcs_lane: 28 passed`, `SIGNOFF PASS pcs_top: 29
+passed` (release 1.0, rebuilt unchanged) and `SIGNOFF PASS
+pcs_top_lock_lost: 30 passed`, and on that build `signoff run --release` on
+the ECO's configuration gives `SIGNOFF PASS pcs_top_lock_lost: 31 passed`. Release 1.0 stays tagged `v1.0` on
+commit `3804f58` (design files of `a6215d1`), and its figures in
+runs/release_run.rst stand.
 
 The specification is in `doc/` (Totanar-PCS Specification, Interface,
 Integration Notes, Pin Order, Manufacturability Rules, the design review
@@ -30,115 +38,133 @@ table and the two testbench notes).
 
 ## Targets and results
 
-In the release run, `pcs_lane` gives `SIGNOFF PASS pcs_lane: 28 passed` and
-`pcs_top` gives `SIGNOFF PASS pcs_top: 29 passed` with `--record`, and 29 and
-30 with `--release`, which adds the comparison with the record (the checks
-that do not apply are listed in runs/release_run.rst).
-
-Timing is at SS (0.63 V, 100 C) for setup and at FF for hold, with 5% OCV,
-extracted parasitics, scan flops and clock gates. Paths through the codeword
-and deskew SRAMs, and the power and IR figures, rest on the SRAM's
-typical-only model, so they are estimates.
+Every figure below is from the release 1.1 run (commit `63d53df`). The top
+column is the release 1.1 database, `pcs_top` after the ECO, signed off by
+`signoff/pcs_top_lock_lost.toml`, which includes the locked limits of
+`pcs_top` unchanged. Timing is at SS (0.63 V, 100 C) for setup and at FF for
+hold, with 5% OCV, extracted parasitics, scan flops and clock gates. Paths
+through the codeword and deskew SRAMs, and the power and IR figures, rest on
+the SRAM's typical-only model, so they are estimates.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
 | Lane latency, TBT3 and USB4 | at most 15 cycles | 12 and 12 | lane sign-off |
-| East latency, unbonded lane, TBT3 and USB4 | at most 23 cycles | 17 and 17 | top sign-off |
-| Sustained rate per lane, lowest lane | at least 20.625 Gb/s | 20.625 | both sign-offs |
-| Lost words | 0 | 0 | both sign-offs |
+| East latency, unbonded lane, TBT3 and USB4 | at most 23 cycles | 17 and 17 | ECO sign-off |
+| Sustained rate per lane, lowest lane | at least 20.625 Gb/s | 20.625 | lane and ECO sign-offs |
+| Lost words | 0 | 0 | lane and ECO sign-offs |
 | Mutants caught, lane (all, control) | 85%, 70% | 100%, 90% | lane sign-off |
-| Mutants caught, top (all, control) | 85%, 70% | 93.3%, 90% | top sign-off |
-| Coverage, lines and branches, lane and top | 90% | 100%, 100%; 97.6%, 96.8% | both sign-offs |
+| Mutants caught, top with LOCK_LOST (all, control) | 85%, 70% | 96.7%, 95% | ECO sign-off |
+| Coverage, lines and branches, lane and top | 90% | 100%, 100%; 98.0%, 98.0% | lane and ECO sign-offs |
 | Lane setup and hold slack | at least 0 | +28.0 ps, +6.8 ps | lane sign-off |
-| Top setup and hold slack, on the lane's views | at least 0 | +104.8 ps, +7.5 ps (hold into an SRAM input, an estimate) | top sign-off |
-| Flat timing across the hierarchy, setup at SS and hold at FF | at least 0 | +28.0 ps, +3.8 ps (boundary +51.3, +19.6) | `make check-flat-timing` |
-| DRC, LVS, equivalence, gate simulation, both levels | clean | pass | both sign-offs |
-| Static IR drop, lane and top (estimate) | 1.0%, 2.0% | 0.78%, 1.34% | both sign-offs |
-| Power under the sustained workload (estimate) | | 20.5 mW lane, 113.0 mW macro | both sign-offs |
+| Top setup and hold slack, on the lane's views | at least 0 | +104.3 ps, +7.5 ps (hold into an SRAM input, an estimate) | ECO sign-off |
+| Flat timing across the hierarchy, setup at SS and hold at FF | at least 0 | +28.0 ps, +3.9 ps (boundary +51.0, +15.8) | `make eco-checks` |
+| DRC, LVS, equivalence, gate simulation, both levels | clean | pass | lane and ECO sign-offs |
+| ECO: release 1.0 cells moved, resized | 0 | 0, 0 | ECO sign-off, `frozen` and goals |
+| ECO: cells added, removed, nets routed again | at most 228, 48, 460 | 223, 48, 420 | ECO sign-off goals |
+| ECO: pins, pin order, outline against release 1.0 | unchanged | unchanged | ECO sign-off, `frozen` |
+| ECO: LEF against release 1.0 | the same file | the same file | `make eco-checks` |
+| Static IR drop, lane and top (estimate) | 1.0%, 2.0% | 0.78%, 1.35% | lane and ECO sign-offs |
+| Power under the sustained workload (estimate) | | 20.5 mW lane, 113.5 mW macro | lane and ECO sign-offs |
 | Lane cells (estimate 24,000, ceiling 48,000) | | 24,861 routed | lane sign-off |
-| Top's own cells (estimate 12,000) | | 5,747 routed | top sign-off |
+| Top's own cells (estimate 12,000) | | 5,922 routed (5,747 in release 1.0) | ECO sign-off |
 | Lane partition outline | at most 6,990 um2 | 120.96 x 57.78 um (6,989.1 um2) | lane sign-off |
-| Die outline | at most 48,639 um2 | 180.144 x 270.000 um (48,638.9 um2) | top sign-off |
-| SLVT share, lane and top | at most 32% | 0.0%, 19.6% | `make check-figures-*` |
-| Clock trunk wire below M4 (lane) and M6 (top), outside pin access | 0 | 0.000 um on 56 nets, 0.000 um on 62 nets | `make check-rules-*` |
-| Signal wire on reserved M7 tracks, padding violations | 0 | 0, 0 | `make check-rules-top` |
-| Scan shift through every chain, lane and top | pass | pass | `make check-scan-*` |
+| Die outline | at most 48,639 um2 | 180.144 x 270.000 um (48,638.9 um2) | ECO sign-off |
+| SLVT share, lane and top | at most 32% | 0.0%, 19.9% | `make check-figures-lane`, `make eco-checks` |
+| Clock trunk wire below M4 (lane) and M6 (top), outside pin access | 0 | 0.000 um on 56 nets, 0.000 um on 62 nets | `make check-rules-lane`, `make eco-checks` |
+| Signal wire on reserved M7 tracks, padding violations | 0 | 0, 0 | `make eco-checks` |
+| Scan shift through every chain, lane and top | pass | pass (chain 2 1,954 flops, chain 4 96) | `make eco-checks` |
 | Reset-X, floorplan checks, self-tests | pass | pass | `make signoff` |
+
+The power figures come from the workload run of the top bench, `+test=workload,errors`
+on the cases `top_sustained`, `top_byte_sweep_a` and `top_byte_sweep_b`.
+Since commit `0f483f4` that run also plays the byte sweep, which raised the
+release 1.0 top's recorded power from 113.029 to 113.432 mW on the same
+layout; the release 1.1 run records the latter, and 113.474 mW for the ECO.
 
 ## What is closed and what is open
 
-RTL freeze is declared at commit `02802fd`, and the RTL has not changed since.
-The outline that it holds is derived in the specification, section 8.3, and
-both outlines are locked limits.
+RTL freeze is declared at commit `02802fd`, and the release 1.0 RTL has not
+changed since. The outline that it holds is derived in the specification,
+section 8.3, and both outlines are locked limits.
 
 Closed:
-- Both levels from RTL to GDS and views by one `make signoff` from a fresh
-  clone with an empty build folder, with SIGNOFF PASS for `pcs_lane` and
-  `pcs_top` in every mode (func and shift) at every corner, and every project
-  check passing in the same run. `signoff/pending` is empty.
+- Release 1.1 by one `make signoff` from a fresh clone with an empty build
+  folder: SIGNOFF PASS for `pcs_lane`, for `pcs_top` of release 1.0 and for
+  the ECO's configuration, in every mode (func and shift) at every corner,
+  and every project check passing on both top databases in the same run.
+  `signoff/pending` is empty.
+- The LOCK_LOST ECO on the routed release 1.0 top: 223 cells added, 48
+  release 1.0 gates removed (all in `u_apb_regs`, listed in the ECO's
+  report and counted by type in runs/lock_lost_eco.rst), none moved or
+  resized, 420 nets routed again, the new registers on the leaves of their
+  clock's tree and spliced into chain 2 (`core_clk`) and chain 4
+  (`apb_clk`). Unchanged modules keep their release 1.0 netlist, and a pin
+  whose logic changed in structure but not in function keeps its release 1.0
+  cone by a SAT proof (45 pins). The release 1.1 LEF equals release 1.0's,
+  and the comparison fails on an abstract with a pin moved
+  (`make eco-checks`).
+- The LOCK_LOST tests of the top bench, written from the interface: losses
+  in traffic on every lane, each bit cleared alone under the byte strobes,
+  a loss meeting a clear and a read meeting a loss in one cycle, the value
+  after each core reset case, both resets in each cycle of a clear, and an
+  access while the core is in reset (doc/top_bench.rst, section 8). The
+  release 1.0 reset cases that were not run now run: the `scan_mode` reset
+  bypass in the phases run, and a core reset in each cycle of a relock in
+  traffic in `make bench-relock-resets`, outside CI, which `make signoff`
+  runs (170 trials in 9.8 s at commit `2bb38aa`, section 7). Rows E1 to E4
+  of the release 1.1 review are in doc/design_review.rst with their tests.
 - The clock trunk rule at both levels: 0 um below the trunk layers outside
   pin access, after the trunk ECO stages of `make route-lane` and
   `make route-top` and the top's short-hop step in its clock-tree stage
-  (runs/pcs_top_trunk.rst).
+  (runs/pcs_top_trunk.rst), and again on the ECO database.
 - Flat timing across the hierarchy, the scan shift through every chain, the
   four-state reset simulation, the floorplan checks at both levels, the
-  padding and reserved-track rules, and the figures, with each
-  project check seen to fail on its bad input (`make check-selftest`,
-  `make check-floorplan-refuses`, `make check-floorplan-refuses-top`).
-- The partitions' west halo in the PHY buffer band has its own placement
-  blockage, and the top's east pins lie within 1.8 um of each partition's
-  centre, its west pins 1.0 um from the partition's PHY pins.
+  padding and reserved-track rules, and the figures, on both top databases,
+  with each project check seen to fail on its bad input (`make
+  check-selftest`, `make check-floorplan-refuses`, `make
+  check-floorplan-refuses-top`, `make eco-check-lef-refuses`).
 - Relock and bonding swept at a random valid pattern of 0.64 and skews of 1,
-  10, 19, 21 and 24 cycles, and since commit `1706787` at 165 valid cycles
-  in 256 with skews of 1, 10 and 19, skew 24 sampled beside them
-  (doc/top_bench.rst, section 4); the reset cases of
-  the requirements run in the top bench, both resets together in every cycle
-  of the count access, the relock and the bonding request among them since
-  commit `edf8aa7` (doc/top_bench.rst, section 3 lists what does not run).
-- Hand-off: `make handoff` ran on the release build after `make signoff` in
-  30 s and wrote its 20 files with a MANIFEST; the pin order it regenerates
-  came out unchanged but for its source line. The pin order, rules report
-  and integration notes carry the release run's figures.
-- CI: `.ci/run` passed in 16 min 50 s from a fresh clone of commit `a6215d1`
-  with an empty HOME and an empty build folder, on an otherwise idle machine,
-  in 20 min 31 s at commit `0f483f4`, with the byte sweep, and in 23 min 20 s
-  at commit `edf8aa7`, with the block hunts and both-reset sweeps. There the
-  top's function run on 4 threads was the long pole (its mutant runs ended
-  22.5 min in); on 7 threads, at commit `61a4337`, CI passed in 14 min 30 s,
-  and at commit `1eadf60`, with the nominal relock sweeps, in 14 min 16 s,
-  with top mutants at 96.7% and 95% and lane mutants at 100% and 90% in
-  both.
+  10, 19, 21 and 24 cycles, and at 165 valid cycles in 256 with skews of 1,
+  10 and 19, skew 24 sampled beside them (doc/top_bench.rst, section 4). Both
+  resets together in every cycle of the count access, the relock and the
+  bonding request.
+- Hand-off: `make handoff` writes the release 1.0 views into
+  `build/handoff` and the release 1.1 views into `build/handoff_lock_lost`,
+  each with a MANIFEST.
 
 Open:
-- No target or project check is open at release 1.0; `signoff/pending` is
-  empty. The known weaknesses below stand, and are listed for the next
-  release.
+- No target or project check is open at release 1.1; `signoff/pending` is
+  empty. The known weaknesses below stand.
 
 Known weaknesses:
 - Mutants that no test catches: lane 2 of 50 drawn, both argued equivalent
-  from the RTL but not proved by the tool; top 2 of 50 drawn since commit
-  `edf8aa7`: 8, argued equivalent, and 92, whose only effect (block lock a
-  few USB4 headers later at most on lane 1, when a group is loaded in a
-  cycle without `phy_valid`) the specification's open group-load time allows, so
-  that no check written from it can see it (doc/lane_bench.rst, doc/top_bench.rst,
-  section 5). The release run's draw left 4 top survivors (93.3% and 90%);
-  after release 1.0 a byte-position sweep on every lane catches mutant 10,
-  and block hunts from every offset of each lane's bit phase catch 93: the
-  function runs at commits `edf8aa7` and `1706787` give 96.7% of all modules
-  and 95% of the control draw on the same draw, and the bench of `1706787`
-  passes the sign-off's netlist simulation of the release 1.0 top
-  (doc/top_bench.rst, section 6).
+  from the RTL but not proved by the tool; top 2 of 50 drawn on the patched
+  RTL, the same as on release 1.0: 8, argued equivalent, and 92, whose only
+  effect (block lock a few USB4 headers later at most on lane 1, when a group
+  is loaded in a cycle without `phy_valid`) the specification's open
+  group-load time allows, so that no check written from it can see it
+  (doc/lane_bench.rst, doc/top_bench.rst, section 5). Only one mutant of the
+  draw falls in the new LOCK_LOST logic, and the resets run catches it.
 - Both benches assume the lane's `LOCK_OFFSETS` of 33 for the block-lock
   timing check, since a bench may not read parameters.
 - At skews of 21 and 24 cycles, past the largest skew that pairing removes,
   the relock phases are sampled by the other port's sweep, not swept.
-- A core reset in every cycle of a relock on a port in traffic runs only
-  outside CI, in `make bench-relock-resets`, and the `scan_mode` reset
-  bypass is shown in the phases run, both since commit `2bb38aa`
-  (doc/top_bench.rst, section 7). The sweeps of both resets together run
-  with the PHYs paused, so their count check holds only in the first trial.
+- The core reset in every cycle of a relock runs outside CI. The sweeps of
+  both resets together run with the PHYs paused, so their count check holds
+  only in the first trial. Under `scan_mode` the east outputs are not
+  judged, since every clock gate is open.
+- The top's patched register block leaves 7 lines uncovered, the branch in
+  which a core reset arrives while an access waits for the previous
+  handshake to return to idle.
 - Hold margins are thin: lane +6.8 ps at FF, top +7.5 ps (an SRAM input, an
-  estimate), flat +3.8 ps inside the hierarchy.
+  estimate), flat +3.9 ps inside the hierarchy. The ECO raised the top's
+  worst clock slew at a register from 25.4 to 48.7 ps (limit 60 ps), since
+  its new registers load the existing leaves.
+- The ECO's hold check before routing works on placement estimates, so its
+  margin (25 ps) is a rule of thumb from one miss of 14 ps (runs/lock_lost_eco.rst).
+- CI passed in 25 min 17 s at commit `4d6836f` with another run beside it,
+  over the aim of about 20 minutes. Its long pole is the function run of the
+  patched top (mutants done after 1,462 s on 7 threads).
 - The hand-off Liberty's clock-tree arcs are replaced by the measured
   latency, since `write_timing_model` leaves the partitions' own trees out;
   its LEF has no cut-layer or implant obstructions.
@@ -154,20 +180,27 @@ The test command, which CI runs, is:
 It needs these installed tools: `signoff` (the project's sign-off; only its
 SIGNOFF PASS counts as signed off), OpenROAD, OpenSTA, Yosys with `read_slang`,
 Verilator, Icarus Verilog, KLayout and OpenROAD-flow-scripts with its ASAP7
-platform in `$FLOW_HOME`. `.ci/run` passed in 20 min 31 s from a fresh clone
-of commit `0f483f4` with an empty HOME and build folder, on an otherwise idle
-machine (16 min 50 s at `a6215d1`, before the byte sweep). The top's bench,
-coverage and mutant runs are the longest part, 19.8 min, beside the lane's
-function run (3.6 min) and the flow through the lane's placement; the byte
-sweep added 3.5 min to them. Other entry points:
+platform in `$FLOW_HOME`. `.ci/run` passed in 25 min 17 s from a fresh clone of
+commit `4d6836f` with an empty HOME and build folder, with the ECO's
+`--release` check running beside it for its first 13 minutes, so it was not
+measured on an idle machine. CI runs the release 1.0 top's bench alone,
+since its RTL is frozen, and the bench, coverage and mutants of the lane and
+of the patched release 1.1 top, whose function run on 7 threads is the
+longest part, beside the flow through the lane's placement.
+
+`make signoff` took 2 h 19 min 29 s here for release 1.1 (runs/release_run_1_1.rst).
+For release 1.0 alone it took 71 min 8 s here and 76 min 59 s and 92 min 10 s
+on two other machines, with the same thread counts. Other entry points:
 
 | Command | Result |
 |---|---|
 | `make vectors` | regenerate `tests/cases` from the reference model |
 | `make synth`, `make place` | both levels through synthesis, or through placement with pictures |
 | `make route-lane views-lane`, `make route-top views-top` | each level to GDS with its views |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off of both levels, and every project check |
-| `make handoff` | after `make signoff`, the chip's views of `pcs_top` in `build/handoff`, with a MANIFEST |
+| `make signoff` | every level and the release 1.1 ECO from a clean checkout to GDS, the sign-off of each, and every project check on both top databases |
+| `make handoff` | after `make signoff`, the chip's views of `pcs_top` in `build/handoff` (release 1.0) and `build/handoff_lock_lost` (release 1.1), each with a MANIFEST |
+| `make eco-route`, `make eco-built` | the release 1.1 ECO on the routed release 1.0 top, then its GDS and views |
+| `make eco-checks` | the project checks on the ECO's database, netlist and RTL, with the LEF comparison |
 | `make pin-order` | `doc/pin_order.rst` and `.csv` from the routed top |
 | `make checks`, `make check-selftest` | the project's own checks, and each on its bad input |
 | `make pictures` | pictures of both routed levels |
