@@ -162,9 +162,9 @@ Known weaknesses:
   its new registers load the existing leaves.
 - The ECO's hold check before routing works on placement estimates, so its
   margin (25 ps) is a rule of thumb from one miss of 14 ps (runs/lock_lost_eco.rst).
-- CI passed in 25 min 17 s at commit `4d6836f` with another run beside it,
-  over the aim of about 20 minutes. Its long pole is the function run of the
-  patched top (mutants done after 1,462 s on 7 threads).
+- CI passed in 25 min 22 s at commit `e80d290` on an idle machine, over the
+  aim of about 20 minutes. Its long pole is the function run of the patched
+  top on 7 threads, whose mutant runs ended 1,469 s in.
 - The hand-off Liberty's clock-tree arcs are replaced by the measured
   latency, since `write_timing_model` leaves the partitions' own trees out;
   its LEF has no cut-layer or implant obstructions.
@@ -180,10 +180,9 @@ The test command, which CI runs, is:
 It needs these installed tools: `signoff` (the project's sign-off; only its
 SIGNOFF PASS counts as signed off), OpenROAD, OpenSTA, Yosys with `read_slang`,
 Verilator, Icarus Verilog, KLayout and OpenROAD-flow-scripts with its ASAP7
-platform in `$FLOW_HOME`. `.ci/run` passed in 25 min 17 s from a fresh clone of
-commit `4d6836f` with an empty HOME and build folder, with the ECO's
-`--release` check running beside it for its first 13 minutes, so it was not
-measured on an idle machine. CI runs the release 1.0 top's bench alone,
+platform in `$FLOW_HOME`. `.ci/run` passed in 25 min 22 s from a fresh clone of
+commit `e80d290` (tagged `v1.1`) with an empty HOME and build folder, on an
+otherwise idle machine. CI runs the release 1.0 top's bench alone,
 since its RTL is frozen, and the bench, coverage and mutants of the lane and
 of the patched release 1.1 top, whose function run on 7 threads is the
 longest part, beside the flow through the lane's placement.
