@@ -2,25 +2,36 @@
 # ci.mk : checks run at every landing
 # ----------------------------------------------------------------------------
 
-CI_DIR     := $(BUILD)/ci
-CI_CORES   ?= 4
-CI_TOP_CORES ?= 7
-SIGNOFF    ?= signoff
-FUNCTION   := lock,design,bench,coverage,mutants
+CI_DIR          := $(BUILD)/ci
+CI_CORES        ?= 4
+CI_TOP_CORES    ?= 9
+SIGNOFF         ?= signoff
+FUNCTION        := lock,design,bench,coverage,mutants
 # Release 1.0's top RTL is frozen, so CI runs its bench alone, and coverage and
 # mutants on the patched RTL of release 1.1.
 FUNCTION_FROZEN := lock,design,bench
 
-.PHONY: ci ci-build ci-model ci-function ci-function-lane ci-function-top ci-function-eco ci-flow ci-gate ci-gate-refuses \
-        ci-early ci-floorplan
+.PHONY: ci ci-queue ci-prepare ci-build ci-model ci-function ci-function-queue ci-function-lane ci-function-top \
+        ci-function-eco ci-flow ci-gate ci-gate-refuses ci-early ci-floorplan
 
-# The benches take most of the time, so the flow and its checks run beside
-# them. The ECO top's function checks are the longest job (its mutant runs)
-# and take CI_TOP_CORES threads; the lane's and the flow take CI_CORES each,
-# and the release 1.0 top's short bench run shares them.
+# The ECO top's function run is the long pole and starts at once. Sign-off
+# lets a 4-core bench build start while a single core is free, so on 9 threads
+# its bench, coverage and mutant builds compile together. On 7 the mutant build
+# waited ten minutes for a free core. The other jobs run beside it on at most
+# 6 threads, and all of them end before it.
 ci:
-	$(MAKE) -j 5 ci-model ci-function-lane ci-function-top ci-function-eco ci-build
+	$(MAKE) -j 2 ci-function-eco ci-queue
 	@echo "ci: PASS"
+
+# A sub-make given its own -j leaves the parent's jobserver, so each stage
+# keeps the thread count set here. The frozen top's bench takes 4 threads and
+# the model checks with both syntheses 2, then the lane's run and the flow 4.
+ci-queue:
+	$(MAKE) -j 2 ci-function-top ci-prepare
+	$(MAKE) -j 1 ci-function-lane ci-build
+
+ci-prepare:
+	$(MAKE) -j 1 ci-model synth-lane synth-top
 
 ci-build:
 	$(MAKE) ci-flow
@@ -34,9 +45,11 @@ ci-model: model-test vectors-check unit-decoder check-reset-x
 # ============================================================================
 # Benches and mutants at both levels
 # ============================================================================
-# The two levels run side by side.
 ci-function:
-	$(MAKE) -j 3 ci-function-lane ci-function-top ci-function-eco
+	$(MAKE) -j 2 ci-function-eco ci-function-queue
+
+ci-function-queue:
+	$(MAKE) -j 1 ci-function-top ci-function-lane
 
 ci-function-lane:
 	$(SIGNOFF) run signoff/pcs_lane.toml --only $(FUNCTION) -j $(CI_CORES) --out $(CI_DIR)/pcs_lane_function
