@@ -605,3 +605,116 @@ that keeps the pins, the pin order and the outline. Its own goals hold every
 release 1.0 cell in place and bound the cells added and removed and the nets
 routed again. The release 1.1 abstract must be the release 1.0 file, which
 ``make eco-checks`` compares.
+
+14. Release 1.2: Spare Cells
+============================
+
+Release 1.2 adds spare cells to ``pcs_lane`` and ``pcs_top`` as an ECO on
+their routed databases, so that a fix found after tape-out can be made in the
+metal and via layers alone. Every placed cell, net, wire and pin of release
+1.1 stays as it is. The lane is spared on its routed release 1.0 database,
+which release 1.1 did not change, and the top on the routed release 1.1
+database, with the spared lane's views.
+
+14.1 Mix
+--------
+
+Spares stand in clusters. The mix of a cluster was taken from the gates that
+the release 1.1 ECO added and from the commonest gates of each level, as
+counted on the routed databases below. A three-input OR and a two-input AND
+serve as smaller gates of their kind with an input tied off, and the
+cluster's tie-high cell serves as that tie-off. OAI22 is left out, since the
+ECO used none, the lane 48 and the top none. The hold delay cell comes in
+both sizes that the flow and the ECO used. Both levels place their logic in
+the LVT flavour (24,839 of 24,861 lane cells, 4,724 of 5,922 top cells), so
+every spare is LVT.
+
+================ ============ ============ ============= ============= =====================
+Type             Cell         Per cluster  1.1 ECO added Lane, placed  Top 1.1, placed
+================ ============ ============ ============= ============= =====================
+``inv``          INVx1        2            27            2,394         855
+``buf``          BUFx2        2            6             524           389
+``hb1``          HB1xp67      1            19            0             19
+``hb4``          HB4xp67      1            0             994           693
+``nand2``        NAND2x1      2            7             2,261         148
+``nor2``         NOR2x1       2            11            908           98
+``and2``         AND2x2       1            7             2,034         371
+``or3``          OR3x1        1            19            807           218
+``ao21``         AO21x1       1            12            2,068         122
+``oa21``         OA21x2       1            6             991           106
+``oa211``        OA211x2      1            25            1,770         143
+``aoi21``        AOI21x1      1            1             393           64
+``oai21``        OAI21x1      1            9             374           142
+``aoi22``        AOI22x1      1            1             62            1
+``xor2``         XOR2x2       1            0             378           83
+``xnor2``        XNOR2x2      1            0             2,197         86
+``sdf``          SDFHx1       2            24            1,622         1,080
+tie-low          TIELOx1      1            n/a           n/a           n/a
+tie-high         TIEHIx1      1            n/a           n/a           n/a
+================ ============ ============ ============= ============= =====================
+
+A cluster holds 22 spares and two tie cells. Its instances are named
+``spare_c<column>_<row>_<type>_<index>``, with two-digit grid column and row
+(``spare_c03_01_nand2_0``), and its tie cells ``spare_c03_01_tielo`` and
+``spare_c03_01_tiehi``. The cluster's one tie net, ``spare_c03_01_lo``, is
+driven by the tie-low cell and holds every input of every spare of the
+cluster, the clock, data, scan input and scan enable of the spare flops
+included. Spare outputs and the tie-high output are left unconnected, so no
+spare flop is in a scan chain. Every spare and tie cell is ``dont_touch``.
+
+14.2 Placement
+--------------
+
+Clusters stand on a rectangular grid over the core of each level, so that
+every logic cell has each spare type within 20 um (Manhattan distance between
+cell centres). On a grid of pitches px and py a cell is at most
+(px + py) / 2 from its grid point, and a spare stands at most a set offset
+from that point, so (px + py) / 2 is held to 20 um less the offset. The grid
+with the fewest points that meets this is taken.
+
+============ ======== ========== ================ ================== ==========
+Level        Offset   Grid       Pitch (um)       Points kept        Spares
+============ ======== ========== ================ ================== ==========
+``pcs_lane`` 6.0 um   8 x 4      14.58 x 13.37    32 of 32           768
+``pcs_top``  5.0 um   11 x 19    15.98 x 13.98    55 of 209          1,320
+============ ======== ========== ================ ================== ==========
+
+A grid point is kept when a logic cell lies in its square, so clusters over
+the lanes, where the top places no logic, are dropped. A point on an SRAM,
+a partition, a halo or a hard blockage moves to the nearest point 2.5 um
+clear of it. In the lane four points move, into the channel between the two
+SRAMs or beside them, since the channel holds the SRAM pins and their hold
+buffers.
+
+Fillers are removed within 9 um across and 4 um up and down of each point
+and put back afterwards. The spares are then placed by the spare script on
+free sites near their point, flops and wide cells first, with the padding
+rule on the flops and on cells with five or more pins, and with every release
+1.1 cell held in place. A site is taken only where one M2 track runs free of
+existing wiring over the whole cell, so that the cell's tied pins can be
+reached.
+
+14.3 Tie Routing
+----------------
+
+The tie nets are the only new nets. They are routed on M2 and M3 in a scratch
+session read from the placed DEF, in which every other net is held as
+special wiring and the design is cut down to the clusters, so that no wire of
+release 1.1 moves. The routed tie wires are then copied into the placed
+database and compared shape by shape with the scratch route. Where the router
+leaves a violation, the sites of the spares next to it are refused and the
+spares are placed and routed again, for at most 12 rounds. ``nets_rerouted``
+is therefore bounded by the number of tie nets.
+
+14.4 Taking a Spare into Use
+----------------------------
+
+A later change takes spares into use by metal and vias alone. It clears
+``dont_touch`` on those spares only, disconnects their inputs from the tie
+net and connects them and their outputs to the nets of the fix. Its frozen
+table keeps ``base_layers`` against the release 1.2 database. A spare flop
+gets its clock from the nearest leaf net of its clock's register tree that
+matches its gating, and joins a chain of that clock at one splice. A spare
+buffer becomes a new clock leaf only when driven from a trunk net, with the
+new branch on the trunk layers down to a via stack at its input pin, since a
+leaf net's M2 and M3 wiring would otherwise become trunk wire below M4.

@@ -1,0 +1,520 @@
+# ----------------------------------------------------------------------------
+# place.tcl : spare clusters placed and tied on a routed level
+# ----------------------------------------------------------------------------
+
+set level $::env(LEVEL)
+source flow/$level/settings.tcl
+source flow/spares/settings.tcl
+set thread_count $::env(THREADS)
+set_thread_count $thread_count
+
+read_db $::env(START_DB)
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ============================================================================
+# Start cells
+# ============================================================================
+proc is_physical {master} {
+  return [regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]
+}
+
+set start_status [dict create]
+set logic_cells {}
+foreach inst [$block getInsts] {
+  dict set start_status [$inst getName] [$inst getPlacementStatus]
+  set master [$inst getMaster]
+  if {[$master isCore] && ![is_physical $master]} {
+    lappend logic_cells $inst
+  }
+  if {[string match spare_* [$inst getName]]} {
+    error "spares: [$inst getName] is already in the start database"
+  }
+}
+puts "spares: $level start, [llength $logic_cells] logic cells"
+
+# ============================================================================
+# Blocked areas
+# ============================================================================
+# Macros with their halos and hard blockages; soft blockages, such as the
+# lane's SRAM channel, take spares.
+set blocked {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+set core [$block getCoreArea]
+set core_x0 [$core xMin]
+set core_y0 [$core yMin]
+set core_x1 [$core xMax]
+set core_y1 [$core yMax]
+set clearance [expr {round($spare_clearance * $dbu)}]
+
+proc blocked_at {x y} {
+  global blocked core_x0 core_y0 core_x1 core_y1 clearance
+  if {$x < $core_x0 + $clearance || $x > $core_x1 - $clearance
+      || $y < $core_y0 + $clearance || $y > $core_y1 - $clearance} {
+    return 1
+  }
+  foreach rect $blocked {
+    lassign $rect x0 y0 x1 y1
+    if {$x > $x0 - $clearance && $x < $x1 + $clearance && $y > $y0 - $clearance && $y < $y1 + $clearance} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Nearest free point: off each side of every area that holds the point,
+# then one more step from those candidates for abutting areas
+proc free_point {x y} {
+  global blocked clearance
+  if {![blocked_at $x $y]} {
+    return [list $x $y]
+  }
+  set frontier [list [list $x $y]]
+  for {set step 0} {$step < 3} {incr step} {
+    set candidates {}
+    foreach point $frontier {
+      lassign $point px py
+      foreach rect $blocked {
+        lassign $rect x0 y0 x1 y1
+        if {$px > $x0 - $clearance && $px < $x1 + $clearance && $py > $y0 - $clearance && $py < $y1 + $clearance} {
+          lappend candidates [list [expr {$x0 - $clearance - 1}] $py] [list [expr {$x1 + $clearance + 1}] $py] \
+                             [list $px [expr {$y0 - $clearance - 1}]] [list $px [expr {$y1 + $clearance + 1}]]
+        }
+      }
+    }
+    set best ""
+    foreach point $candidates {
+      lassign $point px py
+      if {![blocked_at $px $py]} {
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $px $py]
+        }
+      }
+    }
+    if {$best ne ""} {
+      return [lrange $best 1 2]
+    }
+    set frontier $candidates
+  }
+  error "spares: no free point near ([expr {$x / 1000.0}], [expr {$y / 1000.0}])"
+}
+
+# ============================================================================
+# Grid
+# ============================================================================
+# On a grid of pitches px and py the worst Manhattan distance from a cell to
+# its grid point is (px + py) / 2. The grid with the fewest points that holds
+# it to the distance less a spare's offset from its point is taken.
+set pitch [expr {($spare_distance - $spare_offset($level)) * $dbu}]
+set width  [expr {$core_x1 - $core_x0}]
+set height [expr {$core_y1 - $core_y0}]
+set best ""
+for {set columns 1} {$columns <= 4 * ceil($width / $pitch)} {incr columns} {
+  for {set rows 1} {$rows <= 4 * ceil($height / $pitch)} {incr rows} {
+    if {($width / double($columns) + $height / double($rows)) / 2 <= $pitch
+        && ($best eq "" || $columns * $rows < [lindex $best 0] * [lindex $best 1])} {
+      set best [list $columns $rows]
+    }
+  }
+}
+lassign $best columns rows
+set pitch_x [expr {double($width) / $columns}]
+set pitch_y [expr {double($height) / $rows}]
+
+# A grid point is kept when a logic cell lies in its square
+set kept [dict create]
+foreach inst $logic_cells {
+  set box [$inst getBBox]
+  set column [expr {min($columns - 1, int((([$box xMin] + [$box xMax]) / 2 - $core_x0) / $pitch_x))}]
+  set row    [expr {min($rows - 1, int((([$box yMin] + [$box yMax]) / 2 - $core_y0) / $pitch_y))}]
+  dict incr kept [format c%02d_%02d $column $row]
+}
+
+set clusters {}
+set moved 0
+foreach name [lsort [dict keys $kept]] {
+  scan $name c%d_%d column row
+  set gx [expr {round($core_x0 + ($column + 0.5) * $pitch_x)}]
+  set gy [expr {round($core_y0 + ($row + 0.5) * $pitch_y)}]
+  lassign [free_point $gx $gy] cx cy
+  if {$cx != $gx || $cy != $gy} {
+    incr moved
+  }
+  lappend clusters [list $name $cx $cy $gx $gy]
+}
+puts [format "spares: grid %d x %d at %.2f x %.2f um, %d of %d points kept, %d moved off macros and blockages" \
+  $columns $rows [expr {$pitch_x / $dbu}] [expr {$pitch_y / $dbu}] [llength $clusters] [expr {$columns * $rows}] $moved]
+
+set points [dict create]
+foreach cluster $clusters {
+  dict set points [lindex $cluster 0] [lrange $cluster 1 2]
+}
+
+# ============================================================================
+# Fillers cleared
+# ============================================================================
+set window_x [expr {round($spare_window_x * $dbu)}]
+set window_y [expr {round($spare_window_y * $dbu)}]
+set fillers_removed 0
+foreach inst [$block getInsts] {
+  if {![string match FILLER* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] fx fy
+  foreach cluster $clusters {
+    lassign $cluster name cx cy
+    if {abs($fx - $cx) <= $window_x && abs($fy - $cy) <= $window_y} {
+      odb::dbInst_destroy $inst
+      incr fillers_removed
+      break
+    }
+  }
+}
+puts "spares: $fillers_removed fillers cleared around the grid points"
+
+# ============================================================================
+# Spares and ties
+# ============================================================================
+set threshold $spare_threshold($level)
+proc find_master {cell} {
+  global db threshold
+  set master [$db findMaster ${cell}_ASAP7_75t_$threshold]
+  if {$master eq "NULL"} {
+    error "spares: no master ${cell}_ASAP7_75t_$threshold"
+  }
+  return $master
+}
+
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set spares {}
+foreach cluster $clusters {
+  lassign $cluster name cx cy
+  set cells {}
+  foreach {type cell count} $spare_mix {
+    for {set k 0} {$k < $count} {incr k} {
+      lappend cells [list spare_${name}_${type}_$k $cell]
+    }
+  }
+  lappend cells [list spare_${name}_tielo $spare_tie_low] [list spare_${name}_tiehi $spare_tie_high]
+
+  # Cells start in four rows around the point; the legalizer takes them to
+  # the nearest free sites.
+  set width 0
+  foreach entry $cells {
+    set width [expr {$width + [[find_master [lindex $entry 1]] getWidth] + 2 * $site_width}]
+  }
+  set row_width [expr {$width / 4}]
+  set x [expr {$cx - $row_width / 2}]
+  set y [expr {$cy - 2 * $row_height}]
+  set low_net [odb::dbNet_create $block spare_${name}_lo]
+  set members {}
+  foreach entry $cells {
+    lassign $entry inst_name cell
+    set master [find_master $cell]
+    set inst [odb::dbInst_create $block $master $inst_name]
+    $inst setLocation [expr {$x - $x % $site_width}] [expr {$y - $y % $row_height}]
+    $inst setPlacementStatus PLACED
+    lappend members $inst
+    set x [expr {$x + [$master getWidth] + 2 * $site_width}]
+    if {$x > $cx + $row_width / 2} {
+      set x [expr {$cx - $row_width / 2}]
+      set y [expr {$y + $row_height}]
+    }
+  }
+  foreach inst $members {
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$mterm getIoType] eq "INPUT"} {
+        $iterm connect $low_net
+      } elseif {[$inst getName] eq "spare_${name}_tielo"} {
+        $iterm connect $low_net
+      }
+    }
+  }
+  lappend spares {*}$members
+}
+global_connect
+
+# Repair and later ECO steps must leave spares alone
+foreach inst $spares {
+  $inst setDoNotTouch 1
+}
+puts "spares: [llength $spares] cells in [llength $clusters] clusters, [llength $clusters] tie nets"
+
+# ============================================================================
+# Wiring on the access layer
+# ============================================================================
+# The tie nets are routed around the existing wiring, which stays, and a
+# spare's pins are reached from M2.
+set access_layer [[$db getTech] findLayer $spare_access_layer]
+set access_grid  [$block findTrackGrid $access_layer]
+set track_ys     [$access_grid getGridY]
+set keep_out     [expr {round($spare_access_keep_out * $dbu)}]
+set keep_out_y   [expr {round($spare_access_keep_out_y * $dbu)}]
+set occupied [dict create]
+proc occupy {x0 y0 x1 y1} {
+  global occupied track_ys keep_out keep_out_y
+  set x0 [expr {$x0 - $keep_out}]
+  set x1 [expr {$x1 + $keep_out}]
+  foreach y $track_ys {
+    if {$y + $keep_out_y > $y0 && $y - $keep_out_y < $y1} {
+      for {set bin [expr {$x0 / 1000}]} {$bin <= $x1 / 1000} {incr bin} {
+        dict lappend occupied $y,$bin [list $x0 $x1]
+      }
+    }
+  }
+}
+set path       [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set paths      [odb::dbWirePathItr]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    foreach special [$net getSWires] {
+      foreach box [$special getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $access_layer} {
+          occupy [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+      }
+    }
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        lassign [$shape getViaXY] vx vy
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        foreach box [$via getBoxes] {
+          if {[$box getTechLayer] eq $access_layer} {
+            occupy [expr {$vx + [$box xMin]}] [expr {$vy + [$box yMin]}] [expr {$vx + [$box xMax]}] [expr {$vy + [$box yMax]}]
+          }
+        }
+      } elseif {[$shape getTechLayer] eq $access_layer} {
+        occupy [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+      }
+    }
+  }
+}
+
+proc track_free {y x0 x1} {
+  global occupied
+  for {set bin [expr {$x0 / 1000}]} {$bin <= $x1 / 1000} {incr bin} {
+    if {[dict exists $occupied $y,$bin]} {
+      foreach interval [dict get $occupied $y,$bin] {
+        if {[lindex $interval 0] < $x1 && [lindex $interval 1] > $x0} {
+          return 0
+        }
+      }
+    }
+  }
+  return 1
+}
+
+proc free_tracks {y x0 x1} {
+  global track_ys row_height
+  set count 0
+  foreach track $track_ys {
+    if {$track > $y && $track < $y + $row_height && [track_free $track $x0 $x1]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# ============================================================================
+# Legalization
+# ============================================================================
+# Spares go on free sites near their point, where an M2 track runs free over
+# the whole cell, so that its tied pins can be strapped. Flops and wide cells
+# are placed first. Start cells do not move.
+source flow/common/padding.tcl
+set padded [dict create]
+foreach master_name $padded_masters {
+  dict set padded $master_name 1
+}
+
+set spans [dict create]
+set orients [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
+  dict set orients [$box yMin] [$row getOrient]
+}
+set row_ys [lsort -integer [dict keys $spans]]
+
+set taken [dict create]
+proc take {x0 y0 x1 y1} {
+  global taken row_ys row_height
+  foreach y $row_ys {
+    if {$y < $y1 && $y + $row_height > $y0} {
+      dict lappend taken $y [list $x0 $x1]
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced] || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set pad [expr {[dict exists $padded [[$inst getMaster] getName]] ? $site_width : 0}]
+  take [expr {[$box xMin] - $pad}] [$box yMin] [expr {[$box xMax] + $pad}] [$box yMax]
+}
+foreach rect $blocked {
+  take {*}$rect
+}
+
+# Sites where an earlier attempt could not reach a spare's pins
+if {[info exists ::env(REFUSED_SITES)] && [file exists $::env(REFUSED_SITES)]} {
+  set refused [open $::env(REFUSED_SITES)]
+  set refused_count 0
+  while {[gets $refused line] >= 0} {
+    if {[llength $line] == 4} {
+      take {*}$line
+      incr refused_count
+    }
+  }
+  close $refused
+  puts "spares: $refused_count sites refused by earlier tie routing"
+}
+
+proc gaps {y} {
+  global spans taken
+  set used [lsort -integer -index 0 [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}]]
+  set found {}
+  foreach span [dict get $spans $y] {
+    lassign $span x x_end
+    foreach interval $used {
+      lassign $interval u0 u1
+      if {$u1 <= $x || $u0 >= $x_end} {
+        continue
+      }
+      if {$u0 > $x} {
+        lappend found [list $x $u0]
+      }
+      set x [expr {max($x, $u1)}]
+    }
+    if {$x < $x_end} {
+      lappend found [list $x $x_end]
+    }
+  }
+  return $found
+}
+
+set order {}
+foreach inst $spares {
+  set master [$inst getMaster]
+  set flop [string match SDFH* [$master getName]]
+  lappend order [list [expr {($flop ? 1000000 : 0) + [$master getWidth]}] $inst]
+}
+set placed_spares 0
+foreach entry [lsort -integer -decreasing -index 0 $order] {
+  set inst [lindex $entry 1]
+  regexp {^spare_(c\d+_\d+)_} [$inst getName] -> name
+  lassign [dict get $points $name] cx cy
+  set master [$inst getMaster]
+  set width  [$master getWidth]
+  set pad    [expr {[dict exists $padded [$master getName]] ? $site_width : 0}]
+  set best ""
+  set rows_by_distance {}
+  foreach y $row_ys {
+    set dy [expr {abs($y + $row_height / 2 - $cy)}]
+    if {$dy <= $window_y} {
+      lappend rows_by_distance [list $dy $y]
+    }
+  }
+  foreach row_entry [lsort -integer -index 0 $rows_by_distance] {
+    lassign $row_entry dy y
+    if {$best ne "" && $dy >= [lindex $best 0]} {
+      break
+    }
+    set origin [lindex [lindex [dict get $spans $y] 0] 0]
+    foreach gap [gaps $y] {
+      lassign $gap g0 g1
+      set low  [expr {$g0 + $pad}]
+      set high [expr {$g1 - $width - $pad}]
+      set low  [expr {$low + ($site_width - ($low - $origin) % $site_width) % $site_width}]
+      if {$high < $low} {
+        continue
+      }
+      set aim [expr {$cx - $width / 2}]
+      set start [expr {min(max($aim, $low), $high)}]
+      set start [expr {$start - ($start - $origin) % $site_width}]
+      set start [expr {max($start, $low)}]
+      foreach direction {1 -1} {
+        for {set x $start} {$x >= $low && $x <= $high} {incr x [expr {$direction * $site_width}]} {
+          set distance [expr {abs($x + $width / 2 - $cx) + $dy}]
+          if {$best ne "" && $distance >= [lindex $best 0]} {
+            break
+          }
+          if {[free_tracks $y $x [expr {$x + $width}]] >= $spare_access_tracks} {
+            set best [list $distance $x $y]
+            break
+          }
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "spares: no free site with pin access for [$inst getName]"
+  }
+  lassign $best distance x y
+  $inst setOrient [dict get $orients $y]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  take [expr {$x - $pad}] $y [expr {$x + $width + $pad}] [expr {$y + $row_height}]
+  incr placed_spares
+}
+puts "spares: $placed_spares spares on free sites with $spare_access_tracks free $spare_access_layer track over each"
+check_placement -verbose
+
+# ============================================================================
+# Offsets
+# ============================================================================
+set report [open $::env(SPARE_REPORT) w]
+puts $report "# instance cell x_um y_um cluster grid_x_um grid_y_um offset_um"
+set worst 0
+foreach inst $spares {
+  regexp {^spare_(c\d+_\d+)_} [$inst getName] -> name
+  lassign [dict get $points $name] cx cy
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set offset [expr {(abs($x - $cx) + abs($y - $cy)) / double($dbu)}]
+  set worst [expr {max($worst, $offset)}]
+  puts $report [format "%s %s %.3f %.3f %s %.3f %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $name [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}] $offset]
+}
+close $report
+puts [format "spares: worst offset from a cluster's point %.2f um, allowed %.2f um" $worst $spare_offset($level)]
+if {$worst > $spare_offset($level)} {
+  error "spares: a spare stands farther from its point than the grid allows"
+}
+
+write_db  $::env(PLACED_DB)
+write_def $::env(PLACED_DEF)

@@ -1,0 +1,237 @@
+# ----------------------------------------------------------------------------
+# route_ties.py : spare tie nets routed with every other net held
+# ----------------------------------------------------------------------------
+
+import os
+import re
+import sys
+
+import odb
+from openroad import Design, Tech
+
+environment = os.environ
+threads = int(environment["THREADS"])
+bottom_layer = environment["ROUTE_BOTTOM"]
+top_layer = environment["ROUTE_TOP"]
+work = environment["WORK"]
+
+
+def is_tie(net):
+    return net.getName().startswith("spare_")
+
+
+# ============================================================================
+# Scratch session from the DEF
+# ============================================================================
+tech = Tech()
+for lef in environment["LEFS"].split():
+    tech.readLef(lef)
+design = Design(tech)
+design.readDef(environment["PLACED_DEF"])
+block = design.getBlock()
+design.evalTclString(f"set_thread_count {threads}")
+
+# ============================================================================
+# Existing nets held as special wiring
+# ============================================================================
+# The router moves neighbours aside, clock trunks included, whatever their
+# wire type. As special nets they are fixed shapes that it routes around.
+held = 0
+for net in block.getNets():
+    if is_tie(net) or net.isSpecial():
+        continue
+    wire = net.getWire()
+    if wire is None:
+        continue
+    special = odb.dbSWire_create(net, "ROUTED")
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(path_shape):
+            shape = path_shape.shape
+            if shape.isVia():
+                x, y = shape.getViaXY()
+                via = shape.getTechVia() or shape.getVia()
+                odb.dbSBox_create(special, via, x, y, "NONE")
+            else:
+                odb.dbSBox_create(special, shape.getTechLayer(), shape.xMin(), shape.yMin(),
+                                  shape.xMax(), shape.yMax(), "NONE")
+    odb.dbWire_destroy(wire)
+    net.setSpecial()
+    held += 1
+ties = [net for net in block.getNets() if is_tie(net)]
+print(f"ties: {held} nets held as special wiring, {len(ties)} tie nets to route")
+
+# ============================================================================
+# Scratch design cut down to the clusters
+# ============================================================================
+# Only cells and wiring near a cluster matter to its tie net, and the router's
+# passes over the whole die are slow, so everything farther away goes.
+margin = int(float(environment["ROUTE_MARGIN"]) * block.getDbUnitsPerMicron())
+windows = []
+for net in ties:
+    xs, ys = [], []
+    for iterm in net.getITerms():
+        inst_box = iterm.getInst().getBBox()
+        xs += [inst_box.xMin(), inst_box.xMax()]
+        ys += [inst_box.yMin(), inst_box.yMax()]
+    windows.append((min(xs) - margin, min(ys) - margin, max(xs) + margin, max(ys) + margin))
+
+
+def near(x0, y0, x1, y1):
+    return any(x1 >= w[0] and x0 <= w[2] and y1 >= w[1] and y0 <= w[3] for w in windows)
+
+
+removed_cells = 0
+for inst in list(block.getInsts()):
+    box = inst.getBBox()
+    if not near(box.xMin(), box.yMin(), box.xMax(), box.yMax()):
+        odb.dbInst_destroy(inst)
+        removed_cells += 1
+removed_boxes = 0
+for net in block.getNets():
+    if is_tie(net) or net.getSigType() in ("POWER", "GROUND"):
+        continue
+    for special in list(net.getSWires()):
+        for box in list(special.getWires()):
+            if not near(box.xMin(), box.yMin(), box.xMax(), box.yMax()):
+                odb.dbSBox_destroy(box)
+                removed_boxes += 1
+print(f"ties: {removed_cells} cells and {removed_boxes} held shapes away from the clusters left out of the scratch design")
+
+# ============================================================================
+# Tie nets
+# ============================================================================
+design.evalTclString(f"set_routing_layers -signal {bottom_layer}-{top_layer}")
+design.evalTclString(f"global_route -allow_congestion -congestion_report_file {work}/ties_congestion.rpt")
+route_options = environment.get("ROUTE_OPTIONS", "")
+design.evalTclString(f"detailed_route -output_drc {work}/ties_drc.rpt -verbose 1 {route_options}")
+# Markers without a tie net, such as the minimum area of an unread port's
+# pin, stand in release 1.1 too and are reported apart.
+with open(f"{work}/ties_drc.rpt") as report:
+    markers = report.read().split("violation type: ")[1:]
+tie_markers = [marker for marker in markers if "net:spare_" in marker]
+violations = len(tie_markers)
+print(f"ties: {violations} violations on tie nets after detailed routing, "
+      f"{len(markers) - violations} on release 1.1 nets alone")
+
+# The sites of the spares next to each violation are refused, so that the
+# next placement takes other free sites.
+if violations:
+    spares = [inst for inst in block.getInsts() if inst.getName().startswith("spare_")]
+    refused = set()
+    reach = int(1.0 * block.getDbUnitsPerMicron())
+    for marker in tie_markers:
+        box = re.search(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", marker)
+        x0, y0, x1, y1 = (round(float(value) * block.getDbUnitsPerMicron()) for value in box.groups())
+        near_spares = []
+        for inst in spares:
+            box = inst.getBBox()
+            gap = max(box.xMin() - x1, x0 - box.xMax(), 0) + max(box.yMin() - y1, y0 - box.yMax(), 0)
+            near_spares.append((gap, inst.getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+        near_spares.sort()
+        for entry in near_spares:
+            if entry[0] <= reach or entry is near_spares[0]:
+                refused.add(entry[2:])
+    with open(environment["REFUSED_SITES"], "a") as output:
+        for box in sorted(refused):
+            output.write(" ".join(str(value) for value in box) + "\n")
+    print(f"ties: {len(refused)} spare sites refused")
+    sys.exit(3)
+
+# ============================================================================
+# Wires copied into the placed database
+# ============================================================================
+target_db = odb.dbDatabase.create()
+odb.read_db(target_db, environment["PLACED_DB"])
+target = target_db.getChip().getBlock()
+target_tech = target_db.getTech()
+
+
+def copy_wire(source_net, target_net):
+    source_wire = source_net.getWire()
+    decoder = odb.dbWireDecoder()
+    decoder.begin(source_wire)
+    point = (0, 0)
+    wire = odb.dbWire_create(target_net)
+    encoder = odb.dbWireEncoder()
+    encoder.begin(wire)
+    junctions = {}
+    opcode = decoder.next()
+    while opcode != odb.dbWireDecoder.END_DECODE:
+        if opcode == odb.dbWireDecoder.PATH:
+            layer = target_tech.findLayer(decoder.getLayer().getName())
+            encoder.newPath(layer, decoder.getWireType())
+        elif opcode == odb.dbWireDecoder.JUNCTION:
+            encoder.newPath(junctions[decoder.getJunctionValue()], decoder.getWireType())
+        elif opcode == odb.dbWireDecoder.POINT:
+            x, y = decoder.getPoint()
+            point = (x, y)
+            junctions[decoder.getJunctionId()] = encoder.addPoint(x, y)
+        elif opcode == odb.dbWireDecoder.POINT_EXT:
+            x, y, extension = decoder.getPoint_ext()
+            point = (x, y)
+            junctions[decoder.getJunctionId()] = encoder.addPoint(x, y, extension)
+        elif opcode == odb.dbWireDecoder.TECH_VIA:
+            via = target_tech.findVia(decoder.getTechVia().getName())
+            junctions[decoder.getJunctionId()] = encoder.addTechVia(via)
+        elif opcode == odb.dbWireDecoder.VIA:
+            via = target.findVia(decoder.getVia().getName())
+            if via is None:
+                sys.exit(f"ties: via {decoder.getVia().getName()} is not in the placed database")
+            junctions[decoder.getJunctionId()] = encoder.addVia(via)
+        elif opcode == odb.dbWireDecoder.RECT:
+            # A patch is stored relative to the last point of its path.
+            patch = odb.dbShape()
+            source_wire.getShape(decoder.getJunctionId(), patch)
+            encoder.addRect(patch.xMin() - point[0], patch.yMin() - point[1],
+                            patch.xMax() - point[0], patch.yMax() - point[1])
+        elif opcode == odb.dbWireDecoder.ITERM:
+            iterm = decoder.getITerm()
+            instance = target.findInst(iterm.getInst().getName())
+            encoder.addITerm(instance.findITerm(iterm.getMTerm().getName()))
+        elif opcode == odb.dbWireDecoder.BTERM:
+            encoder.addBTerm(target.findBTerm(decoder.getBTerm().getName()))
+        else:
+            sys.exit(f"ties: wire opcode {opcode} of {source_net.getName()} is not copied")
+        opcode = decoder.next()
+    encoder.end()
+
+
+def wire_shapes(wire):
+    shapes = []
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(path_shape):
+            shape = path_shape.shape
+            layer = shape.getTechVia().getName() if shape.isVia() and shape.getTechVia() else \
+                shape.getTechLayer().getName() if shape.getTechLayer() else "via"
+            shapes.append((layer, shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+    return sorted(shapes)
+
+
+copied = 0
+for net in ties:
+    if net.getWire() is None:
+        sys.exit(f"ties: {net.getName()} has no wire")
+    target_net = target.findNet(net.getName())
+    if target_net is None or target_net.getWire() is not None:
+        sys.exit(f"ties: {net.getName()} is missing or already routed in the placed database")
+    copy_wire(net, target_net)
+    shapes = wire_shapes(net.getWire())
+    if shapes != wire_shapes(target_net.getWire()):
+        sys.exit(f"ties: the copy of {net.getName()} differs from its route")
+
+    # Wiring beyond the cut-down scratch design was not seen by the router.
+    window = windows[ties.index(net)]
+    inside = (window[0] + margin // 2, window[1] + margin // 2, window[2] - margin // 2, window[3] - margin // 2)
+    if any(x0 < inside[0] or y0 < inside[1] or x1 > inside[2] or y1 > inside[3] for _, x0, y0, x1, y1 in shapes):
+        sys.exit(f"ties: {net.getName()} leaves the part of the design kept around its cluster")
+    copied += 1
+odb.write_db(target_db, environment["OUTPUT_DB"])
+print(f"ties: {copied} tie nets routed and copied into {environment['OUTPUT_DB']}")

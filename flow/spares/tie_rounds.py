@@ -1,0 +1,36 @@
+# ----------------------------------------------------------------------------
+# tie_rounds.py : spare placement and tie routing until clean
+# ----------------------------------------------------------------------------
+
+import os
+import subprocess
+import sys
+
+environment = dict(os.environ)
+work = environment["WORK"]
+rounds = int(environment["TIE_ROUNDS"])
+refused = f"{work}/refused_sites.txt"
+if os.path.exists(refused):
+    os.remove(refused)
+environment["REFUSED_SITES"] = refused
+
+# A spare whose pins the router cannot reach around the held wiring gives up
+# its site, and the spares are placed again without it.
+for attempt in range(1, rounds + 1):
+    with open(f"{work}/place_{attempt}.log", "w") as log:
+        subprocess.run(["openroad", "-no_init", "-exit", "flow/spares/place.tcl"], env=environment,
+                       stdout=log, stderr=subprocess.STDOUT, check=True)
+    with open(f"{work}/route_{attempt}.log", "w") as log:
+        result = subprocess.run(["openroad", "-python", "-exit", "flow/spares/route_ties.py"], env=environment,
+                                stdout=log, stderr=subprocess.STDOUT)
+    for step in ("place", "route"):
+        with open(f"{work}/{step}_{attempt}.log") as log:
+            for line in log:
+                if line.startswith(("ties:", "spares:")):
+                    print(f"round {attempt}: {line.rstrip()}")
+    if result.returncode == 0:
+        print(f"ties: clean after {attempt} rounds")
+        sys.exit(0)
+    if result.returncode != 3:
+        sys.exit(f"ties: routing stopped with exit code {result.returncode}, see {work}/route_{attempt}.log")
+sys.exit(f"ties: violations remain after {rounds} rounds")
