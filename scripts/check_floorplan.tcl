@@ -5,8 +5,11 @@
 set level $::env(LEVEL)
 source flow/$level/settings.tcl
 read_db $::env(DATABASE)
+# A list of edits, so that fill removal and a damage can go together
 if {[info exists ::env(EDIT)]} {
-  source $::env(EDIT)
+  foreach edit $::env(EDIT) {
+    source $edit
+  }
 }
 source flow/common/queries.tcl
 source flow/common/padding.tcl
@@ -17,13 +20,15 @@ set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 set core  [$block getCoreArea]
 set failures 0
+set failed   {}
 
 proc verdict {name problems detail} {
-  global failures
+  global failures failed
   if {[llength $problems] == 0} {
     puts "check: $name ok, $detail"
   } else {
     incr failures
+    lappend failed $name
     puts "check: $name FAIL, [llength $problems] problems, $detail"
     foreach problem [lrange $problems 0 9] {
       puts "  $problem"
@@ -443,17 +448,47 @@ foreach chain $scan_chains {
   puts "check: chain $name on $clock, $length flops, $start to $end"
   incr chained $length
 }
-set scan_flops 0
+
+# Spare flops stay out of the chains
+# A flop named spare_* has its clock, data, scan input and enable on tie
+# cells and is in no chain. Every other scan flop is in a chain.
+set scan_flops  0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[is_scan_flop $inst]} {
+  if {![is_scan_flop $inst]} {
+    continue
+  }
+  if {![string match spare_* [$inst getName]]} {
     incr scan_flops
     if {![info exists seen($inst)]} {
       lappend problems "[$inst getName] is in no chain"
     }
+    continue
+  }
+  set untied {}
+  foreach pin {CLK D SI SE} {
+    set net [[$inst findITerm $pin] getNet]
+    set driver [expr {$net eq "NULL" ? {} : [net_driver $net]}]
+    if {[lindex $driver 0] ne "pin" \
+        || [[[[lindex $driver 1] getInst] getMaster] getType] ni {CORE_TIEHIGH CORE_TIELOW}} {
+      lappend untied $pin
+    }
+  }
+  if {[llength $untied] > 0} {
+    lappend problems "spare flop [$inst getName] has [join $untied {, }] off a tie cell"
+  }
+  if {[info exists seen($inst)]} {
+    lappend problems "spare flop [$inst getName] is in chain $seen($inst)"
+  }
+  if {[llength $untied] == 0 && ![info exists seen($inst)]} {
+    incr spare_flops
   }
 }
-verdict scan $problems "$chained of $scan_flops scan flops in [llength $scan_chains] chains"
+verdict scan $problems "$chained of $scan_flops scan flops in [llength $scan_chains] chains,\
+  $spare_flops spare flops tied and unchained"
 
 if {$failures > 0} {
+  puts "FAIL floorplan $level: [join $failed {, }]"
   utl::error FLW 10 "$failures floorplan checks failed"
 }
+puts "PASS floorplan $level: every check ok"
