@@ -670,7 +670,8 @@ every logic cell has each spare type within 20 um (Manhattan distance between
 cell centres). On a grid of pitches px and py a cell is at most
 (px + py) / 2 from its grid point, and a spare stands at most a set offset
 from that point, so (px + py) / 2 is held to 20 um less the offset. The grid
-with the fewest points that meets this is taken.
+with the fewest points that meets this is taken. A gate may stand 6 um from
+its point in the lane and 5 um at the top.
 
 ============ ======== ========== ================ ================== ==========
 Level        Offset   Grid       Pitch (um)       Points kept        Spares
@@ -686,25 +687,36 @@ clear of it. In the lane four points move, into the channel between the two
 SRAMs or beside them, since the channel holds the SRAM pins and their hold
 buffers.
 
-Fillers are removed within 9 um across and 4 um up and down of each point
+Fillers are removed within 9 um across and 8 um up and down of each point
 and put back afterwards. The spares are then placed by the spare script on
 free sites near their point, flops and wide cells first, with the padding
 rule on the flops and on cells with five or more pins, and with every release
 1.1 cell held in place. A site is taken only where one M2 track runs free of
 existing wiring over the whole cell, so that the cell's tied pins can be
-reached.
+reached, and where no existing M1 wire crosses the cell. A scan flop carries
+M2 wiring of its own, so it also needs a site where no M2 wire crosses that
+wiring. Flops therefore stand up to about 21 um from their point where the
+lane's M2 is busy, while every gate stays within the offset. The distance
+rule is measured on the result by the spare check of section 14.5.
 
 14.3 Tie Routing
 ----------------
 
 The tie nets are the only new nets. They are routed on M2 and M3 in a scratch
-session read from the placed DEF, in which every other net is held as
-special wiring and the design is cut down to the clusters, so that no wire of
-release 1.1 moves. The routed tie wires are then copied into the placed
-database and compared shape by shape with the scratch route. Where the router
-leaves a violation, the sites of the spares next to it are refused and the
-spares are placed and routed again, for at most 12 rounds. ``nets_rerouted``
-is therefore bounded by the number of tie nets.
+session read from the placed DEF, in which every other net, its patches
+included, is held as special wiring and the design is cut down to the
+clusters, so that no wire of release 1.1 moves. The routed tie wires are then
+copied into the placed database and compared shape by shape with the scratch
+route. Where the router leaves a violation on a tie net, the sites of the
+spares next to it are refused and the spares are placed and routed again,
+for at most 12 rounds. ``nets_rerouted`` is therefore bounded by the number of
+tie nets.
+
+The router stacks V1 and V2 on a pin with only the vias' own M2 pads, which
+reach 5 nm beyond the cut, and the kit's deck wants M2 further past the cut
+on one side (V1.M2.EN.2). Each such pad is widened to 13 nm past the cut on
+the side with more room, and never nearer another net's M2 than the pad
+already stands unless 18 nm stay clear.
 
 14.4 Taking a Spare into Use
 ----------------------------
@@ -718,3 +730,20 @@ matches its gating, and joins a chain of that clock at one splice. A spare
 buffer becomes a new clock leaf only when driven from a trunk net, with the
 new branch on the trunk layers down to a via stack at its input pin, since a
 leaf net's M2 and M3 wiring would otherwise become trunk wire below M4.
+
+14.5 Checks
+-----------
+
+Every project check of releases 1.0 and 1.1 runs on both spared databases,
+with flat timing on the spared lanes and the spared top. The floorplan and
+scan checks count spare flops apart: a flop named ``spare_`` must have its
+clock, data, scan input and scan enable tied and be in no chain, and every
+other scan flop must still be in one. The chain lengths and inversions of
+each spared database must equal those of its start. The spare check
+(``scripts/check_spares.tcl``) measures, for every logic cell and every spare
+type, the Manhattan distance to the nearest spare of that type, which must be
+20 um at most, and checks that every cluster is complete, that every spare
+input is on its own cluster's tie-low net, that no spare output is loaded,
+that every spare is ``dont_touch`` and that no spare flop is in a chain. The
+spared lane's abstract must be the release 1.0 file and the spared top's the
+release 1.1 file. Each of these checks is seen to fail on a damaged copy.

@@ -11,7 +11,7 @@ SPARE_THREADS ?= 8
 SPARE_ROUNDS  ?= 12
 
 SPARE_SCRIPTS := flow/spares/settings.tcl flow/spares/place.tcl flow/spares/route_ties.py flow/spares/tie_rounds.py \
-                 flow/common/padding.tcl
+                 flow/spares/end_caps.py flow/common/padding.tcl
 SPARE_CELL_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
                    $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                    $(PLATFORM_LEF)/fakeregfile_64x64.lef
@@ -47,7 +47,10 @@ $(SPARE_LAYOUT)/$(1)/routed.odb: $(SPARE_LAYOUT)/$(1)/routed.inputs
 	  $(PYTHON) flow/spares/tie_rounds.py > $(SPARE_LAYOUT)/$(1)/rounds.log 2>&1 \
 	  || { tail -20 $(SPARE_LAYOUT)/$(1)/rounds.log; exit 1; }
 	@grep -E '^ties: clean|round 1: spares' $(SPARE_LAYOUT)/$(1)/rounds.log
-	@mv $$@.new $$@
+	@INPUT_DB=$$@.new OUTPUT_DB=$$@ END_CAP=13 END_CAP_CLEARANCE=18 \
+	  $(OPENROAD) -python -exit flow/spares/end_caps.py > $(SPARE_LAYOUT)/$(1)/end_caps.log 2>&1 \
+	  || { tail -5 $(SPARE_LAYOUT)/$(1)/end_caps.log; exit 1; }
+	@grep '^ties:' $(SPARE_LAYOUT)/$(1)/end_caps.log
 
 $(SPARE_LAYOUT)/$(1)/final.odb: $(SPARE_LAYOUT)/$(1)/routed.odb flow/spares/finish.tcl
 	@echo "spares: $(1) fill and final database"
@@ -164,7 +167,8 @@ spare-checks: spare-checks-lane spare-checks-top
 # The release 1.0 checks, pointed at the spared lane alone
 spare-checks-lane:
 	$(MAKE) -k $(SPARE_LANE_CHECK_VARS) check-rules-lane check-figures-lane check-scan-lane spare-check-floorplan-lane \
-	  check-spares-lane check-chain-lengths-lane
+	  check-spares-lane check-chain-lengths-lane check-spares-refuses check-floorplan-spares-refuses \
+	  check-chain-lengths-refuses
 
 # At the top, flat timing reads the spared lanes and the spared top.
 spare-checks-top:
@@ -212,3 +216,17 @@ handoff-spares: spares-built
 $(HANDOFF)/spares_%.txt: $(SPARE_LAYOUT)/%/final.odb
 	@mkdir -p $(@D)
 	cp $(SPARE_LAYOUT)/$*/spares.txt $@
+
+# ============================================================================
+# Pictures
+# ============================================================================
+$(SPARE_LAYOUT)/%/reports/spares.png: $(SPARE_LAYOUT)/%/final.odb flow/spares/marks.tcl flow/eco/eco_image.py
+	@mkdir -p $(@D)
+	@DATABASE=$< OUTPUT=$(@D)/spare_marks.txt $(OPENROAD) -no_init -exit flow/spares/marks.tcl > $(@D)/marks.log 2>&1 \
+	  || { tail -5 $(@D)/marks.log; exit 1; }
+	$(KLAYOUT) -zz -r flow/eco/eco_image.py -rd def=$(SPARE_LAYOUT)/$*/final.def -rd report=$(@D)/spare_marks.txt \
+	  -rd lefs="$(PICTURE_LEFS) $(LANE_DIR)/views/pcs_lane.lef" -rd png=$@
+
+.PHONY: spare-pictures
+spare-pictures: $(SPARE_LANE)/reports/spares.png $(SPARE_TOP)/reports/spares.png
+pictures: spare-pictures

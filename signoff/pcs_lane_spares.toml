@@ -19,7 +19,8 @@ gds   = "build/spares/layout/pcs_lane/final.gds"
 [frozen]
 start  = "build/pcs_lane/final.odb"
 keep   = ["logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
-reason = "spares are added in free sites with their tie nets alone, so every cell, net, wire and pin of release 1.0 stays and the top's four instances need no change"
+except = ["spare_*"]
+reason = "spares are added in free sites with their tie nets alone, so every cell, net, wire and pin of release 1.0 stays and the top's four instances need no change. The spare flops count as added registers in logic and as new sinks in clock_tree, though their clocks are tied low and they are in no chain, so spare_* is excepted"
 
 # ============================================================================
 # Modes

@@ -19,7 +19,8 @@ gds   = "build/spares/layout/pcs_top/final.gds"
 [frozen]
 start  = "build/eco/lock_lost/layout/pcs_top/final.odb"
 keep   = ["logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
-reason = "spares are added in free sites with their tie nets alone, so every cell, net, wire and pin of release 1.1 stays"
+except = ["spare_*"]
+reason = "spares are added in free sites with their tie nets alone, so every cell, net, wire and pin of release 1.1 stays. The spare flops count as added registers in logic and as new sinks in clock_tree, though their clocks are tied low and they are in no chain, so spare_* is excepted"
 
 # ============================================================================
 # Modes

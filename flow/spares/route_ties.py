@@ -20,6 +20,31 @@ def is_tie(net):
     return net.getName().startswith("spare_")
 
 
+# Patches follow the last point of their path. The decoder's getRect takes
+# output arguments that Python cannot pass, so the four offsets are read from
+# the wire's data after the opcode.
+def wire_rects(wire):
+    rects = []
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    layer, point = None, (0, 0)
+    opcode = decoder.next()
+    while opcode != odb.dbWireDecoder.END_DECODE:
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                      odb.dbWireDecoder.VWIRE):
+            layer = decoder.getLayer()
+        elif opcode == odb.dbWireDecoder.POINT:
+            point = tuple(decoder.getPoint())
+        elif opcode == odb.dbWireDecoder.POINT_EXT:
+            point = tuple(decoder.getPoint_ext()[:2])
+        elif opcode == odb.dbWireDecoder.RECT:
+            index = decoder.getJunctionId()
+            x0, y0, x1, y1 = (wire.getData(index + offset) for offset in range(4))
+            rects.append((layer.getName(), point[0] + x0, point[1] + y0, point[0] + x1, point[1] + y1))
+        opcode = decoder.next()
+    return rects
+
+
 # ============================================================================
 # Scratch session from the DEF
 # ============================================================================
@@ -32,43 +57,11 @@ block = design.getBlock()
 design.evalTclString(f"set_thread_count {threads}")
 
 # ============================================================================
-# Existing nets held as special wiring
-# ============================================================================
-# The router moves neighbours aside, clock trunks included, whatever their
-# wire type. As special nets they are fixed shapes that it routes around.
-held = 0
-for net in block.getNets():
-    if is_tie(net) or net.isSpecial():
-        continue
-    wire = net.getWire()
-    if wire is None:
-        continue
-    special = odb.dbSWire_create(net, "ROUTED")
-    paths = odb.dbWirePathItr()
-    paths.begin(wire)
-    path = odb.dbWirePath()
-    path_shape = odb.dbWirePathShape()
-    while paths.getNextPath(path):
-        while paths.getNextShape(path_shape):
-            shape = path_shape.shape
-            if shape.isVia():
-                x, y = shape.getViaXY()
-                via = shape.getTechVia() or shape.getVia()
-                odb.dbSBox_create(special, via, x, y, "NONE")
-            else:
-                odb.dbSBox_create(special, shape.getTechLayer(), shape.xMin(), shape.yMin(),
-                                  shape.xMax(), shape.yMax(), "NONE")
-    odb.dbWire_destroy(wire)
-    net.setSpecial()
-    held += 1
-ties = [net for net in block.getNets() if is_tie(net)]
-print(f"ties: {held} nets held as special wiring, {len(ties)} tie nets to route")
-
-# ============================================================================
 # Scratch design cut down to the clusters
 # ============================================================================
 # Only cells and wiring near a cluster matter to its tie net, and the router's
 # passes over the whole die are slow, so everything farther away goes.
+ties = [net for net in block.getNets() if is_tie(net)]
 margin = int(float(environment["ROUTE_MARGIN"]) * block.getDbUnitsPerMicron())
 windows = []
 for net in ties:
@@ -84,22 +77,53 @@ def near(x0, y0, x1, y1):
     return any(x1 >= w[0] and x0 <= w[2] and y1 >= w[1] and y0 <= w[3] for w in windows)
 
 
+# ============================================================================
+# Existing wiring held as obstructions
+# ============================================================================
+# The router moves neighbours aside, clock trunks included, whatever their
+# wire type, and it overlooked some wires of nets made special. Every shape
+# of every other net near a cluster becomes a routing obstruction and the net
+# itself goes from the scratch design, so nothing but the tie nets is routed.
+block_tech = block.getTech()
+held = 0
+obstructions = 0
+for net in list(block.getNets()):
+    if is_tie(net) or net.isSpecial():
+        continue
+    wire = net.getWire()
+    if wire is not None:
+        boxes = []
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        path = odb.dbWirePath()
+        path_shape = odb.dbWirePathShape()
+        while paths.getNextPath(path):
+            while paths.getNextShape(path_shape):
+                shape = path_shape.shape
+                if shape.isVia():
+                    x, y = shape.getViaXY()
+                    via = shape.getTechVia() or shape.getVia()
+                    for box in via.getBoxes():
+                        boxes.append((box.getTechLayer(), x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax()))
+                else:
+                    boxes.append((shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+        for layer_name, x0, y0, x1, y1 in wire_rects(wire):
+            boxes.append((block_tech.findLayer(layer_name), x0, y0, x1, y1))
+        for layer, x0, y0, x1, y1 in boxes:
+            if near(x0, y0, x1, y1):
+                odb.dbObstruction_create(block, layer, x0, y0, x1, y1)
+                obstructions += 1
+        held += 1
+    odb.dbNet_destroy(net)
+print(f"ties: {held} routed nets held as {obstructions} obstructions, {len(ties)} tie nets to route")
+
 removed_cells = 0
 for inst in list(block.getInsts()):
     box = inst.getBBox()
     if not near(box.xMin(), box.yMin(), box.xMax(), box.yMax()):
         odb.dbInst_destroy(inst)
         removed_cells += 1
-removed_boxes = 0
-for net in block.getNets():
-    if is_tie(net) or net.getSigType() in ("POWER", "GROUND"):
-        continue
-    for special in list(net.getSWires()):
-        for box in list(special.getWires()):
-            if not near(box.xMin(), box.yMin(), box.xMax(), box.yMax()):
-                odb.dbSBox_destroy(box)
-                removed_boxes += 1
-print(f"ties: {removed_cells} cells and {removed_boxes} held shapes away from the clusters left out of the scratch design")
+print(f"ties: {removed_cells} cells away from the clusters left out of the scratch design")
 
 # ============================================================================
 # Tie nets
@@ -154,7 +178,6 @@ def copy_wire(source_net, target_net):
     source_wire = source_net.getWire()
     decoder = odb.dbWireDecoder()
     decoder.begin(source_wire)
-    point = (0, 0)
     wire = odb.dbWire_create(target_net)
     encoder = odb.dbWireEncoder()
     encoder.begin(wire)
@@ -168,11 +191,9 @@ def copy_wire(source_net, target_net):
             encoder.newPath(junctions[decoder.getJunctionValue()], decoder.getWireType())
         elif opcode == odb.dbWireDecoder.POINT:
             x, y = decoder.getPoint()
-            point = (x, y)
             junctions[decoder.getJunctionId()] = encoder.addPoint(x, y)
         elif opcode == odb.dbWireDecoder.POINT_EXT:
             x, y, extension = decoder.getPoint_ext()
-            point = (x, y)
             junctions[decoder.getJunctionId()] = encoder.addPoint(x, y, extension)
         elif opcode == odb.dbWireDecoder.TECH_VIA:
             via = target_tech.findVia(decoder.getTechVia().getName())
@@ -183,11 +204,8 @@ def copy_wire(source_net, target_net):
                 sys.exit(f"ties: via {decoder.getVia().getName()} is not in the placed database")
             junctions[decoder.getJunctionId()] = encoder.addVia(via)
         elif opcode == odb.dbWireDecoder.RECT:
-            # A patch is stored relative to the last point of its path.
-            patch = odb.dbShape()
-            source_wire.getShape(decoder.getJunctionId(), patch)
-            encoder.addRect(patch.xMin() - point[0], patch.yMin() - point[1],
-                            patch.xMax() - point[0], patch.yMax() - point[1])
+            index = decoder.getJunctionId()
+            encoder.addRect(*(source_wire.getData(index + offset) for offset in range(4)))
         elif opcode == odb.dbWireDecoder.ITERM:
             iterm = decoder.getITerm()
             instance = target.findInst(iterm.getInst().getName())
@@ -223,8 +241,8 @@ for net in ties:
     if target_net is None or target_net.getWire() is not None:
         sys.exit(f"ties: {net.getName()} is missing or already routed in the placed database")
     copy_wire(net, target_net)
-    shapes = wire_shapes(net.getWire())
-    if shapes != wire_shapes(target_net.getWire()):
+    shapes = wire_shapes(net.getWire()) + wire_rects(net.getWire())
+    if shapes != wire_shapes(target_net.getWire()) + wire_rects(target_net.getWire()):
         sys.exit(f"ties: the copy of {net.getName()} differs from its route")
 
     # Wiring beyond the cut-down scratch design was not seen by the router.
@@ -233,5 +251,6 @@ for net in ties:
     if any(x0 < inside[0] or y0 < inside[1] or x1 > inside[2] or y1 > inside[3] for _, x0, y0, x1, y1 in shapes):
         sys.exit(f"ties: {net.getName()} leaves the part of the design kept around its cluster")
     copied += 1
+
 odb.write_db(target_db, environment["OUTPUT_DB"])
 print(f"ties: {copied} tie nets routed and copied into {environment['OUTPUT_DB']}")

@@ -47,7 +47,7 @@ set spare_offset(pcs_top)  5.0
 # Fillers cleared around a grid point, and the clearance kept from a macro,
 # its halo or a hard blockage when a grid point is moved off it
 set spare_window_x   9.0
-set spare_window_y   4.0
+set spare_window_y   8.0
 set spare_clearance  2.5
 
 # ============================================================================
