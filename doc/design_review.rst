@@ -292,3 +292,91 @@ The findings are listed below.
        section 10.5).
      - Top bench, tests ``resets`` and ``lock_lost``: LOCK_LOST after each
        core reset case (release run of ``63d53df``, pass)
+
+3. Release 1.2
+==============
+
+The plan of release 1.2, spare cells added as an ECO on the routed databases
+of both levels (Totanar-PCS Specification, section 14), was reviewed against
+the requirements, the plan, the release 1.1 records and the sign-off
+command's description of its frozen check and of ECOs. Each finding was
+checked against the project's check scripts and run records, and the plan was
+corrected before the spare flow was written.
+
+The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 7 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - About 30 spare scan flops in the lane and 70 at the top sit in no
+       chain, and the floorplan check reports every scan flop outside a
+       chain, so it fails on both spared databases.
+     - Serious
+     - The floorplan and scan checks count spare flops apart. A ``spare_``
+       flop must have its four inputs tied and be in no chain, and every
+       other scan flop must still be in one.
+     - Floorplan check on both spared databases (64 and 110 spare flops
+       tied and unchained), failing on a spare flop with its scan enable on
+       a functional net and on a functional flop taken out of its chain
+       (``make check-floorplan-spares-refuses``), and the chain lengths
+       compared with the start (``make check-chain-lengths-lane``,
+       ``-top``, ``-refuses``)
+   * - S2
+     - In the lane the grid columns at x 50.5 and 70.5 um fall on the two
+       SRAM halos, so the 8 um channel between the SRAMs, which holds their
+       pins and hold buffers, is 30 um from any cluster, and on a 20 um grid
+       the worst distance is already 20 um before a cluster's spread.
+     - Serious
+     - A grid point on an SRAM, a partition, a halo or a hard blockage moves
+       to the nearest point clear of it, the channel included, and the grid
+       pitch is held to 20 um less a spare's offset from its point.
+     - Spare check on both spared databases, each spare type within 20 um
+       of every logic cell, failing on a database with one cluster removed
+       (``make check-spares-lane``, ``-top``, ``-refuses``)
+   * - S3
+     - Routing the tie nets on the routed database moves neighbouring nets
+       and clock trunks aside, which can put trunk wire below M4 and shift a
+       clock where flat hold is +3.9 ps, while the goals forbid any repair.
+     - Serious
+     - The tie nets are routed in a scratch session with every other net
+       held as special wiring, and only their wires are copied back. Ties
+       that touch other wiring give up their spares' sites and are routed
+       again.
+     - Spared sign-offs, ``frozen`` and ``goals``, and the rule (trunk) and
+       flat timing checks on both spared databases (runs/spares_eco.rst)
+   * - S4
+     - A spare buffer hung on a leaf clock net as a new leaf turns that
+       net's M2 and M3 wiring into trunk wire below M4.
+     - Minor
+     - A spare buffer becomes a clock leaf only when driven from a trunk net,
+       with the new branch on the trunk layers.
+     - Integration Notes, section 15, step 4
+   * - S5
+     - Spares are ``dont_touch``, and a later change that takes one into use
+       may be refused by the tools.
+     - Minor
+     - A change clears ``dont_touch`` on the spares that it takes and on
+       them alone.
+     - ``flow/spares/trial.tcl`` and the metal-only trials
+       (runs/spares_eco.rst)
+   * - S6
+     - A trial of one spare buffer in a net tries only the easiest case. A
+       spare flop needs a clock leaf, a chain splice, scan shift, the trunk
+       rule and hold.
+     - Minor
+     - A second trial takes one lane spare flop into use as an extra scan
+       chain bit, with the scan shift and rule checks.
+     - Lane metal-only trial (runs/spares_eco.rst)
+   * - S7
+     - A ``nets_rerouted`` bound taken from the cluster count misses
+       neighbours moved by the router.
+     - Minor
+     - Bounded by the tie nets, once every other net is held (S3).
+     - Spared sign-offs, ``goals`` (runs/spares_eco.rst)

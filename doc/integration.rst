@@ -376,3 +376,40 @@ port's arc starts or ends at an SRAM pin in the run of section 3
 (``pcs_top_sram_arcs.txt``), since every port of both levels is registered. The models' clock tree arcs are replaced by
 the latency of section 6, because ``write_timing_model`` takes the partitions'
 clock pins as the tree's sinks and leaves out their own trees.
+
+15. Spare Cells
+===============
+
+Release 1.2 holds spare cells in both levels, so that a fix after tape-out
+can be made in the metal and via masks alone. Each cluster holds 22 spares
+and a tie-low and a tie-high cell (Totanar-PCS Specification, section 14).
+The lane holds 32 clusters and the top 55, and every logic cell has each
+spare type within 20 um. The hand-off folder of release 1.2 lists the spares
+of each level in ``spares_pcs_lane.txt`` and ``spares_pcs_top.txt``, with
+instance, cell, location and orientation. A fix in the lane applies to all
+four instances, since they share one layout.
+
+A metal-only change is made in the steps below, on the routed release 1.2
+database of the level.
+
+1. Clear ``dont_touch`` on the spares that the fix takes, and on them alone.
+2. Disconnect the inputs that the fix uses from the cluster's tie-low net,
+   and connect them and the spares' outputs to the nets of the fix. Inputs
+   that the fix leaves unused stay tied.
+3. A spare flop takes its clock from the nearest leaf net of its clock's
+   register tree whose gating matches, and joins a chain of that clock at one
+   splice, with its scan enable from that chain's enable net. Its chain then
+   grows by one bit and one inversion.
+4. A spare buffer becomes a clock leaf only when driven from a trunk net,
+   with the new branch on the trunk layers down to a via stack at its input
+   pin, since a leaf net's M2 and M3 wiring would otherwise become trunk wire
+   below M4.
+5. Remove the wires of every net whose pins changed, the tie-low net
+   included, route them again without moving a cell or filler, and write the
+   GDS.
+6. Sign the change off against the release 1.2 database with a frozen table
+   that keeps ``base_layers``, and run the scan shift and rule checks.
+
+``flow/spares/trial.tcl`` makes steps 1, 2, 3 and 5 by script, and
+``signoff/pcs_top_spares_trial.toml`` and ``signoff/pcs_lane_spares_trial.toml``
+are the frozen tables of step 6.

@@ -78,44 +78,43 @@ def near(x0, y0, x1, y1):
 
 
 # ============================================================================
-# Existing wiring held as obstructions
+# Existing wiring held as special wiring
 # ============================================================================
 # The router moves neighbours aside, clock trunks included, whatever their
-# wire type, and it overlooked some wires of nets made special. Every shape
-# of every other net near a cluster becomes a routing obstruction and the net
-# itself goes from the scratch design, so nothing but the tie nets is routed.
+# wire type. As special nets their shapes near a cluster are fixed, and
+# routing obstructions in their place took the router past 47 GB on the lane.
 block_tech = block.getTech()
 held = 0
-obstructions = 0
-for net in list(block.getNets()):
+for net in block.getNets():
     if is_tie(net) or net.isSpecial():
         continue
     wire = net.getWire()
-    if wire is not None:
-        boxes = []
-        paths = odb.dbWirePathItr()
-        paths.begin(wire)
-        path = odb.dbWirePath()
-        path_shape = odb.dbWirePathShape()
-        while paths.getNextPath(path):
-            while paths.getNextShape(path_shape):
-                shape = path_shape.shape
-                if shape.isVia():
-                    x, y = shape.getViaXY()
-                    via = shape.getTechVia() or shape.getVia()
-                    for box in via.getBoxes():
-                        boxes.append((box.getTechLayer(), x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax()))
-                else:
-                    boxes.append((shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
-        for layer_name, x0, y0, x1, y1 in wire_rects(wire):
-            boxes.append((block_tech.findLayer(layer_name), x0, y0, x1, y1))
-        for layer, x0, y0, x1, y1 in boxes:
-            if near(x0, y0, x1, y1):
-                odb.dbObstruction_create(block, layer, x0, y0, x1, y1)
-                obstructions += 1
-        held += 1
-    odb.dbNet_destroy(net)
-print(f"ties: {held} routed nets held as {obstructions} obstructions, {len(ties)} tie nets to route")
+    if wire is None:
+        continue
+    special = odb.dbSWire_create(net, "ROUTED")
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(path_shape):
+            shape = path_shape.shape
+            if not near(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()):
+                continue
+            if shape.isVia():
+                x, y = shape.getViaXY()
+                via = shape.getTechVia() or shape.getVia()
+                odb.dbSBox_create(special, via, x, y, "NONE")
+            else:
+                odb.dbSBox_create(special, shape.getTechLayer(), shape.xMin(), shape.yMin(),
+                                  shape.xMax(), shape.yMax(), "NONE")
+    for layer_name, x0, y0, x1, y1 in wire_rects(wire):
+        if near(x0, y0, x1, y1):
+            odb.dbSBox_create(special, block_tech.findLayer(layer_name), x0, y0, x1, y1, "NONE")
+    odb.dbWire_destroy(wire)
+    net.setSpecial()
+    held += 1
+print(f"ties: {held} nets held as special wiring, {len(ties)} tie nets to route")
 
 removed_cells = 0
 for inst in list(block.getInsts()):
@@ -251,6 +250,77 @@ for net in ties:
     if any(x0 < inside[0] or y0 < inside[1] or x1 > inside[2] or y1 > inside[3] for _, x0, y0, x1, y1 in shapes):
         sys.exit(f"ties: {net.getName()} leaves the part of the design kept around its cluster")
     copied += 1
+
+# ============================================================================
+# Overlap with existing wiring
+# ============================================================================
+# The router does not see every held wire, as where one crosses a spare's pin
+# under its access via. A spare next to an overlap gives up its site.
+def all_shapes(wire):
+    shapes = []
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(path_shape):
+            shape = path_shape.shape
+            if shape.isVia():
+                x, y = shape.getViaXY()
+                via = shape.getTechVia() or shape.getVia()
+                for box in via.getBoxes():
+                    shapes.append((box.getTechLayer().getName(), x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax()))
+            else:
+                shapes.append((shape.getTechLayer().getName(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    layer, point = None, (0, 0)
+    opcode = decoder.next()
+    while opcode != odb.dbWireDecoder.END_DECODE:
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION):
+            layer = decoder.getLayer()
+        elif opcode == odb.dbWireDecoder.POINT:
+            point = tuple(decoder.getPoint())
+        elif opcode == odb.dbWireDecoder.POINT_EXT:
+            point = tuple(decoder.getPoint_ext()[:2])
+        elif opcode == odb.dbWireDecoder.RECT:
+            index = decoder.getJunctionId()
+            x0, y0, x1, y1 = (wire.getData(index + offset) for offset in range(4))
+            shapes.append((layer.getName(), point[0] + x0, point[1] + y0, point[0] + x1, point[1] + y1))
+        opcode = decoder.next()
+    return shapes
+
+
+layers = ("M1", "V1", "M2", "V2", "M3")
+existing = {}
+for net in target.getNets():
+    if is_tie(net) or net.getWire() is None:
+        continue
+    for shape in all_shapes(net.getWire()):
+        if shape[0] in layers:
+            for column in range(shape[1] // 2000, shape[3] // 2000 + 1):
+                existing.setdefault((shape[0], column), []).append(shape)
+overlaps = []
+for net in ties:
+    for shape in all_shapes(target.findNet(net.getName()).getWire()):
+        for column in range(shape[1] // 2000, shape[3] // 2000 + 1):
+            for other in existing.get((shape[0], column), []):
+                if other[1] < shape[3] and other[3] > shape[1] and other[2] < shape[4] and other[4] > shape[2]:
+                    overlaps.append(shape[1:])
+print(f"ties: {len(overlaps)} tie shapes touch other nets' wiring")
+if overlaps:
+    spares = [inst for inst in target.getInsts() if inst.getName().startswith("spare_")]
+    refused = set()
+    for x0, y0, x1, y1 in overlaps:
+        nearest = min(spares, key=lambda inst: max(inst.getBBox().xMin() - x1, x0 - inst.getBBox().xMax(), 0)
+                      + max(inst.getBBox().yMin() - y1, y0 - inst.getBBox().yMax(), 0))
+        box = nearest.getBBox()
+        refused.add((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    with open(environment["REFUSED_SITES"], "a") as output:
+        for box in sorted(refused):
+            output.write(" ".join(str(value) for value in box) + "\n")
+    print(f"ties: {len(refused)} spare sites refused")
+    sys.exit(3)
 
 odb.write_db(target_db, environment["OUTPUT_DB"])
 print(f"ties: {copied} tie nets routed and copied into {environment['OUTPUT_DB']}")

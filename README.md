@@ -32,6 +32,17 @@ the ECO's configuration gives `SIGNOFF PASS pcs_top_lock_lost: 31 passed`. Relea
 commit `3804f58` (design files of `a6215d1`), and its figures in
 runs/release_run.rst stand.
 
+Release 1.2, spare cells in both levels as an ECO on the routed databases,
+is in development and not released. `make spares-lane` and `make spares-top`
+place 32 clusters of 22 spares and two tie cells on the routed release 1.0
+lane and 55 on the routed release 1.1 top, route each cluster's tie net
+around the held wiring of the level, and write each level's final database,
+GDS and views (Totanar-PCS Specification, section 14; run record
+runs/spares_eco.rst). `signoff/pcs_lane_spares.toml` and
+`signoff/pcs_top_spares.toml` sign them off against their start databases,
+and `make spare-checks` runs every project check and the spare check on
+them. Neither spared level has passed its sign-off yet; see the open items.
+
 The specification is in `doc/` (Totanar-PCS Specification, Interface,
 Integration Notes, Pin Order, Manufacturability Rules, the design review
 table and the two testbench notes).
@@ -134,7 +145,24 @@ Closed:
 
 Open:
 - No target or project check is open at release 1.1; `signoff/pending` is
-  empty. The known weaknesses below stand.
+  empty.
+- Release 1.2 is not signed off and not tagged. The spare flow of commit
+  `55600ff` and later gave these results on a copy of the release 1.1 build
+  (runs/spares_eco.rst). The first spared lane failed its sign-off on
+  `frozen` (spare flops counted as added registers), `routing`, `drc` and
+  `lvs` (ties shorted to existing wires, a spare flop's own M2 over existing
+  M2, the router's patches copied to the origin, and V1 cuts without an M2
+  end-cap). Each cause has a fix in the flow; the spared top's tie routing
+  and end-caps then passed the flow's own overlap check, and the spared
+  lane's tie routing was still in its refusal rounds when this was written.
+  Both spared sign-offs, the spare checks on the final databases, the
+  metal-only trials, the release 1.2 run and `--release` remain to be run.
+- The spared lane's tie routing takes 10 to 15 minutes a round on 8 threads
+  and several rounds, because the spare flops stand up to 23 um from their
+  grid point where the lane's M2 is busy, which widens each cluster's part of
+  the scratch design.
+
+The known weaknesses below stand.
 
 Known weaknesses:
 - Mutants that no test catches: lane 2 of 50 drawn, both argued equivalent
@@ -162,9 +190,6 @@ Known weaknesses:
   its new registers load the existing leaves.
 - The ECO's hold check before routing works on placement estimates, so its
   margin (25 ps) is a rule of thumb from one miss of 14 ps (runs/lock_lost_eco.rst).
-- CI passed in 25 min 22 s at commit `e80d290` on an idle machine, over the
-  aim of about 20 minutes. Its long pole is the function run of the patched
-  top on 7 threads, whose mutant runs ended 1,469 s in.
 - The hand-off Liberty's clock-tree arcs are replaced by the measured
   latency, since `write_timing_model` leaves the partitions' own trees out;
   its LEF has no cut-layer or implant obstructions.
@@ -180,12 +205,15 @@ The test command, which CI runs, is:
 It needs these installed tools: `signoff` (the project's sign-off; only its
 SIGNOFF PASS counts as signed off), OpenROAD, OpenSTA, Yosys with `read_slang`,
 Verilator, Icarus Verilog, KLayout and OpenROAD-flow-scripts with its ASAP7
-platform in `$FLOW_HOME`. `.ci/run` passed in 25 min 22 s from a fresh clone of
-commit `e80d290` (tagged `v1.1`) with an empty HOME and build folder, on an
-otherwise idle machine. CI runs the release 1.0 top's bench alone,
-since its RTL is frozen, and the bench, coverage and mutants of the lane and
-of the patched release 1.1 top, whose function run on 7 threads is the
-longest part, beside the flow through the lane's placement.
+platform in `$FLOW_HOME`. `.ci/run` passed in 14 min 25 s from a fresh clone of
+commit `886cb14` with an empty HOME and build folder, while another 7-thread
+job ran on the machine (25 min 22 s at `e80d290`, tagged `v1.1`, before
+the change). CI runs the release 1.0 top's bench alone, since its RTL is
+frozen, and the bench, coverage and mutants of the lane and of the patched
+release 1.1 top. The patched top's function run takes 9 threads and is the
+longest part, and the other jobs, the flow through the lane's placement among
+them, run beside it on at most 6. Later commits change no file that CI runs
+but the floorplan check and the case list, and CI was not run again on them.
 
 `make signoff` took 2 h 19 min 29 s here for release 1.1 (runs/release_run_1_1.rst).
 For release 1.0 alone it took 71 min 8 s here and 76 min 59 s and 92 min 10 s
@@ -196,7 +224,7 @@ on two other machines, with the same thread counts. Other entry points:
 | `make vectors` | regenerate `tests/cases` from the reference model |
 | `make synth`, `make place` | both levels through synthesis, or through placement with pictures |
 | `make route-lane views-lane`, `make route-top views-top` | each level to GDS with its views |
-| `make signoff` | every level and the release 1.1 ECO from a clean checkout to GDS, the sign-off of each, and every project check on both top databases |
+| `make signoff` | every level, the release 1.1 ECO and the spared levels of release 1.2 from a clean checkout to GDS, the sign-off of each, and every project check on each database |
 | `make handoff` | after `make signoff`, the chip's views of `pcs_top` in `build/handoff` (release 1.0) and `build/handoff_lock_lost` (release 1.1), each with a MANIFEST |
 | `make eco-route`, `make eco-built` | the release 1.1 ECO on the routed release 1.0 top, then its GDS and views |
 | `make eco-checks` | the project checks on the ECO's database, netlist and RTL, with the LEF comparison |
@@ -204,5 +232,8 @@ on two other machines, with the same thread counts. Other entry points:
 | `make checks`, `make check-selftest` | the project's own checks, and each on its bad input |
 | `make pictures` | pictures of both routed levels |
 | `make bench-relock-resets` | the top bench's core reset in each cycle of a relock in traffic, outside CI |
+| `make spares-lane`, `make spares-top` | release 1.2 in development: spares placed and tied on each routed level, then its GDS and views |
+| `make spare-checks` | the project checks and the spare check on both spared databases, with their bad inputs |
+| `make spare-trial-top`, `make spare-trial-lane` | metal-only trials on scratch copies of the spared levels, signed off against `base_layers` |
 
 `build/` holds every result and is never committed.
