@@ -85,3 +85,58 @@ The causes and fixes:
 A first test of the end-caps, 13 nm wide beside the pad, cured V1.M2.EN.2
 and gave 66 M2.W.1 markers (minimum width); the cap now covers the pads
 whole.
+
+2.3 Top after the Fixes
+-----------------------
+
+With the fixes of section 2.2, the spared top (flow of commit ``263bb49``
+with the pin-shape overlap check added) routed its 55 tie nets clean in 2
+rounds, gave 174 lone V1 cuts an end-cap, and the overlap check, spare pins
+included, found no tie shape touching other wiring. Its project checks on
+the final database:
+
+.. code-block:: text
+
+   PASS spares pcs_top distance: worst 15.903 um (hb1) against 20.0 um, 5922 logic cells
+   PASS spares pcs_top: clusters, mix, distance, ties, outputs, dont_touch, scan on 55 clusters
+   check: scan ok, 1082 of 1082 scan flops in 5 chains, 110 spare flops tied and unchained
+   PASS floorplan pcs_top: every check ok
+
+A partial sign-off (``--only frozen,routing,placement,grid``) passed
+``placement``, ``frozen`` (7 of 7, with ``cells_added`` 1,265,
+``cells_removed``, ``cells_moved`` and ``cells_resized`` 0,
+``nets_rerouted`` 55 and 7,242 placed cells) and ``grid``, and failed
+``routing``:
+
+.. code-block:: text
+
+   fail rules/Corner_Spacing/M2: 8 ... spare_c08_03_lo and u_count_bank/_1295_ at 142.553 51.669 um ...
+   fail rules/Metal_Spacing/M2: 130 ... buffer_word[96] and spare_c10_06_lo at 168.925 93.900 um ...
+   fail rules/Rect_Only/M2: 522 ... spare_c00_01_lo at 10.043 22.491 um ...
+
+The shorts of section 2.2 are gone. Three markers at each of the 174
+end-caps (522) say that a cap merged with its tie's own M2 is not a
+rectangle, so the cap's shape is not yet right. The spacing markers are ties
+closer than the rules to wiring that the scratch router overlooked, which the
+overlap check, judging contact only, does not see. Both stay open: the cap
+must follow the tie's M2 on its track, and the copied ties need a spacing
+check, not only an overlap check, feeding the refusal rounds.
+
+2.4 Lane after the Fixes
+------------------------
+
+The lane's tie routing with the fixes took 10 to 15 minutes a round on 8
+threads, against 2 to 4 before, because its spare flops stand up to 23 um
+from their grid point where the lane's M2 is busy and so widen each
+cluster's part of the scratch design. Its first four rounds left 56, 28, 14
+and 3 violations on tie nets. From the fifth round the flops also keep their
+M2 pins off existing M2, and that round had run over 20 minutes when this
+record was written. No spared lane of the final flow has been signed off.
+
+3. Not Run
+==========
+
+The full sign-off of both spared levels, the spare and project checks on a
+final spared lane, the flat timing across the spared levels, the LEF
+comparison of the final spared levels, and the lane's metal-only trial were
+not run. No figure of this record comes from a release run.

@@ -79,10 +79,17 @@ patched = 0
 for net in ties:
     target_net = net
     caps = []
-    for layer, x0, y0, x1, y1 in wire_shapes(target_net.getWire()):
-        if layer != "VIA12":
-            continue
-        cx, cy = (x0 + x1) // 2, (y0 + y1) // 2
+    via_points = []
+    paths = odb.dbWirePathItr()
+    paths.begin(target_net.getWire())
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(path_shape):
+            shape = path_shape.shape
+            if shape.isVia() and shape.getTechVia() and shape.getTechVia().getName() == "VIA12":
+                via_points.append(tuple(shape.getViaXY()))
+    for cx, cy in via_points:
         cut = next(box for box in target_tech.findVia("VIA12").getBoxes() if box.getTechLayer().getType() == "CUT")
         cut = (cx + cut.xMin(), cy + cut.yMin(), cx + cut.xMax(), cy + cut.yMax())
         own = [rect for column in range(cut[0] // 1000 - 1, cut[2] // 1000 + 2) for rect, owner in bins.get(column, [])
@@ -122,7 +129,8 @@ print(f"ties: {patched} lone V1 cuts given an M2 end-cap of {end_cap} nm")
 # ============================================================================
 # Overlap with existing wiring
 # ============================================================================
-# A tie shape that touches another net's wiring on M1 to M3 is a short that
+# A tie shape that touches another net's wiring on M1 to M3, edges included,
+# is a short that
 # the scratch route did not see, and the step fails on it.
 def all_shapes(wire):
     shapes = []
@@ -168,12 +176,33 @@ for net in target.getNets():
         if shape[0] in layers:
             for column in range(shape[1] // 2000, shape[3] // 2000 + 1):
                 existing.setdefault((shape[0], column), []).append((shape, net.getName()))
+
+
+# Spare pins on M2, such as a flop's data and scan pins, are part of the tie.
+def pin_shapes(net):
+    shapes = []
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        x, y = inst.getLocation()
+        height = inst.getMaster().getHeight()
+        flipped = inst.getOrient() == "MX"
+        for mpin in iterm.getMTerm().getMPins():
+            for box in mpin.getGeometry():
+                layer = box.getTechLayer()
+                if layer is None or layer.getName() not in layers:
+                    continue
+                y0 = height - box.yMax() if flipped else box.yMin()
+                y1 = height - box.yMin() if flipped else box.yMax()
+                shapes.append((layer.getName(), x + box.xMin(), y + y0, x + box.xMax(), y + y1))
+    return shapes
+
+
 overlaps = []
 for net in ties:
-    for shape in all_shapes(net.getWire()):
+    for shape in pin_shapes(target.findNet(net.getName())) + all_shapes(net.getWire()):
         for column in range(shape[1] // 2000, shape[3] // 2000 + 1):
             for other, owner in existing.get((shape[0], column), []):
-                if other[1] < shape[3] and other[3] > shape[1] and other[2] < shape[4] and other[4] > shape[2]:
+                if other[1] <= shape[3] and other[3] >= shape[1] and other[2] <= shape[4] and other[4] >= shape[2]:
                     overlaps.append(f"{net.getName()} and {owner} on {shape[0]} at ({shape[1]}, {shape[2]})")
 print(f"ties: {len(overlaps)} tie shapes touch other nets' wiring")
 if overlaps:

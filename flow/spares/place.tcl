@@ -381,8 +381,8 @@ proc free_tracks {y x0 x1} {
   return $count
 }
 
-# A spare's own M1 must stay clear of M1 wiring, and a flop's internal M2
-# of every M2 wire.
+# A spare's own M1 must stay clear of M1 wiring, and a flop's own M2, its
+# scan and data pins included, of every M2 wire.
 set pin_spacing [expr {round($spare_access_keep_out_y * $dbu)}]
 proc clear_of_wiring {master orient x y} {
   global pin_wires pin_spacing access_layer pin_layer row_height track_ys keep_out_y
@@ -398,7 +398,13 @@ proc clear_of_wiring {master orient x y} {
       }
     }
   }
-  foreach box [$master getObstructions] {
+  set own_boxes [$master getObstructions]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      lappend own_boxes {*}[$mpin getGeometry]
+    }
+  }
+  foreach box $own_boxes {
     if {[$box getTechLayer] ne $access_layer} {
       continue
     }

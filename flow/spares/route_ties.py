@@ -300,12 +300,33 @@ for net in target.getNets():
         if shape[0] in layers:
             for column in range(shape[1] // 2000, shape[3] // 2000 + 1):
                 existing.setdefault((shape[0], column), []).append(shape)
+
+
+# Spare pins on M2, such as a flop's data and scan pins, are part of the tie.
+def pin_shapes(net):
+    shapes = []
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        x, y = inst.getLocation()
+        height = inst.getMaster().getHeight()
+        flipped = inst.getOrient() == "MX"
+        for mpin in iterm.getMTerm().getMPins():
+            for box in mpin.getGeometry():
+                layer = box.getTechLayer()
+                if layer is None or layer.getName() not in layers:
+                    continue
+                y0 = height - box.yMax() if flipped else box.yMin()
+                y1 = height - box.yMin() if flipped else box.yMax()
+                shapes.append((layer.getName(), x + box.xMin(), y + y0, x + box.xMax(), y + y1))
+    return shapes
+
+
 overlaps = []
 for net in ties:
-    for shape in all_shapes(target.findNet(net.getName()).getWire()):
+    for shape in pin_shapes(target.findNet(net.getName())) + all_shapes(target.findNet(net.getName()).getWire()):
         for column in range(shape[1] // 2000, shape[3] // 2000 + 1):
             for other in existing.get((shape[0], column), []):
-                if other[1] < shape[3] and other[3] > shape[1] and other[2] < shape[4] and other[4] > shape[2]:
+                if other[1] <= shape[3] and other[3] >= shape[1] and other[2] <= shape[4] and other[4] >= shape[2]:
                     overlaps.append(shape[1:])
 print(f"ties: {len(overlaps)} tie shapes touch other nets' wiring")
 if overlaps:

@@ -63,7 +63,7 @@ if {$::env(TRIAL) eq "buffer"} {
     }
     foreach load [$net getITerms] {
       if {$load eq $driver || [[$load getMTerm] getName] in {SI SE CLK}
-          || [[[$load getInst] getMaster] getType] ne "CORE"} {
+          || [[[$load getInst] getMaster] getType] ne "CORE" || [[$load getInst] isDoNotTouch]} {
         continue
       }
       foreach name $buffers {
@@ -114,7 +114,8 @@ if {$::env(TRIAL) eq "flop"} {
         lappend next $iterm
       }
     }
-    if {$leaf eq "NULL" || ![string match BUF* [[[$leaf getInst] getMaster] getName]] || [llength $next] != 1} {
+    if {$leaf eq "NULL" || ![string match BUF* [[[$leaf getInst] getMaster] getName]] || [llength $next] != 1
+        || [[[lindex $next 0] getInst] isDoNotTouch]} {
       continue
     }
     foreach spare [$block getInsts] {
@@ -164,8 +165,26 @@ foreach name [dict keys $touched] {
 puts "trial: [dict size $touched] nets routed again: [lsort [dict keys $touched]]"
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 global_route -end_incremental
-detailed_route -output_drc $output_dir/trial_drc.rpt -verbose 1
-puts "trial: [detailed_route_num_drvs] violations after detailed routing"
+
+# The router can stop on a pin of an untouched net that has no access point
+# (DRT-1231). That net loses its wires too and the route runs again.
+for {set attempt 1} {$attempt <= 4} {incr attempt} {
+  if {![catch {detailed_route -output_drc $output_dir/trial_drc.rpt -verbose 1} message]} {
+    break
+  }
+  if {$attempt == 4 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    error "trial: $message"
+  }
+  set split [string last / $pin_name]
+  set iterm [[$block findInst [string range $pin_name 0 [expr {$split - 1}]]] findITerm [string range $pin_name [expr {$split + 1}] end]]
+  set net [$iterm getNet]
+  puts "trial: $pin_name has no access point, [$net getName] routed again"
+  global_route -start_incremental
+  odb::dbWire_destroy [$net getWire]
+  dict set touched [$net getName] $net
+  global_route -end_incremental
+}
+puts "trial: [detailed_route_num_drvs] violations after detailed routing, [dict size $touched] nets routed again"
 
 write_db      $output_dir/final.odb
 write_def     $output_dir/final.def

@@ -146,21 +146,25 @@ Closed:
 Open:
 - No target or project check is open at release 1.1; `signoff/pending` is
   empty.
-- Release 1.2 is not signed off and not tagged. The spare flow of commit
-  `55600ff` and later gave these results on a copy of the release 1.1 build
-  (runs/spares_eco.rst). The first spared lane failed its sign-off on
-  `frozen` (spare flops counted as added registers), `routing`, `drc` and
-  `lvs` (ties shorted to existing wires, a spare flop's own M2 over existing
-  M2, the router's patches copied to the origin, and V1 cuts without an M2
-  end-cap). Each cause has a fix in the flow; the spared top's tie routing
-  and end-caps then passed the flow's own overlap check, and the spared
-  lane's tie routing was still in its refusal rounds when this was written.
-  Both spared sign-offs, the spare checks on the final databases, the
-  metal-only trials, the release 1.2 run and `--release` remain to be run.
-- The spared lane's tie routing takes 10 to 15 minutes a round on 8 threads
-  and several rounds, because the spare flops stand up to 23 um from their
-  grid point where the lane's M2 is busy, which widens each cluster's part of
-  the scratch design.
+- Release 1.2 is not signed off and not tagged. The spare flow gave these
+  results on a copy of the release 1.1 build (runs/spares_eco.rst, flow of
+  commit `263bb49` and the fixes after it). The first spared lane failed its
+  sign-off on `frozen`, `routing`, `drc` and `lvs`; each cause has a fix in
+  the flow. The spared top then passed the spare check (worst distance
+  15.9 um against 20 um, 55 clusters), the floorplan and scan check (110
+  spare flops tied and unchained) and, in a partial sign-off, `placement`,
+  `frozen` (0 cells moved, resized or removed, 55 nets routed again) and
+  `grid`, but failed `routing`: the M2 end-caps on lone V1 cuts merge with
+  the tie's own M2 into non-rectangular shapes (522 Rect_Only markers), and
+  130 tie wires stand closer than M2 spacing to wiring that the scratch
+  router overlooked. The spared lane's tie routing was still in its refusal
+  rounds. Both spared sign-offs, the spare checks on a final spared lane,
+  flat timing across the spared levels, the LEF comparisons, both metal-only
+  trials, the release 1.2 run and `--release` remain to be run.
+- The spared lane's tie routing takes 10 to over 20 minutes a round on 8
+  threads, because its spare flops stand up to 23 um from their grid point
+  where the lane's M2 is busy, which widens each cluster's part of the
+  scratch design.
 
 The known weaknesses below stand.
 
