@@ -712,11 +712,14 @@ spares next to it are refused and the spares are placed and routed again,
 for at most 12 rounds. ``nets_rerouted`` is therefore bounded by the number of
 tie nets.
 
-The router stacks V1 and V2 on a pin with only the vias' own M2 pads, which
-reach 5 nm beyond the cut, and the kit's deck wants M2 further past the cut
-on one side (V1.M2.EN.2). Each such pad is widened to 13 nm past the cut on
-the side with more room, and never nearer another net's M2 than the pad
-already stands unless 18 nm stay clear.
+The copied ties are then checked against every other net's wiring on M1 to
+M3, spare pins included: contact is a short on any layer, and on M2 and M3
+a tie must keep 18 nm side to side and 20 nm corner to corner. The router
+overlooks some held wires, so a spare next to a tie that fails this gives up
+its site as for a violation. A last step gives any V1 cut whose M2, the
+router's patches included, reaches less than 13 nm past the cut an M2
+end-cap on the side with more room (V1.M2.EN.2 of the kit's deck), and checks
+the ties once more.
 
 14.4 Taking a Spare into Use
 ----------------------------

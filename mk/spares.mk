@@ -128,7 +128,7 @@ TRIAL_ENV_pcs_lane := TRIAL=flop
 $(SPARE_TRIALS)/%/final.odb: $(SPARE_LAYOUT)/%/final.odb flow/spares/trial.tcl
 	@mkdir -p $(@D)
 	@echo "spares: $* metal-only trial"
-	@LEVEL=$* $(TRIAL_ENV_$*) THREADS=$(SPARE_THREADS) FLOW_HOME=$(FLOW_HOME) START_DB=$< OUTPUT_DIR=$(@D) \
+	@LEVEL=$* $(TRIAL_ENV_$*) THREADS=$(SPARE_THREADS) FLOW_HOME=$(FLOW_HOME) START_DB=$< OUTPUT_DIR=$(@D) TRIAL_LOG=$(@D)/trial.log \
 	  $(OPENROAD) -no_init -exit flow/spares/trial.tcl > $(@D)/trial.log 2>&1 || { tail -20 $(@D)/trial.log; exit 1; }
 	@grep '^trial:' $(@D)/trial.log
 

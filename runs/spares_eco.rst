@@ -68,10 +68,12 @@ The causes and fixes:
    ``getRect`` takes output arguments that Python cannot pass. The offsets
    are now read from the wire's data after the opcode, and the copy is
    compared with the route patches included.
-4. The router stacks V1 and V2 on a spare's pin with only the vias' own M2
-   pads, which the kit's deck refuses (V1.M2.EN.2, and the pads are below
-   M2's minimum area). Each such pad is widened to 13 nm past the cut,
-   covering both pads, on the side with more room.
+4. The deck found V1 cuts without an M2 end-cap (V1.M2.EN.2) and M2 below
+   its minimum area. An end-cap step was added for V1 cuts stacked under a
+   V2 with only the vias' own pads. Once the patches of item 3 were copied
+   to their places, the top needed no end-cap at all (section 2.3), so the
+   router's own patches had been the end-caps, and the step stays as a
+   guard that counts them.
 5. Ties still touched existing wires where no router violation was
    reported, in both levels: the router overlooked some wires of the nets
    made special, such as one crossing a spare's pin under its access via.
@@ -83,8 +85,8 @@ The causes and fixes:
    violation, and the end-cap step checks again and fails on any overlap.
 
 A first test of the end-caps, 13 nm wide beside the pad, cured V1.M2.EN.2
-and gave 66 M2.W.1 markers (minimum width); the cap now covers the pads
-whole.
+and gave 66 M2.W.1 markers (minimum width), and caps that covered the pads
+whole gave Rect_Only markers where they met the router's patches.
 
 2.3 Top after the Fixes
 -----------------------
@@ -115,12 +117,23 @@ A partial sign-off (``--only frozen,routing,placement,grid``) passed
    fail rules/Rect_Only/M2: 522 ... spare_c00_01_lo at 10.043 22.491 um ...
 
 The shorts of section 2.2 are gone. Three markers at each of the 174
-end-caps (522) say that a cap merged with its tie's own M2 is not a
-rectangle, so the cap's shape is not yet right. The spacing markers are ties
-closer than the rules to wiring that the scratch router overlooked, which the
-overlap check, judging contact only, does not see. Both stay open: the cap
-must follow the tie's M2 on its track, and the copied ties need a spacing
-check, not only an overlap check, feeding the refusal rounds.
+end-caps (522) said that a cap merged with the router's own M2 patch is not
+a rectangle: the end-cap step had not counted the patches. Counting them, the
+top needed no end-cap, and with the same ties the partial sign-off then
+failed ``routing`` on 9 markers alone:
+
+.. code-block:: text
+
+   fail rules/Corner_Spacing/M2: 8 ... spare_c08_03_lo and u_count_bank/_1295_ at 142.553 51.669 um ...
+   fail rules/Corner_Spacing/M3: 1 ... spare_c08_03_lo and u_count_bank/_0117_ at 144.567 51.211 um
+
+These are ties closer than the corner spacing to wiring that the scratch
+router overlooked, which the overlap check, judging contact only, did not
+see. The check now also judges side spacing (18 nm) and corner spacing
+(20 nm) on M2 and M3. It is stricter than the kit's rules where a via pad
+stands next to a wire, so it flagged 54 tie shapes on the first round of
+the next top run, whose rounds were still running when this record was
+written.
 
 2.4 Lane after the Fixes
 ------------------------
@@ -136,7 +149,13 @@ record was written. No spared lane of the final flow has been signed off.
 3. Not Run
 ==========
 
-The full sign-off of both spared levels, the spare and project checks on a
-final spared lane, the flat timing across the spared levels, the LEF
-comparison of the final spared levels, and the lane's metal-only trial were
-not run. No figure of this record comes from a release run.
+The top's metal-only trial stopped twice before its sign-off: it first took
+a ``dont_touch`` port buffer as the load of its net (ODB-0370), then the
+router stopped on a pin of an untouched net without an access point
+(DRT-1231). ``flow/spares/trial.tcl`` now skips ``dont_touch`` loads, keeps
+to nets of five pins at most and routes again a net whose pin loses its
+access point, and was not run again. The full sign-off of both spared
+levels, the spare and project checks on a final spared lane, the flat
+timing across the spared levels, the LEF comparison of the final spared
+levels, and the lane's metal-only trial were not run. No figure of this
+record comes from a release run.

@@ -38,6 +38,33 @@ def wire_shapes(wire):
 end_cap = int(environment["END_CAP"])
 clearance = int(environment["END_CAP_CLEARANCE"])
 m2 = target_tech.findLayer("M2")
+
+
+# Patches follow the last point of their path. The decoder's getRect takes
+# output arguments that Python cannot pass, so the four offsets are read from
+# the wire's data after the opcode.
+def wire_rects(wire):
+    rects = []
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    layer, point = None, (0, 0)
+    opcode = decoder.next()
+    while opcode != odb.dbWireDecoder.END_DECODE:
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                      odb.dbWireDecoder.VWIRE):
+            layer = decoder.getLayer()
+        elif opcode == odb.dbWireDecoder.POINT:
+            point = tuple(decoder.getPoint())
+        elif opcode == odb.dbWireDecoder.POINT_EXT:
+            point = tuple(decoder.getPoint_ext()[:2])
+        elif opcode == odb.dbWireDecoder.RECT:
+            index = decoder.getJunctionId()
+            x0, y0, x1, y1 = (wire.getData(index + offset) for offset in range(4))
+            rects.append((layer.getName(), point[0] + x0, point[1] + y0, point[0] + x1, point[1] + y1))
+        opcode = decoder.next()
+    return rects
+
+
 bins = {}
 
 
@@ -69,6 +96,9 @@ for net in target.getNets():
                         add_m2((x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax()), net.getName())
             elif shape.getTechLayer() == m2:
                 add_m2((shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()), net.getName())
+    for layer_name, x0, y0, x1, y1 in wire_rects(wire):
+        if layer_name == "M2":
+            add_m2((x0, y0, x1, y1), net.getName())
 
 
 def gap(a, b):
@@ -197,12 +227,25 @@ def pin_shapes(net):
     return shapes
 
 
+
+# Contact on any layer is a short. On M2 and M3 a tie must also keep the
+# kit's spacing, side to side (18 nm) and corner to corner (20 nm), which
+# the scratch router did not check against the wiring that it overlooked.
+def too_close(shape, other):
+    dx = max(other[1] - shape[3], shape[1] - other[3], 0)
+    dy = max(other[2] - shape[4], shape[2] - other[4], 0)
+    if shape[0] not in ("M2", "M3"):
+        return other[1] <= shape[3] and other[3] >= shape[1] and other[2] <= shape[4] and other[4] >= shape[2]
+    if dx > 0 and dy > 0:
+        return dx * dx + dy * dy < 20 * 20
+    return max(dx, dy) < 18
+
 overlaps = []
 for net in ties:
     for shape in pin_shapes(target.findNet(net.getName())) + all_shapes(net.getWire()):
-        for column in range(shape[1] // 2000, shape[3] // 2000 + 1):
+        for column in range((shape[1] - 40) // 2000, (shape[3] + 40) // 2000 + 1):
             for other, owner in existing.get((shape[0], column), []):
-                if other[1] <= shape[3] and other[3] >= shape[1] and other[2] <= shape[4] and other[4] >= shape[2]:
+                if too_close(shape, other):
                     overlaps.append(f"{net.getName()} and {owner} on {shape[0]} at ({shape[1]}, {shape[2]})")
 print(f"ties: {len(overlaps)} tie shapes touch other nets' wiring")
 if overlaps:

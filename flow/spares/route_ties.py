@@ -321,12 +321,25 @@ def pin_shapes(net):
     return shapes
 
 
+
+# Contact on any layer is a short. On M2 and M3 a tie must also keep the
+# kit's spacing, side to side (18 nm) and corner to corner (20 nm), which
+# the scratch router did not check against the wiring that it overlooked.
+def too_close(shape, other):
+    dx = max(other[1] - shape[3], shape[1] - other[3], 0)
+    dy = max(other[2] - shape[4], shape[2] - other[4], 0)
+    if shape[0] not in ("M2", "M3"):
+        return other[1] <= shape[3] and other[3] >= shape[1] and other[2] <= shape[4] and other[4] >= shape[2]
+    if dx > 0 and dy > 0:
+        return dx * dx + dy * dy < 20 * 20
+    return max(dx, dy) < 18
+
 overlaps = []
 for net in ties:
     for shape in pin_shapes(target.findNet(net.getName())) + all_shapes(target.findNet(net.getName()).getWire()):
-        for column in range(shape[1] // 2000, shape[3] // 2000 + 1):
+        for column in range((shape[1] - 40) // 2000, (shape[3] + 40) // 2000 + 1):
             for other in existing.get((shape[0], column), []):
-                if other[1] <= shape[3] and other[3] >= shape[1] and other[2] <= shape[4] and other[4] >= shape[2]:
+                if too_close(shape, other):
                     overlaps.append(shape[1:])
 print(f"ties: {len(overlaps)} tie shapes touch other nets' wiring")
 if overlaps:

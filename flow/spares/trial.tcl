@@ -58,7 +58,8 @@ if {$::env(TRIAL) eq "buffer"} {
       continue
     }
     set driver [driver_of $net]
-    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getType] ne "CORE" || [llength [$net getBTerms]] > 0} {
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getType] ne "CORE" || [llength [$net getBTerms]] > 0
+        || [llength [$net getITerms]] > 5} {
       continue
     }
     foreach load [$net getITerms] {
@@ -172,9 +173,13 @@ for {set attempt 1} {$attempt <= 4} {incr attempt} {
   if {![catch {detailed_route -output_drc $output_dir/trial_drc.rpt -verbose 1} message]} {
     break
   }
-  if {$attempt == 4 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+  set log [open $::env(TRIAL_LOG)]
+  set found [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
+  close $log
+  if {$attempt == 4 || $found eq ""} {
     error "trial: $message"
   }
+  set pin_name [lindex $found end]
   set split [string last / $pin_name]
   set iterm [[$block findInst [string range $pin_name 0 [expr {$split - 1}]]] findITerm [string range $pin_name [expr {$split + 1}] end]]
   set net [$iterm getNet]

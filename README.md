@@ -154,10 +154,10 @@ Open:
   15.9 um against 20 um, 55 clusters), the floorplan and scan check (110
   spare flops tied and unchained) and, in a partial sign-off, `placement`,
   `frozen` (0 cells moved, resized or removed, 55 nets routed again) and
-  `grid`, but failed `routing`: the M2 end-caps on lone V1 cuts merge with
-  the tie's own M2 into non-rectangular shapes (522 Rect_Only markers), and
-  130 tie wires stand closer than M2 spacing to wiring that the scratch
-  router overlooked. The spared lane's tie routing was still in its refusal
+  `grid`, and failed `routing` on 9 corner-spacing markers between ties and
+  wiring that the scratch router overlooked; the flow's check of the copied
+  ties now judges spacing as well as contact, and the top's next run was
+  still in its refusal rounds. The spared lane's tie routing was still in its refusal
   rounds. Both spared sign-offs, the spare checks on a final spared lane,
   flat timing across the spared levels, the LEF comparisons, both metal-only
   trials, the release 1.2 run and `--release` remain to be run.
