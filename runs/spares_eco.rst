@@ -142,9 +142,12 @@ The lane's tie routing with the fixes took 10 to 15 minutes a round on 8
 threads, against 2 to 4 before, because its spare flops stand up to 23 um
 from their grid point where the lane's M2 is busy and so widen each
 cluster's part of the scratch design. Its first four rounds left 56, 28, 14
-and 3 violations on tie nets. From the fifth round the flops also keep their
-M2 pins off existing M2, and that round had run over 20 minutes when this
-record was written. No spared lane of the final flow has been signed off.
+and 3 violations on tie nets. The fifth round's placement stopped on a Tcl
+error, because the spare script was edited while the run read it, and the
+lane was started again from its first round with the flow of this record,
+in which the flops also keep their M2 pins off existing M2. It was still
+routing when this record was written. No spared lane of the final flow has
+been signed off.
 
 3. Not Run
 ==========

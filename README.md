@@ -161,7 +161,7 @@ Open:
   rounds. Both spared sign-offs, the spare checks on a final spared lane,
   flat timing across the spared levels, the LEF comparisons, both metal-only
   trials, the release 1.2 run and `--release` remain to be run.
-- The spared lane's tie routing takes 10 to over 20 minutes a round on 8
+- The spared lane's tie routing takes 10 to 15 minutes a round on 8
   threads, because its spare flops stand up to 23 um from their grid point
   where the lane's M2 is busy, which widens each cluster's part of the
   scratch design.
