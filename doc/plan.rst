@@ -653,6 +653,12 @@ tie-low          TIELOx1      1            n/a           n/a           n/a
 tie-high         TIEHIx1      1            n/a           n/a           n/a
 ================ ============ ============ ============= ============= =====================
 
+A spare flop may take SDFHx4 in place of SDFHx1: the same function and pins
+with a larger drive, and M2 of its own in three short pieces where SDFHx1 has
+four tracks over nearly its whole width. The placement of section 14.2 takes
+it only for a flop that it moves to reach logic cells where no SDFHx1 fits,
+and the spare check accepts either cell for ``sdf``.
+
 A cluster holds 22 spares and two tie cells. Its instances are named
 ``spare_c<column>_<row>_<type>_<index>``, with two-digit grid column and row
 (``spare_c03_01_nand2_0``), and its tie cells ``spare_c03_01_tielo`` and
@@ -695,9 +701,17 @@ rule on the flops and on cells with five or more pins, and with every release
 existing wiring over the whole cell, so that the cell's tied pins can be
 reached, and where no existing M1 wire crosses the cell. A scan flop carries
 M2 wiring of its own, so it also needs a site where no M2 wire crosses that
-wiring. Flops therefore stand up to about 21 um from their point where the
-lane's M2 is busy, while every gate stays within the offset. The distance
-rule is measured on the result by the spare check of section 14.5.
+wiring. A gate takes a row within 8 um of its point; a flop takes the nearest
+such site on rows up to 8 um from its point at the top and 20 um in the lane,
+where M2 is dense between the aligner and the block-lock logic. Flops placed
+so can still leave logic cells farther than 20 um from every spare flop. For
+the cell left farthest, one flop then moves to the clear site nearest that
+cell, taking SDFHx4 where no SDFHx1 fits there: the flop whose move leaves no
+other cell uncovered, and of those the one that ends nearest its own point.
+This repeats until every logic cell is covered, before the gates are placed,
+and stops the flow if no site is within reach. Every gate stays within the
+offset; flops stand farther from their point. The distance rule is measured
+on the result by the spare check of section 14.5.
 
 14.3 Tie Routing
 ----------------

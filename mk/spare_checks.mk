@@ -49,6 +49,7 @@ check-spares-refuses:
 	$(call expect_pass,spares_clean,$(call CHECK_SPARES,$(SPARE_REFUSES_LEVEL),$(SPARE_REFUSES_DB)))
 	$(call expect_refusal,spares_remove_cluster,$(call CHECK_SPARES,$(SPARE_REFUSES_LEVEL),$(SPARE_REFUSES_DB),$(SPARE_CASES)/remove_cluster.tcl),^FAIL spares $(SPARE_REFUSES_LEVEL) distance:)
 	$(call expect_refusal,spares_untie_input,$(call CHECK_SPARES,$(SPARE_REFUSES_LEVEL),$(SPARE_REFUSES_DB),$(SPARE_CASES)/untie_input.tcl),^FAIL spares $(SPARE_REFUSES_LEVEL) ties:)
+	$(call expect_refusal,spares_unlisted_variant,$(call CHECK_SPARES,$(SPARE_REFUSES_LEVEL),$(SPARE_REFUSES_DB),$(SPARE_CASES)/unlisted_variant.tcl),^FAIL spares $(SPARE_REFUSES_LEVEL) mix:)
 
 # ============================================================================
 # Floorplan check on spared databases

@@ -32,6 +32,10 @@ foreach {type cell count} $spare_mix {
     refuse "spare mix entry '$type $cell $count' does not parse"
   }
 }
+# A mix cell may have variants of the same function and pins
+foreach {type cell count} $spare_mix {
+  set variants($cell) [expr {[info exists spare_variants($cell)] ? $spare_variants($cell) : {}}]
+}
 if {![string is double -strict $spare_distance] || $spare_distance <= 0} {
   refuse "spare distance '$spare_distance' does not parse"
 }
@@ -134,9 +138,14 @@ if {[llength $clusters] == 0} {
 set problems {}
 foreach cluster $clusters {
   array unset wanted
+  array unset accepted
   foreach {type cell count} $spare_mix {
     for {set k 0} {$k < $count} {incr k} {
       set wanted($type,$k) $cell$suffix
+      set accepted($type,$k) [list $cell$suffix]
+      foreach variant $variants($cell) {
+        lappend accepted($type,$k) $variant$suffix
+      }
     }
   }
   foreach kind {tielo tiehi} cell [list $spare_tie_low$suffix $spare_tie_high$suffix] {
@@ -151,8 +160,8 @@ foreach cluster $clusters {
     set master [[$inst getMaster] getName]
     if {![info exists wanted($type,$k)]} {
       lappend problems "[$inst getName] ($master) is not in the mix"
-    } elseif {$master ne $wanted($type,$k)} {
-      lappend problems "[$inst getName] is $master, not $wanted($type,$k)"
+    } elseif {$master ni $accepted($type,$k)} {
+      lappend problems "[$inst getName] is $master, not [join $accepted($type,$k) { or }]"
       unset wanted($type,$k)
     } else {
       unset wanted($type,$k)

@@ -169,6 +169,7 @@ foreach cluster $clusters {
 # ============================================================================
 set window_x [expr {round($spare_window_x * $dbu)}]
 set window_y [expr {round($spare_window_y * $dbu)}]
+set flop_window_y [expr {round($spare_flop_window_y($level) * $dbu)}]
 set fillers_removed 0
 foreach inst [$block getInsts] {
   if {![string match FILLER* [[$inst getMaster] getName]]} {
@@ -505,19 +506,17 @@ foreach inst $spares {
   set flop [string match SDFH* [$master getName]]
   lappend order [list [expr {($flop ? 1000000 : 0) + [$master getWidth]}] $inst]
 }
-set placed_spares 0
-foreach entry [lsort -integer -decreasing -index 0 $order] {
-  set inst [lindex $entry 1]
-  regexp {^spare_(c\d+_\d+)_} [$inst getName] -> name
-  lassign [dict get $points $name] cx cy
-  set master [$inst getMaster]
-  set width  [$master getWidth]
-  set pad    [expr {[dict exists $padded [$master getName]] ? $site_width : 0}]
+# Nearest clear site to a point, on rows up to rows_y away: a list of distance,
+# x and row, or empty
+proc nearest_site {master cx cy rows_y} {
+  global row_ys row_height spans site_width padded spare_access_tracks orients
+  set width [$master getWidth]
+  set pad   [expr {[dict exists $padded [$master getName]] ? $site_width : 0}]
   set best ""
   set rows_by_distance {}
   foreach y $row_ys {
     set dy [expr {abs($y + $row_height / 2 - $cy)}]
-    if {$dy <= $window_y} {
+    if {$dy <= $rows_y} {
       lappend rows_by_distance [list $dy $y]
     }
   }
@@ -554,14 +553,216 @@ foreach entry [lsort -integer -decreasing -index 0 $order] {
       }
     }
   }
-  if {$best eq ""} {
-    error "spares: no free site with pin access for [$inst getName]"
-  }
-  lassign $best distance x y
+  return $best
+}
+
+proc put_spare {inst x y} {
+  global orients padded site_width row_height
+  set master [$inst getMaster]
+  set pad [expr {[dict exists $padded [$master getName]] ? $site_width : 0}]
   $inst setOrient [dict get $orients $y]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  take [expr {$x - $pad}] $y [expr {$x + $width + $pad}] [expr {$y + $row_height}]
+  take [expr {$x - $pad}] $y [expr {$x + [$master getWidth] + $pad}] [expr {$y + $row_height}]
+}
+
+proc release_spare {inst} {
+  global taken padded site_width row_height
+  set master [$inst getMaster]
+  set pad [expr {[dict exists $padded [$master getName]] ? $site_width : 0}]
+  lassign [$inst getLocation] x y
+  set interval [list [expr {$x - $pad}] [expr {$x + [$master getWidth] + $pad}]]
+  set kept {}
+  set gone 0
+  foreach used [dict get $taken $y] {
+    if {!$gone && $used eq $interval} {
+      set gone 1
+    } else {
+      lappend kept $used
+    }
+  }
+  dict set taken $y $kept
+}
+
+set placed_spares 0
+set flops {}
+set gates {}
+foreach entry [lsort -integer -decreasing -index 0 $order] {
+  set inst [lindex $entry 1]
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend flops $inst
+  } else {
+    lappend gates $inst
+  }
+}
+foreach inst $flops {
+  regexp {^spare_(c\d+_\d+)_} [$inst getName] -> name
+  lassign [dict get $points $name] cx cy
+  set best [nearest_site [$inst getMaster] $cx $cy $flop_window_y]
+  if {$best eq ""} {
+    error "spares: no free site with pin access for [$inst getName]"
+  }
+  put_spare $inst {*}[lrange $best 1 2]
+  incr placed_spares
+}
+
+# ============================================================================
+# Flop coverage
+# ============================================================================
+# Each flop takes the clear site nearest its point, but where M2 is dense the
+# nearest clear site can be far, and logic cells there can be left farther
+# than the spare distance from every spare flop. For the cell left farthest,
+# one flop moves to the clear site nearest that cell: the flop whose move
+# uncovers no other cell and covers the most, and among those the one that
+# ends nearest its own point. Gates are placed after this, on the sites left.
+# Where no site of the mix's flop reaches the cell, the flop takes the first
+# variant of its cell (spare settings) that does.
+set reach [expr {round($spare_distance * $dbu)}]
+set bin_size $reach
+set cell_xy {}
+set cell_bins [dict create]
+set index 0
+foreach inst $logic_cells {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lappend cell_xy [list $x $y]
+  dict lappend cell_bins [expr {$x / $bin_size}],[expr {$y / $bin_size}] $index
+  incr index
+}
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+# Cells within reach of a point
+proc cells_near {x y} {
+  global cell_bins cell_xy bin_size reach
+  set found {}
+  set bx [expr {$x / $bin_size}]
+  set by [expr {$y / $bin_size}]
+  for {set i [expr {$bx - 1}]} {$i <= $bx + 1} {incr i} {
+    for {set j [expr {$by - 1}]} {$j <= $by + 1} {incr j} {
+      if {[dict exists $cell_bins $i,$j]} {
+        foreach index [dict get $cell_bins $i,$j] {
+          lassign [lindex $cell_xy $index] cx cy
+          if {abs($cx - $x) + abs($cy - $y) <= $reach} {
+            lappend found $index
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+proc cover_counts {} {
+  global flops cell_xy
+  set counts [lrepeat [llength $cell_xy] 0]
+  foreach flop $flops {
+    foreach index [cells_near {*}[centre $flop]] {
+      lset counts $index [expr {[lindex $counts $index] + 1}]
+    }
+  }
+  return $counts
+}
+set flop_master [[lindex $flops 0] getMaster]
+set moves 0
+while {[llength $flops] > 0} {
+  set counts [cover_counts]
+  set far ""
+  set index 0
+  foreach count $counts {
+    if {$count == 0} {
+      lassign [lindex $cell_xy $index] x y
+      set nearest ""
+      foreach flop $flops {
+        lassign [centre $flop] fx fy
+        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+        }
+      }
+      if {$far eq "" || $nearest > [lindex $far 0]} {
+        set far [list $nearest $index]
+      }
+    }
+    incr index
+  }
+  if {$far eq ""} {
+    break
+  }
+  lassign [lindex $cell_xy [lindex $far 1]] x y
+  # The mix's flop first, then its variants
+  set master $flop_master
+  set site [nearest_site $master $x $y $reach]
+  set base [string map [list _ASAP7_75t_$threshold ""] [$flop_master getName]]
+  if {($site eq "" || [lindex $site 0] > $reach) && [info exists spare_variants($base)]} {
+    foreach variant $spare_variants($base) {
+      set master [find_master $variant]
+      set site [nearest_site $master $x $y $reach]
+      if {$site ne "" && [lindex $site 0] <= $reach} {
+        break
+      }
+    }
+  }
+  if {$site eq "" || [lindex $site 0] > $reach} {
+    error "spares: no clear flop site within the spare distance of [[lindex $logic_cells [lindex $far 1]] getName]"
+  }
+  lassign $site - sx sy
+  set width [$master getWidth]
+  set sx_centre [expr {$sx + $width / 2}]
+  set sy_centre [expr {$sy + $row_height / 2}]
+  set gained 0
+  foreach index [cells_near $sx_centre $sy_centre] {
+    if {[lindex $counts $index] == 0} {
+      incr gained
+    }
+  }
+  set choice ""
+  foreach flop $flops {
+    set lost 0
+    foreach index [cells_near {*}[centre $flop]] {
+      lassign [lindex $cell_xy $index] cx cy
+      if {[lindex $counts $index] == 1 && abs($cx - $sx_centre) + abs($cy - $sy_centre) > $reach} {
+        incr lost
+      }
+    }
+    if {$lost > 0} {
+      continue
+    }
+    regexp {^spare_(c\d+_\d+)_} [$flop getName] -> name
+    lassign [dict get $points $name] px py
+    set offset [expr {abs($sx_centre - $px) + abs($sy_centre - $py)}]
+    if {$choice eq "" || $offset < [lindex $choice 0]} {
+      set choice [list $offset $flop]
+    }
+  }
+  if {$choice eq ""} {
+    error "spares: every flop that could move to cover [[lindex $logic_cells [lindex $far 1]] getName] would uncover another cell"
+  }
+  set flop [lindex $choice 1]
+  release_spare $flop
+  if {$master ne [$flop getMaster]} {
+    $flop setDoNotTouch 0
+    if {![$flop swapMaster $master]} {
+      error "spares: [$flop getName] cannot take [$master getName]"
+    }
+    $flop setDoNotTouch 1
+  }
+  put_spare $flop $sx $sy
+  incr moves
+  puts [format "spares: %s (%s) moved to %.3f %.3f um to cover %d cells" [$flop getName] [$master getName] \
+    [expr {$sx_centre / double($dbu)}] [expr {$sy_centre / double($dbu)}] $gained]
+}
+puts "spares: $moves flops moved for coverage, every logic cell within [format %.1f $spare_distance] um of a spare flop"
+
+foreach inst $gates {
+  regexp {^spare_(c\d+_\d+)_} [$inst getName] -> name
+  lassign [dict get $points $name] cx cy
+  set best [nearest_site [$inst getMaster] $cx $cy $window_y]
+  if {$best eq ""} {
+    error "spares: no free site with pin access for [$inst getName]"
+  }
+  put_spare $inst {*}[lrange $best 1 2]
   incr placed_spares
 }
 puts "spares: $placed_spares spares on free sites with $spare_access_tracks free $spare_access_layer track over each"

@@ -25,6 +25,13 @@ set spare_mix {
   xnor2  XNOR2x2   1
   sdf    SDFHx1    2
 }
+# A spare may take a listed variant of its mix cell, with the same function
+# and pins and a larger drive. SDFHx1 carries its own M2 on four tracks over
+# nearly its whole width: between the lane's aligner and block-lock logic no
+# SDFHx1 fits within the spare distance of some logic cells, while SDFHx4,
+# whose own M2 is three short pieces, does. Placement takes a variant only for
+# a flop that it moves to cover such cells.
+set spare_variants(SDFHx1) {SDFHx4}
 set spare_tie_low  TIELOx1
 set spare_tie_high TIEHIx1
 
@@ -49,6 +56,14 @@ set spare_offset(pcs_top)  5.0
 set spare_window_x   9.0
 set spare_window_y   8.0
 set spare_clearance  2.5
+# Rows that a spare flop may take, up or down from its point. A flop carries
+# its own M2 and goes only where no M2 wire crosses it. In the lane, M2 is
+# dense between the aligner and the SRAM channel, and flops held to the gates'
+# rows stood up to 37 um sideways, leaving logic cells 22 um from the nearest
+# spare flop; with rows up to 20 um away the flop takes the nearest clear site
+# in any direction. The top's flops stay in the gates' rows.
+set spare_flop_window_y(pcs_lane) 20.0
+set spare_flop_window_y(pcs_top)   8.0
 
 # ============================================================================
 # Tie routing
