@@ -698,16 +698,20 @@ and put back afterwards. The spares are then placed by the spare script on
 free sites near their point, flops and wide cells first, with the padding
 rule on the flops and on cells with five or more pins, and with every release
 1.1 cell held in place. A site is taken only where one M2 track runs free of
-existing wiring over the whole cell, so that the cell's tied pins can be
-reached, and where no existing M1 wire crosses the cell. A scan flop carries
+existing wiring over the whole cell, where each tied pin has a track of its
+own free for 45 nm either side of the pin where it crosses the pin's M1, so
+that a V1 can land on it, and where no existing M1 wire crosses the cell. A scan flop carries
 M2 wiring of its own, so it also needs a site where no M2 wire crosses that
 wiring. A gate takes a row within 8 um of its point; a flop takes the nearest
 such site on rows up to 8 um from its point at the top and 20 um in the lane,
-where M2 is dense between the aligner and the block-lock logic. Flops placed
+where M2 is dense between the aligner and the block-lock logic, and never
+where an SRAM, a partition or a hard blockage stands between the site and
+the point, which would send the tie around it. Flops placed
 so can still leave logic cells farther than 20 um from every spare flop. For
 the cell left farthest, one flop then moves to the clear site nearest that
 cell, taking SDFHx4 where no SDFHx1 fits there: the flop whose move leaves no
-other cell uncovered, and of those the one that ends nearest its own point.
+other cell uncovered and puts no macro between it and its own point, and of
+those the one that ends nearest its own point.
 This repeats until every logic cell is covered, before the gates are placed,
 and stops the flow if no site is within reach. Every gate stays within the
 offset; flops stand farther from their point. The distance rule is measured
@@ -716,19 +720,26 @@ on the result by the spare check of section 14.5.
 14.3 Tie Routing
 ----------------
 
-The tie nets are the only new nets. They are routed on M2 and M3 in a scratch
+The tie nets are the only new nets. They are routed on M2 to M4 in the lane,
+whose M2 and M3 are dense over the block-lock logic, and on M2 and M3 at
+the top, in a scratch
 session read from the placed DEF, in which every other net, its patches
 included, is held as special wiring and the design is cut down to the
 clusters, so that no wire of release 1.1 moves. The routed tie wires are then
 copied into the placed database and compared shape by shape with the scratch
 route. Where the router leaves a violation on a tie net, the sites of the
-spares next to it are refused and the spares are placed and routed again,
-for at most 12 rounds. ``nets_rerouted`` is therefore bounded by the number of
+spares next to it are refused, and the clusters of those spares and of the
+failing tie are placed again without them while every other cluster keeps
+its sites; all are then routed again, for at most 12 rounds. A tie that the
+router takes out of the part of the design kept around its cluster may cross
+wiring that the router did not see, so the spare nearest such a shape is
+refused in the same way. ``nets_rerouted`` is therefore bounded by the number of
 tie nets.
 
 The copied ties are then checked against every other net's wiring on M1 to
-M3, spare pins included: contact is a short on any layer, and on M2 and M3
-a tie must keep 18 nm side to side and 20 nm corner to corner. The router
+M4, spare pins included: contact is a short on any layer, and a tie must keep
+18 nm side to side and 20 nm corner to corner on M2 and M3, and 24 nm and
+48 nm on M4. The router
 overlooks some held wires, so a spare next to a tie that fails this gives up
 its site as for a violation. A last step gives any V1 cut whose M2, the
 router's patches included, reaches less than 13 nm past the cut an M2

@@ -9,6 +9,12 @@ SPARE_LANE   := $(SPARE_LAYOUT)/pcs_lane
 SPARE_TOP    := $(SPARE_LAYOUT)/pcs_top
 SPARE_THREADS ?= 8
 SPARE_ROUNDS  ?= 12
+# Tie routing layers. The lane's M2 and M3 are dense over the block-lock
+# logic: with ties held to them, its refusal rounds went on leaving 3 to 13
+# violations for eight rounds, and a route of the same placement on M2 to M4
+# left none. The top routes clean on M2 and M3.
+SPARE_ROUTE_TOP_pcs_lane := M4
+SPARE_ROUTE_TOP_pcs_top  := M3
 
 SPARE_SCRIPTS := flow/spares/settings.tcl flow/spares/place.tcl flow/spares/route_ties.py flow/spares/tie_rounds.py \
                  flow/spares/end_caps.py flow/common/padding.tcl
@@ -43,7 +49,7 @@ $(SPARE_LAYOUT)/$(1)/routed.odb: $(SPARE_LAYOUT)/$(1)/routed.inputs
 	@LEVEL=$(1) THREADS=$(SPARE_THREADS) FLOW_HOME=$(FLOW_HOME) TIE_ROUNDS=$(SPARE_ROUNDS) WORK=$(SPARE_LAYOUT)/$(1) \
 	  START_DB=$(2) PLACED_DB=$(SPARE_LAYOUT)/$(1)/placed.odb PLACED_DEF=$(SPARE_LAYOUT)/$(1)/placed.def \
 	  OUTPUT_DB=$$@.new SPARE_REPORT=$(SPARE_LAYOUT)/$(1)/offsets.txt LEFS="$(3)" \
-	  ROUTE_MARGIN=1.5 ROUTE_OPTIONS="-droute_end_iter 6" ROUTE_BOTTOM=M2 ROUTE_TOP=M3 \
+	  ROUTE_MARGIN=1.5 ROUTE_OPTIONS="-droute_end_iter 6" ROUTE_BOTTOM=M2 ROUTE_TOP=$(SPARE_ROUTE_TOP_$(1)) \
 	  $(PYTHON) flow/spares/tie_rounds.py > $(SPARE_LAYOUT)/$(1)/rounds.log 2>&1 \
 	  || { tail -20 $(SPARE_LAYOUT)/$(1)/rounds.log; exit 1; }
 	@grep -E '^ties: clean|round 1: spares' $(SPARE_LAYOUT)/$(1)/rounds.log

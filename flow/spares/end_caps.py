@@ -159,7 +159,7 @@ print(f"ties: {patched} lone V1 cuts given an M2 end-cap of {end_cap} nm")
 # ============================================================================
 # Overlap with existing wiring
 # ============================================================================
-# A tie shape that touches another net's wiring on M1 to M3, edges included,
+# A tie shape that touches another net's wiring on M1 to M4, edges included,
 # is a short that
 # the scratch route did not see, and the step fails on it.
 def all_shapes(wire):
@@ -197,7 +197,7 @@ def all_shapes(wire):
     return shapes
 
 
-layers = ("M1", "V1", "M2", "V2", "M3")
+layers = ("M1", "V1", "M2", "V2", "M3", "V3", "M4")
 existing = {}
 for net in target.getNets():
     if net.getName().startswith("spare_") or net.getWire() is None:
@@ -228,22 +228,27 @@ def pin_shapes(net):
 
 
 
-# Contact on any layer is a short. On M2 and M3 a tie must also keep the
-# kit's spacing, side to side (18 nm) and corner to corner (20 nm), which
-# the scratch router did not check against the wiring that it overlooked.
+# Contact on any layer is a short. On M2 to M4 a tie must also keep the
+# kit's spacing, side to side and corner to corner (M2 and M3 18 and 20 nm,
+# M4 24 and 48 nm), which the scratch router did not check against the
+# wiring that it overlooked.
+SPACING = {"M2": (18, 20), "M3": (18, 20), "M4": (24, 48)}
+
+
 def too_close(shape, other):
     dx = max(other[1] - shape[3], shape[1] - other[3], 0)
     dy = max(other[2] - shape[4], shape[2] - other[4], 0)
-    if shape[0] not in ("M2", "M3"):
+    if shape[0] not in SPACING:
         return other[1] <= shape[3] and other[3] >= shape[1] and other[2] <= shape[4] and other[4] >= shape[2]
+    side, corner = SPACING[shape[0]]
     if dx > 0 and dy > 0:
-        return dx * dx + dy * dy < 20 * 20
-    return max(dx, dy) < 18
+        return dx * dx + dy * dy < corner * corner
+    return max(dx, dy) < side
 
 overlaps = []
 for net in ties:
     for shape in pin_shapes(target.findNet(net.getName())) + all_shapes(net.getWire()):
-        for column in range((shape[1] - 40) // 2000, (shape[3] + 40) // 2000 + 1):
+        for column in range((shape[1] - 50) // 2000, (shape[3] + 50) // 2000 + 1):
             for other, owner in existing.get((shape[0], column), []):
                 if too_close(shape, other):
                     overlaps.append(f"{net.getName()} and {owner} on {shape[0]} at ({shape[1]}, {shape[2]})")

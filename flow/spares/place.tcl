@@ -421,6 +421,51 @@ proc clear_of_wiring {master orient x y} {
   return 1
 }
 
+# Each tied pin needs an M2 track of its own: free for a V1 landing where the
+# track crosses the pin's M1, so that the tie can drop onto the pin without
+# touching another net's M2.
+set pin_reach [expr {round($spare_pin_reach * $dbu)}]
+proc pins_reachable {master orient x y} {
+  global pin_layer track_ys row_height pin_reach
+  set tie_low [string match TIELO* [$master getName]]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$mterm getIoType] ne "INPUT" && !$tie_low} {
+      continue
+    }
+    set reached 0
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne $pin_layer} {
+          continue
+        }
+        set b0 [expr {$y + ($orient eq "MX" ? $row_height - [$box yMax] : [$box yMin])}]
+        set b1 [expr {$y + ($orient eq "MX" ? $row_height - [$box yMin] : [$box yMax])}]
+        set px [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+        foreach track $track_ys {
+          if {$track - $pin_reach / 4 >= $b0 && $track + $pin_reach / 4 <= $b1
+              && [track_free $track [expr {$px - $pin_reach}] [expr {$px + $pin_reach}]]} {
+            set reached 1
+            break
+          }
+        }
+        if {$reached} {
+          break
+        }
+      }
+      if {$reached} {
+        break
+      }
+    }
+    if {!$reached} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # ============================================================================
 # Legalization
 # ============================================================================
@@ -506,9 +551,26 @@ foreach inst $spares {
   set flop [string match SDFH* [$master getName]]
   lappend order [list [expr {($flop ? 1000000 : 0) + [$master getWidth]}] $inst]
 }
-# Nearest clear site to a point, on rows up to rows_y away: a list of distance,
-# x and row, or empty
-proc nearest_site {master cx cy rows_y} {
+# A macro or hard blockage between a spare and its cluster's point would send
+# the tie around it, out of the part of the design that the tie router keeps.
+proc crosses_block {x0 y0 x1 y1} {
+  global blocked
+  set left   [expr {min($x0, $x1)}]
+  set right  [expr {max($x0, $x1)}]
+  set bottom [expr {min($y0, $y1)}]
+  set top    [expr {max($y0, $y1)}]
+  foreach rect $blocked {
+    lassign $rect b0 c0 b1 c1
+    if {$b0 < $right && $b1 > $left && $c0 < $top && $c1 > $bottom} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Nearest clear site to a point, on rows up to rows_y away and in sight of the
+# anchor: a list of distance, x and row, or empty
+proc nearest_site {master cx cy rows_y {anchor {}}} {
   global row_ys row_height spans site_width padded spare_access_tracks orients
   set width [$master getWidth]
   set pad   [expr {[dict exists $padded [$master getName]] ? $site_width : 0}]
@@ -545,7 +607,9 @@ proc nearest_site {master cx cy rows_y} {
             break
           }
           if {[free_tracks $y $x [expr {$x + $width}]] >= $spare_access_tracks
-              && [clear_of_wiring $master [dict get $orients $y] $x $y]} {
+              && [clear_of_wiring $master [dict get $orients $y] $x $y]
+              && [pins_reachable $master [dict get $orients $y] $x $y]
+              && ($anchor eq "" || ![crosses_block {*}$anchor [expr {$x + $width / 2}] [expr {$y + $row_height / 2}]])} {
             set best [list $distance $x $y]
             break
           }
@@ -584,12 +648,50 @@ proc release_spare {inst} {
   dict set taken $y $kept
 }
 
+# Sites kept from the last round: every cluster that the tie routing did not
+# send back keeps the sites and cells that it had.
+set kept [dict create]
+if {[info exists ::env(PREVIOUS_SITES)] && [file exists $::env(PREVIOUS_SITES)]} {
+  set dirty [dict create]
+  set input [open $::env(DIRTY_CLUSTERS)]
+  while {[gets $input line] >= 0} {
+    dict set dirty [string trim $line] 1
+  }
+  close $input
+  set input [open $::env(PREVIOUS_SITES)]
+  while {[gets $input line] >= 0} {
+    lassign $line name cell x y
+    regexp {^spare_(c\d+_\d+)_} $name -> cluster
+    if {![dict exists $dirty $cluster]} {
+      dict set kept $name [list $cell $x $y]
+    }
+  }
+  close $input
+  puts "spares: [dict size $kept] spares keep their sites, [dict size $dirty] clusters placed again"
+}
+
 set placed_spares 0
 set flops {}
 set gates {}
+set all_flops {}
 foreach entry [lsort -integer -decreasing -index 0 $order] {
   set inst [lindex $entry 1]
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  set flop [string match SDFH* [[$inst getMaster] getName]]
+  if {$flop} {
+    lappend all_flops $inst
+  }
+  if {[dict exists $kept [$inst getName]]} {
+    lassign [dict get $kept [$inst getName]] cell x y
+    if {$cell ne [[$inst getMaster] getName]} {
+      $inst setDoNotTouch 0
+      if {![$inst swapMaster [$db findMaster $cell]]} {
+        error "spares: [$inst getName] cannot take $cell again"
+      }
+      $inst setDoNotTouch 1
+    }
+    put_spare $inst $x $y
+    incr placed_spares
+  } elseif {$flop} {
     lappend flops $inst
   } else {
     lappend gates $inst
@@ -598,7 +700,7 @@ foreach entry [lsort -integer -decreasing -index 0 $order] {
 foreach inst $flops {
   regexp {^spare_(c\d+_\d+)_} [$inst getName] -> name
   lassign [dict get $points $name] cx cy
-  set best [nearest_site [$inst getMaster] $cx $cy $flop_window_y]
+  set best [nearest_site [$inst getMaster] $cx $cy $flop_window_y [list $cx $cy]]
   if {$best eq ""} {
     error "spares: no free site with pin access for [$inst getName]"
   }
@@ -655,18 +757,22 @@ proc cells_near {x y} {
   return $found
 }
 proc cover_counts {} {
-  global flops cell_xy
+  global all_flops cell_xy
   set counts [lrepeat [llength $cell_xy] 0]
-  foreach flop $flops {
+  foreach flop $all_flops {
     foreach index [cells_near {*}[centre $flop]] {
       lset counts $index [expr {[lindex $counts $index] + 1}]
     }
   }
   return $counts
 }
-set flop_master [[lindex $flops 0] getMaster]
+foreach {type cell count} $spare_mix {
+  if {[string match SDFH* $cell]} {
+    set flop_master [find_master $cell]
+  }
+}
 set moves 0
-while {[llength $flops] > 0} {
+while {[llength $all_flops] > 0} {
   set counts [cover_counts]
   set far ""
   set index 0
@@ -674,7 +780,7 @@ while {[llength $flops] > 0} {
     if {$count == 0} {
       lassign [lindex $cell_xy $index] x y
       set nearest ""
-      foreach flop $flops {
+      foreach flop $all_flops {
         lassign [centre $flop] fx fy
         set distance [expr {abs($fx - $x) + abs($fy - $y)}]
         if {$nearest eq "" || $distance < $nearest} {
@@ -718,7 +824,7 @@ while {[llength $flops] > 0} {
     }
   }
   set choice ""
-  foreach flop $flops {
+  foreach flop $all_flops {
     set lost 0
     foreach index [cells_near {*}[centre $flop]] {
       lassign [lindex $cell_xy $index] cx cy
@@ -731,13 +837,16 @@ while {[llength $flops] > 0} {
     }
     regexp {^spare_(c\d+_\d+)_} [$flop getName] -> name
     lassign [dict get $points $name] px py
+    if {[crosses_block $px $py $sx_centre $sy_centre]} {
+      continue
+    }
     set offset [expr {abs($sx_centre - $px) + abs($sy_centre - $py)}]
     if {$choice eq "" || $offset < [lindex $choice 0]} {
       set choice [list $offset $flop]
     }
   }
   if {$choice eq ""} {
-    error "spares: every flop that could move to cover [[lindex $logic_cells [lindex $far 1]] getName] would uncover another cell"
+    error "spares: every flop that could move to cover [[lindex $logic_cells [lindex $far 1]] getName] would uncover another cell or stand across a macro from its point"
   }
   set flop [lindex $choice 1]
   release_spare $flop
@@ -797,6 +906,15 @@ puts [format "spares: worst offset from a cluster's point %.2f um for gates, all
   $worst $spare_offset($level) $worst_flop]
 if {$worst > $spare_offset($level)} {
   error "spares: a spare gate stands farther from its point than the grid allows"
+}
+
+if {[info exists ::env(SPARE_SITES)]} {
+  set output [open $::env(SPARE_SITES) w]
+  foreach inst $spares {
+    lassign [$inst getLocation] x y
+    puts $output "[$inst getName] [[$inst getMaster] getName] $x $y"
+  }
+  close $output
 }
 
 write_db  $::env(PLACED_DB)

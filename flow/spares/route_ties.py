@@ -20,6 +20,25 @@ def is_tie(net):
     return net.getName().startswith("spare_")
 
 
+# A refused site is kept out of the next placement, and the clusters of the
+# refused spares and of the failing ties are placed again; the others keep
+# their sites.
+dirty = set()
+
+
+def refuse(refused):
+    with open(environment["REFUSED_SITES"], "a") as output:
+        for entry in sorted(refused):
+            output.write(" ".join(str(value) for value in entry[1:]) + "\n")
+    for entry in refused:
+        dirty.update(re.findall(r"^spare_(c\d+_\d+)_", entry[0]))
+    with open(environment["DIRTY_CLUSTERS"], "w") as output:
+        for cluster in sorted(dirty):
+            output.write(cluster + "\n")
+    print(f"ties: {len(refused)} spare sites refused, {len(dirty)} clusters placed again")
+    sys.exit(3)
+
+
 # Patches follow the last point of their path. The decoder's getRect takes
 # output arguments that Python cannot pass, so the four offsets are read from
 # the wire's data after the opcode.
@@ -63,6 +82,7 @@ design.evalTclString(f"set_thread_count {threads}")
 # passes over the whole die are slow, so everything farther away goes.
 ties = [net for net in block.getNets() if is_tie(net)]
 margin = int(float(environment["ROUTE_MARGIN"]) * block.getDbUnitsPerMicron())
+guard = int(0.2 * block.getDbUnitsPerMicron())
 windows = []
 for net in ties:
     xs, ys = [], []
@@ -157,12 +177,9 @@ if violations:
         near_spares.sort()
         for entry in near_spares:
             if entry[0] <= reach or entry is near_spares[0]:
-                refused.add(entry[2:])
-    with open(environment["REFUSED_SITES"], "a") as output:
-        for box in sorted(refused):
-            output.write(" ".join(str(value) for value in box) + "\n")
-    print(f"ties: {len(refused)} spare sites refused")
-    sys.exit(3)
+                refused.add(entry[1:])
+        dirty.update(re.findall(r"net:spare_(c\d+_\d+)_lo", marker))
+    refuse(refused)
 
 # ============================================================================
 # Wires copied into the placed database
@@ -233,6 +250,7 @@ def wire_shapes(wire):
 
 
 copied = 0
+escapes = []
 for net in ties:
     if net.getWire() is None:
         sys.exit(f"ties: {net.getName()} has no wire")
@@ -245,11 +263,30 @@ for net in ties:
         sys.exit(f"ties: the copy of {net.getName()} differs from its route")
 
     # Wiring beyond the cut-down scratch design was not seen by the router.
+    # Every cell and wire shape that reaches into a window is kept whole, so
+    # a tie shape 0.2 um inside its window (more than any spacing rule of M2
+    # to M4) clears everything that the router did not see.
     window = windows[ties.index(net)]
-    inside = (window[0] + margin // 2, window[1] + margin // 2, window[2] - margin // 2, window[3] - margin // 2)
-    if any(x0 < inside[0] or y0 < inside[1] or x1 > inside[2] or y1 > inside[3] for _, x0, y0, x1, y1 in shapes):
-        sys.exit(f"ties: {net.getName()} leaves the part of the design kept around its cluster")
+    inside = (window[0] + guard, window[1] + guard, window[2] - guard, window[3] - guard)
+    outside = [shape for shape in shapes
+               if shape[1] < inside[0] or shape[2] < inside[1] or shape[3] > inside[2] or shape[4] > inside[3]]
+    if outside:
+        print(f"ties: {net.getName()} leaves the part of the design kept around its cluster")
+        escapes.append((net.getName(), outside))
     copied += 1
+
+# A tie that leaves its part of the design may cross wiring that the router
+# did not see: the spare of that tie nearest each such shape is refused.
+if escapes:
+    refused = set()
+    for name, outside in escapes:
+        members = [iterm.getInst() for iterm in target.findNet(name).getITerms()]
+        for _, x0, y0, x1, y1 in outside:
+            nearest = min(members, key=lambda inst: max(inst.getBBox().xMin() - x1, x0 - inst.getBBox().xMax(), 0)
+                          + max(inst.getBBox().yMin() - y1, y0 - inst.getBBox().yMax(), 0))
+            box = nearest.getBBox()
+            refused.add((nearest.getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    refuse(refused)
 
 # ============================================================================
 # Overlap with existing wiring
@@ -291,7 +328,7 @@ def all_shapes(wire):
     return shapes
 
 
-layers = ("M1", "V1", "M2", "V2", "M3")
+layers = ("M1", "V1", "M2", "V2", "M3", "V3", "M4")
 existing = {}
 for net in target.getNets():
     if is_tie(net) or net.getWire() is None:
@@ -322,22 +359,27 @@ def pin_shapes(net):
 
 
 
-# Contact on any layer is a short. On M2 and M3 a tie must also keep the
-# kit's spacing, side to side (18 nm) and corner to corner (20 nm), which
-# the scratch router did not check against the wiring that it overlooked.
+# Contact on any layer is a short. On M2 to M4 a tie must also keep the
+# kit's spacing, side to side and corner to corner (M2 and M3 18 and 20 nm,
+# M4 24 and 48 nm), which the scratch router did not check against the
+# wiring that it overlooked.
+SPACING = {"M2": (18, 20), "M3": (18, 20), "M4": (24, 48)}
+
+
 def too_close(shape, other):
     dx = max(other[1] - shape[3], shape[1] - other[3], 0)
     dy = max(other[2] - shape[4], shape[2] - other[4], 0)
-    if shape[0] not in ("M2", "M3"):
+    if shape[0] not in SPACING:
         return other[1] <= shape[3] and other[3] >= shape[1] and other[2] <= shape[4] and other[4] >= shape[2]
+    side, corner = SPACING[shape[0]]
     if dx > 0 and dy > 0:
-        return dx * dx + dy * dy < 20 * 20
-    return max(dx, dy) < 18
+        return dx * dx + dy * dy < corner * corner
+    return max(dx, dy) < side
 
 overlaps = []
 for net in ties:
     for shape in pin_shapes(target.findNet(net.getName())) + all_shapes(target.findNet(net.getName()).getWire()):
-        for column in range((shape[1] - 40) // 2000, (shape[3] + 40) // 2000 + 1):
+        for column in range((shape[1] - 50) // 2000, (shape[3] + 50) // 2000 + 1):
             for other in existing.get((shape[0], column), []):
                 if too_close(shape, other):
                     overlaps.append(shape[1:])
@@ -349,12 +391,8 @@ if overlaps:
         nearest = min(spares, key=lambda inst: max(inst.getBBox().xMin() - x1, x0 - inst.getBBox().xMax(), 0)
                       + max(inst.getBBox().yMin() - y1, y0 - inst.getBBox().yMax(), 0))
         box = nearest.getBBox()
-        refused.add((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
-    with open(environment["REFUSED_SITES"], "a") as output:
-        for box in sorted(refused):
-            output.write(" ".join(str(value) for value in box) + "\n")
-    print(f"ties: {len(refused)} spare sites refused")
-    sys.exit(3)
+        refused.add((nearest.getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    refuse(refused)
 
 odb.write_db(target_db, environment["OUTPUT_DB"])
 print(f"ties: {copied} tie nets routed and copied into {environment['OUTPUT_DB']}")

@@ -68,11 +68,14 @@ set spare_flop_window_y(pcs_top)   8.0
 # ============================================================================
 # Tie routing
 # ============================================================================
-set spare_route_bottom M1
-set spare_route_top    M3
+# The tie nets' routing layers are set per level in mk/spares.mk (route_ties.py
+# reads them from the environment).
 # Pin access: free tracks wanted over a spare's sites, and the keep-out of
 # an existing wire along and across its track
 set spare_access_layer      M2
 set spare_access_tracks     1
+# Half the free M2 that a tied pin needs along a track over its M1, for the
+# V1 landing and its end-of-line room
+set spare_pin_reach 0.045
 set spare_access_keep_out   0.036
 set spare_access_keep_out_y 0.020
