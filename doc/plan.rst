@@ -739,9 +739,12 @@ tie nets.
 The copied ties are then checked against every other net's wiring on M1 to
 M4, spare pins included: contact is a short on any layer, and a tie must keep
 18 nm side to side and 20 nm corner to corner on M2 and M3, and 24 nm and
-48 nm on M4. The router
-overlooks some held wires, so a spare next to a tie that fails this gives up
-its site as for a violation. A last step gives any V1 cut whose M2, the
+48 nm on M4. The router judges the corner spacing against regular wiring
+but not against the held special wiring, so a tie's via pad can stand
+diagonally too close to another net's pad on the next tracks. A tie shape
+that fails this check becomes a routing obstruction in every later round,
+with every cluster keeping its sites; a spare pin that fails it gives up its
+spare's site as for a violation. A last step gives any V1 cut whose M2, the
 router's patches included, reaches less than 13 nm past the cut an M2
 end-cap on the side with more room (V1.M2.EN.2 of the kit's deck), and checks
 the ties once more.

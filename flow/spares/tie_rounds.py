@@ -14,13 +14,15 @@ environment["REFUSED_SITES"] = refused
 environment["DIRTY_CLUSTERS"] = f"{work}/dirty_clusters.txt"
 environment["SPARE_SITES"] = f"{work}/spare_sites.txt"
 environment["PREVIOUS_SITES"] = f"{work}/previous_sites.txt"
-for name in ("REFUSED_SITES", "DIRTY_CLUSTERS", "SPARE_SITES", "PREVIOUS_SITES"):
+environment["TIE_BLOCKS"] = f"{work}/tie_blocks.txt"
+for name in ("REFUSED_SITES", "DIRTY_CLUSTERS", "SPARE_SITES", "PREVIOUS_SITES", "TIE_BLOCKS"):
     if os.path.exists(environment[name]):
         os.remove(environment[name])
 
 # A spare whose pins the router cannot reach around the held wiring gives up
 # its site, and the clusters next to a failure are placed again without it;
-# every other cluster keeps its sites from the round before.
+# every other cluster keeps its sites from the round before. A tie wire too
+# close to other wiring leaves its spot blocked for the rounds after.
 for attempt in range(1, rounds + 1):
     with open(f"{work}/place_{attempt}.log", "w") as log:
         subprocess.run(["openroad", "-no_init", "-exit", "flow/spares/place.tcl"], env=environment,
