@@ -728,9 +728,9 @@ included, is held as special wiring and the design is cut down to the
 clusters, so that no wire of release 1.1 moves. The routed tie wires are then
 copied into the placed database and compared shape by shape with the scratch
 route. Where the router leaves a violation on a tie net, the sites of the
-spares next to it are refused, and the clusters of those spares and of the
-failing tie are placed again without them while every other cluster keeps
-its sites; all are then routed again, for at most 12 rounds. A tie that the
+spares next to it are refused, and those spares are placed again without
+them while every other spare keeps its site; all ties are then routed
+again, for at most 12 rounds. A tie that the
 router takes out of the part of the design kept around its cluster may cross
 wiring that the router did not see, so the spare nearest such a shape is
 refused in the same way. ``nets_rerouted`` is therefore bounded by the number of
@@ -741,10 +741,9 @@ M4, spare pins included: contact is a short on any layer, and a tie must keep
 18 nm side to side and 20 nm corner to corner on M2 and M3, and 24 nm and
 48 nm on M4. The router judges the corner spacing against regular wiring
 but not against the held special wiring, so a tie's via pad can stand
-diagonally too close to another net's pad on the next tracks. A tie shape
-that fails this check becomes a routing obstruction in every later round,
-with every cluster keeping its sites; a spare pin that fails it gives up its
-spare's site as for a violation. A last step gives any V1 cut whose M2, the
+diagonally too close to another net's pad on the next tracks. The spare
+nearest a tie shape that fails this check gives up its site as for a
+violation. A last step gives any V1 cut whose M2, the
 router's patches included, reaches less than 13 nm past the cut an M2
 end-cap on the side with more room (V1.M2.EN.2 of the kit's deck), and checks
 the ties once more.

@@ -648,26 +648,25 @@ proc release_spare {inst} {
   dict set taken $y $kept
 }
 
-# Sites kept from the last round: every cluster that the tie routing did not
-# send back keeps the sites and cells that it had.
+# Sites kept from the last round: every spare that the tie routing did not
+# send back keeps the site and cell that it had.
 set kept [dict create]
 if {[info exists ::env(PREVIOUS_SITES)] && [file exists $::env(PREVIOUS_SITES)]} {
-  set dirty [dict create]
-  set input [open $::env(DIRTY_CLUSTERS)]
+  set moved [dict create]
+  set input [open $::env(MOVED_SPARES)]
   while {[gets $input line] >= 0} {
-    dict set dirty [string trim $line] 1
+    dict set moved [string trim $line] 1
   }
   close $input
   set input [open $::env(PREVIOUS_SITES)]
   while {[gets $input line] >= 0} {
     lassign $line name cell x y
-    regexp {^spare_(c\d+_\d+)_} $name -> cluster
-    if {![dict exists $dirty $cluster]} {
+    if {![dict exists $moved $name]} {
       dict set kept $name [list $cell $x $y]
     }
   }
   close $input
-  puts "spares: [dict size $kept] spares keep their sites, [dict size $dirty] clusters placed again"
+  puts "spares: [dict size $kept] spares keep their sites, [dict size $moved] placed again"
 }
 
 set placed_spares 0

@@ -20,22 +20,17 @@ def is_tie(net):
     return net.getName().startswith("spare_")
 
 
-# A refused site is kept out of the next placement, and the clusters of the
-# refused spares and of the failing ties are placed again; the others keep
-# their sites.
-dirty = set()
-
-
+# A refused site is kept out of the next placement, and only the spares that
+# stood on refused sites are placed again; every other spare keeps its site.
 def refuse(refused):
     with open(environment["REFUSED_SITES"], "a") as output:
         for entry in sorted(refused):
             output.write(" ".join(str(value) for value in entry[1:]) + "\n")
-    for entry in refused:
-        dirty.update(re.findall(r"^spare_(c\d+_\d+)_", entry[0]))
-    with open(environment["DIRTY_CLUSTERS"], "w") as output:
-        for cluster in sorted(dirty):
-            output.write(cluster + "\n")
-    print(f"ties: {len(refused)} spare sites refused, {len(dirty)} clusters placed again")
+    moved = sorted({entry[0] for entry in refused})
+    with open(environment["MOVED_SPARES"], "w") as output:
+        for name in moved:
+            output.write(name + "\n")
+    print(f"ties: {len(refused)} spare sites refused, {len(moved)} spares placed again")
     sys.exit(3)
 
 
@@ -147,19 +142,6 @@ print(f"ties: {removed_cells} cells away from the clusters left out of the scrat
 # ============================================================================
 # Tie nets
 # ============================================================================
-# Spots where an earlier round's tie came too close to wiring that the router
-# does not judge: a via pad diagonal to another net's pad on the next tracks
-# meets the corner spacing only against regular wiring, not against the held
-# special wiring. Each such tie shape is an obstruction in later rounds.
-blocked_spots = 0
-if os.path.exists(environment["TIE_BLOCKS"]):
-    with open(environment["TIE_BLOCKS"]) as spots:
-        for line in spots:
-            layer_name, x0, y0, x1, y1 = line.split()
-            odb.dbObstruction_create(block, block_tech.findLayer(layer_name), int(x0), int(y0), int(x1), int(y1))
-            blocked_spots += 1
-print(f"ties: {blocked_spots} spots of earlier rounds blocked")
-
 design.evalTclString(f"set_routing_layers -signal {bottom_layer}-{top_layer}")
 design.evalTclString(f"global_route -allow_congestion -congestion_report_file {work}/ties_congestion.rpt")
 route_options = environment.get("ROUTE_OPTIONS", "")
@@ -191,7 +173,6 @@ if violations:
         for entry in near_spares:
             if entry[0] <= reach or entry is near_spares[0]:
                 refused.add(entry[1:])
-        dirty.update(re.findall(r"net:spare_(c\d+_\d+)_lo", marker))
     refuse(refused)
 
 # ============================================================================
@@ -391,33 +372,20 @@ def too_close(shape, other):
 
 overlaps = []
 for net in ties:
-    target_net = target.findNet(net.getName())
-    for shape, pin in [(shape, True) for shape in pin_shapes(target_net)] \
-            + [(shape, False) for shape in all_shapes(target_net.getWire())]:
+    for shape in pin_shapes(target.findNet(net.getName())) + all_shapes(target.findNet(net.getName()).getWire()):
         for column in range((shape[1] - 50) // 2000, (shape[3] + 50) // 2000 + 1):
             for other in existing.get((shape[0], column), []):
                 if too_close(shape, other):
-                    overlaps.append((shape, pin))
+                    overlaps.append(shape[1:])
 print(f"ties: {len(overlaps)} tie shapes touch other nets' wiring")
-# A spare pin too close to wiring gives up the spare's site; a wire or via of
-# the tie becomes a blocked spot, and every cluster keeps its sites.
 if overlaps:
     spares = [inst for inst in target.getInsts() if inst.getName().startswith("spare_")]
     refused = set()
-    spots = set()
-    for shape, pin in overlaps:
-        if not pin:
-            spots.add(shape)
-            continue
-        x0, y0, x1, y1 = shape[1:]
+    for x0, y0, x1, y1 in overlaps:
         nearest = min(spares, key=lambda inst: max(inst.getBBox().xMin() - x1, x0 - inst.getBBox().xMax(), 0)
                       + max(inst.getBBox().yMin() - y1, y0 - inst.getBBox().yMax(), 0))
         box = nearest.getBBox()
         refused.add((nearest.getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
-    with open(environment["TIE_BLOCKS"], "a") as output:
-        for shape in sorted(spots):
-            output.write(" ".join(str(value) for value in shape) + "\n")
-    print(f"ties: {len(spots)} tie spots blocked for the next round")
     refuse(refused)
 
 odb.write_db(target_db, environment["OUTPUT_DB"])

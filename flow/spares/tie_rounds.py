@@ -11,18 +11,16 @@ work = environment["WORK"]
 rounds = int(environment["TIE_ROUNDS"])
 refused = f"{work}/refused_sites.txt"
 environment["REFUSED_SITES"] = refused
-environment["DIRTY_CLUSTERS"] = f"{work}/dirty_clusters.txt"
+environment["MOVED_SPARES"] = f"{work}/moved_spares.txt"
 environment["SPARE_SITES"] = f"{work}/spare_sites.txt"
 environment["PREVIOUS_SITES"] = f"{work}/previous_sites.txt"
-environment["TIE_BLOCKS"] = f"{work}/tie_blocks.txt"
-for name in ("REFUSED_SITES", "DIRTY_CLUSTERS", "SPARE_SITES", "PREVIOUS_SITES", "TIE_BLOCKS"):
+for name in ("REFUSED_SITES", "MOVED_SPARES", "SPARE_SITES", "PREVIOUS_SITES"):
     if os.path.exists(environment[name]):
         os.remove(environment[name])
 
-# A spare whose pins the router cannot reach around the held wiring gives up
-# its site, and the clusters next to a failure are placed again without it;
-# every other cluster keeps its sites from the round before. A tie wire too
-# close to other wiring leaves its spot blocked for the rounds after.
+# A spare whose pins the router cannot reach around the held wiring, or whose
+# tie comes too close to other wiring, gives up its site and is placed again;
+# every other spare keeps its site from the round before.
 for attempt in range(1, rounds + 1):
     with open(f"{work}/place_{attempt}.log", "w") as log:
         subprocess.run(["openroad", "-no_init", "-exit", "flow/spares/place.tcl"], env=environment,
