@@ -730,7 +730,7 @@ copied into the placed database and compared shape by shape with the scratch
 route. Where the router leaves a violation on a tie net, the sites of the
 spares next to it are refused, and those spares are placed again without
 them while every other spare keeps its site; all ties are then routed
-again, for at most 12 rounds. A tie that the
+again, for at most 20 rounds. A tie that the
 router takes out of the part of the design kept around its cluster may cross
 wiring that the router did not see, so the spare nearest such a shape is
 refused in the same way. ``nets_rerouted`` is therefore bounded by the number of

@@ -8,7 +8,7 @@ SPARE_LAYOUT := $(SPARE_DIR)/layout
 SPARE_LANE   := $(SPARE_LAYOUT)/pcs_lane
 SPARE_TOP    := $(SPARE_LAYOUT)/pcs_top
 SPARE_THREADS ?= 8
-SPARE_ROUNDS  ?= 12
+SPARE_ROUNDS  ?= 20
 # Tie routing layers. The lane's M2 and M3 are dense over the block-lock
 # logic: with ties held to them, its refusal rounds went on leaving 3 to 13
 # violations for eight rounds, and a route of the same placement on M2 to M4

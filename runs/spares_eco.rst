@@ -139,15 +139,87 @@ written.
 ------------------------
 
 The lane's tie routing with the fixes took 10 to 15 minutes a round on 8
-threads, against 2 to 4 before, because its spare flops stand up to 23 um
-from their grid point where the lane's M2 is busy and so widen each
+threads, against 2 to 4 before, because its spare flops stood up to 23 um
+from their grid point where the lane's M2 is busy and so widened each
 cluster's part of the scratch design. Its first four rounds left 56, 28, 14
 and 3 violations on tie nets. The fifth round's placement stopped on a Tcl
-error, because the spare script was edited while the run read it, and the
-lane was started again from its first round with the flow of this record,
-in which the flops also keep their M2 pins off existing M2. It was still
-routing when this record was written. No spared lane of the final flow has
-been signed off.
+error, because the spare script was edited while the run read it.
+
+2.5 Spare Flops out of Reach in the Lane
+----------------------------------------
+
+Restarted with the same flow (commit ``b05211f``), the lane's placement left
+57 logic cells farther than 20 um from every spare flop (spare check on the
+placed database, commit ``b05211f``):
+
+.. code-block:: text
+
+   FAIL spares pcs_lane distance: 57 problems, worst 22.113 um (sdf) against 20.0 um, ...
+   u_block_lock/_07679_ is 22.113 um from the nearest sdf spare spare_c01_02_sdf_0
+
+Between the aligner and the block-lock logic the routed lane's M2 is dense.
+Counting the sites within 20 um of the two worst cells, with the padding
+rule, where a scan flop's own M2 would be clear of existing M2: SDFHx1 had
+none near (28.9, 37.4) um and 9 near (11.1, 28.8) um; SDFHx4, whose own M2 is
+three short pieces, had 8 and none. Neither cell alone covers the lane.
+
+Fix (commit ``53b5bb1``): flops take rows up to 20 um from their point in
+the lane, and a coverage step moves, for the logic cell left farthest, one
+flop to the clear site nearest that cell, on SDFHx4 where no SDFHx1 fits.
+One move (``spare_c01_02_sdf_0`` to SDFHx4) covered all 57 cells, and the
+placed lane then passed the spare check (worst 19.791 um, sdf). The spare
+check accepts the variants listed in the spare settings for a mix cell, and
+fails on a flop swapped to SDFHx2 (new bad input
+``tests/cases/check_spares_bad/unlisted_variant.tcl``).
+
+2.6 Tie Rounds That Did Not Settle
+----------------------------------
+
+Each line is one lane run, with the violations on tie nets (or, once there
+were none, the tie shapes too close to other wiring) after each round:
+
+==================================================== =================================================
+Flow                                                 Rounds
+==================================================== =================================================
+M2-M3, clusters placed afresh (``53b5bb1``)          47, 33, 15, 6, 1, 7, 1, 0; then a tie left its window
+M2-M3, pin landing, clusters kept (not committed)    21, 23, 19, 3, 5, 10, 3, 13; stopped
+M2-M4, pin landing, clusters kept (not committed)    10, 3, 0; then a tie left its window
+M2-M4, flops in sight of their point (``08401c2``)   10, 3, then 254 and 121 close shapes; stopped
+M2-M4, close shapes blocked (``8112ec4``)            10, 3, 254 close shapes, 77; stopped
+==================================================== =================================================
+
+What was learned:
+
+1. Many violations sat at a spare's pin: the one free M2 track over the cell
+   did not cross the pin's M1. A tied pin now needs its own track free for
+   45 nm either side where it crosses the pin (21 violations in the first
+   round against 47 on the same grid).
+2. Placing every cluster afresh each round moved spares that had routed
+   clean. Spares on refused sites are now placed again and every other spare
+   keeps its site.
+3. A flop across an SRAM from its point sent its tie around the SRAM and
+   out of the part of the design that the scratch router keeps, three rounds
+   running. Flops now stand only where no macro lies between the site and
+   the point, and a tie that leaves its window refuses the nearest spare
+   instead of stopping the run.
+4. On M2 and M3 alone the lane's rounds kept leaving 3 to 13 violations. A
+   route of one of those placements on M2 to M4 left none, so the lane's
+   ties now use M4 too, and the spacing check covers V3 and M4 (24 nm side,
+   48 nm corner).
+5. The tie shapes too close to other wiring were all via pads or stubs
+   diagonal to another net's pad on the next track, 1 to 8 nm apart along
+   it at 18 nm across, under the 20 nm corner spacing. The router judges
+   corner spacing against regular wiring but not against the held special
+   wiring. Blocking the failing tie shapes, or the other nets' pads, for the
+   later rounds made the router fail on spacing to the obstructions (77 and
+   47 violations), so those spots go back to refusing the nearest spare.
+
+2.7 Flow of Commit ``edfb514``
+------------------------------
+
+TOP_RESULTS
+
+LANE_RESULTS
 
 3. Not Run
 ==========

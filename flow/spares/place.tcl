@@ -672,6 +672,7 @@ if {[info exists ::env(PREVIOUS_SITES)] && [file exists $::env(PREVIOUS_SITES)]}
 set placed_spares 0
 set flops {}
 set gates {}
+set kept_gates {}
 set all_flops {}
 foreach entry [lsort -integer -decreasing -index 0 $order] {
   set inst [lindex $entry 1]
@@ -688,8 +689,12 @@ foreach entry [lsort -integer -decreasing -index 0 $order] {
       }
       $inst setDoNotTouch 1
     }
-    put_spare $inst $x $y
-    incr placed_spares
+    if {$flop} {
+      put_spare $inst $x $y
+      incr placed_spares
+    } else {
+      lappend kept_gates [list $inst $x $y]
+    }
   } elseif {$flop} {
     lappend flops $inst
   } else {
@@ -862,6 +867,33 @@ while {[llength $all_flops] > 0} {
     [expr {$sx_centre / double($dbu)}] [expr {$sy_centre / double($dbu)}] $gained]
 }
 puts "spares: $moves flops moved for coverage, every logic cell within [format %.1f $spare_distance] um of a spare flop"
+
+# Kept gates go back to their sites after the flops, as in the first round,
+# unless a flop placed again now stands there.
+proc site_free {inst x y} {
+  global taken padded site_width
+  set master [$inst getMaster]
+  set pad [expr {[dict exists $padded [$master getName]] ? $site_width : 0}]
+  set x0 [expr {$x - $pad}]
+  set x1 [expr {$x + [$master getWidth] + $pad}]
+  if {[dict exists $taken $y]} {
+    foreach used [dict get $taken $y] {
+      if {[lindex $used 0] < $x1 && [lindex $used 1] > $x0} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+foreach entry $kept_gates {
+  lassign $entry inst x y
+  if {[site_free $inst $x $y]} {
+    put_spare $inst $x $y
+    incr placed_spares
+  } else {
+    lappend gates $inst
+  }
+}
 
 foreach inst $gates {
   regexp {^spare_(c\d+_\d+)_} [$inst getName] -> name
