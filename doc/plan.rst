@@ -713,7 +713,8 @@ cell, taking SDFHx4 where no SDFHx1 fits there: the flop whose move leaves no
 other cell uncovered and puts no macro between it and its own point, and of
 those the one that ends nearest its own point.
 This repeats until every logic cell is covered, before the gates are placed,
-and stops the flow if no site is within reach. Every gate stays within the
+and stops the flow if no site is within reach, a site refused by the tie
+routing of section 14.3 being taken again only as the last resort. Every gate stays within the
 offset; flops stand farther from their point. The distance rule is measured
 on the result by the spare check of section 14.5.
 

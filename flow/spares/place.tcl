@@ -508,13 +508,22 @@ foreach rect $blocked {
   take {*}$rect
 }
 
-# Sites where an earlier attempt could not reach a spare's pins
+# Sites where an earlier attempt could not reach a spare's pins. They are
+# kept apart from the taken sites, so that a flop can still go back to one
+# where no other site keeps every logic cell within reach of a spare flop.
+set refused_rows [dict create]
+set use_refused_sites 0
 if {[info exists ::env(REFUSED_SITES)] && [file exists $::env(REFUSED_SITES)]} {
   set refused [open $::env(REFUSED_SITES)]
   set refused_count 0
   while {[gets $refused line] >= 0} {
     if {[llength $line] == 4} {
-      take {*}$line
+      lassign $line x0 y0 x1 y1
+      foreach y $row_ys {
+        if {$y < $y1 && $y + $row_height > $y0} {
+          dict lappend refused_rows $y [list $x0 $x1]
+        }
+      }
       incr refused_count
     }
   }
@@ -523,8 +532,12 @@ if {[info exists ::env(REFUSED_SITES)] && [file exists $::env(REFUSED_SITES)]} {
 }
 
 proc gaps {y} {
-  global spans taken
-  set used [lsort -integer -index 0 [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}]]
+  global spans taken refused_rows use_refused_sites
+  set used [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}]
+  if {!$use_refused_sites && [dict exists $refused_rows $y]} {
+    lappend used {*}[dict get $refused_rows $y]
+  }
+  set used [lsort -integer -index 0 $used]
   set found {}
   foreach span [dict get $spans $y] {
     lassign $span x x_end
@@ -812,6 +825,25 @@ while {[llength $all_flops] > 0} {
       if {$site ne "" && [lindex $site 0] <= $reach} {
         break
       }
+    }
+  }
+  if {$site eq "" || [lindex $site 0] > $reach} {
+    # A refused site, as the last resort
+    set use_refused_sites 1
+    set master $flop_master
+    set site [nearest_site $master $x $y $reach]
+    if {($site eq "" || [lindex $site 0] > $reach) && [info exists spare_variants($base)]} {
+      foreach variant $spare_variants($base) {
+        set master [find_master $variant]
+        set site [nearest_site $master $x $y $reach]
+        if {$site ne "" && [lindex $site 0] <= $reach} {
+          break
+        }
+      }
+    }
+    set use_refused_sites 0
+    if {$site ne "" && [lindex $site 0] <= $reach} {
+      puts "spares: a refused site taken again to cover [[lindex $logic_cells [lindex $far 1]] getName]"
     }
   }
   if {$site eq "" || [lindex $site 0] > $reach} {
