@@ -41,7 +41,7 @@ GDS and views (Totanar-PCS Specification, section 14; run record
 runs/spares_eco.rst). `signoff/pcs_lane_spares.toml` and
 `signoff/pcs_top_spares.toml` sign them off against their start databases,
 and `make spare-checks` runs every project check and the spare check on
-them. Neither spared level has passed its sign-off yet; see the open items.
+them. Neither spared level has a full sign-off yet; see the open items.
 
 The specification is in `doc/` (Totanar-PCS Specification, Interface,
 Integration Notes, Pin Order, Manufacturability Rules, the design review
@@ -146,25 +146,28 @@ Closed:
 Open:
 - No target or project check is open at release 1.1; `signoff/pending` is
   empty.
-- Release 1.2 is not signed off and not tagged. The spare flow gave these
-  results on a copy of the release 1.1 build (runs/spares_eco.rst, flow of
-  commit `263bb49` and the fixes after it). The first spared lane failed its
-  sign-off on `frozen`, `routing`, `drc` and `lvs`; each cause has a fix in
-  the flow. The spared top then passed the spare check (worst distance
-  15.9 um against 20 um, 55 clusters), the floorplan and scan check (110
-  spare flops tied and unchained) and, in a partial sign-off, `placement`,
-  `frozen` (0 cells moved, resized or removed, 55 nets routed again) and
-  `grid`, and failed `routing` on 9 corner-spacing markers between ties and
-  wiring that the scratch router overlooked; the flow's check of the copied
-  ties now judges spacing as well as contact, and the top's next run was
-  still in its refusal rounds. The spared lane's tie routing was still in its refusal
-  rounds. Both spared sign-offs, the spare checks on a final spared lane,
-  flat timing across the spared levels, the LEF comparisons, both metal-only
-  trials, the release 1.2 run and `--release` remain to be run.
-- The spared lane's tie routing takes 10 to 15 minutes a round on 8
-  threads, because its spare flops stand up to 23 um from their grid point
-  where the lane's M2 is busy, which widens each cluster's part of the
-  scratch design.
+- Release 1.2 is not signed off and not tagged. Development runs on a copy
+  of the release 1.1 build (runs/spares_eco.rst, section 2.7) gave, for the
+  spared top of the flow of commit `36dbee0`: ties clean after 6 rounds,
+  the spare check PASS (worst distance 15.903 um against 20 um), the
+  floorplan and scan check PASS (110 spare flops tied and unchained), a
+  partial sign-off (`--only placement,frozen,grid,routing`) with all four
+  passing, and the metal-only trial (a spare buffer into
+  `u_apb_regs/_068_`) passing `signoff run --only logic`, `frozen` keeping
+  `base_layers` included. The spared lane of that flow passes the spare
+  check on its placement (worst 19.791 um, sdf) but its tie routing had not
+  settled when this was written: its rounds left 10 and 1 violations,
+  then 265, 113 and 83 tie shapes too close to other wiring, with violations
+  between.
+- Open for release 1.2: the full sign-off of both spared levels, the spare
+  and project checks on a final spared lane, flat timing across the spared
+  levels, the LEF comparisons, the lane's metal-only trial, the trials'
+  slack, the release run, `--release` and the `v1.2` tag.
+- The lane's tie routing needs many rounds: in the routed lane's dense M2 the
+  router leaves via pads diagonally too close to other nets' pads (corner
+  spacing), which it does not judge against the held special wiring, and
+  each is cured only by moving the nearest spare (runs/spares_eco.rst,
+  section 2.6).
 
 The known weaknesses below stand.
 
@@ -217,7 +220,8 @@ frozen, and the bench, coverage and mutants of the lane and of the patched
 release 1.1 top. The patched top's function run takes 9 threads and is the
 longest part, and the other jobs, the flow through the lane's placement among
 them, run beside it on at most 6. Later commits change no file that CI runs
-but the floorplan check and the case list, and CI was not run again on them.
+but the floorplan check, the case list and make files whose new rules CI
+does not run.
 
 `make signoff` took 2 h 19 min 29 s here for release 1.1 (runs/release_run_1_1.rst).
 For release 1.0 alone it took 71 min 8 s here and 76 min 59 s and 92 min 10 s
