@@ -303,7 +303,11 @@ command's description of its frozen check and of ECOs. Each finding was
 checked against the project's check scripts and run records, and the plan was
 corrected before the spare flow was written.
 
-The findings are listed below.
+The findings are listed below. The last column names the test or run meant
+to cover each one; release 1.2 is in development, and of those, the spared
+top's spare, floorplan and partial sign-off checks and the top's metal-only
+trial have been run on the current flow, while the spared lane's checks,
+both full spared sign-offs and the lane's trial have not (runs/spares_eco.rst).
 
 .. list-table::
    :header-rows: 1

@@ -214,23 +214,90 @@ What was learned:
    later rounds made the router fail on spacing to the obstructions (77 and
    47 violations), so those spots go back to refusing the nearest spare.
 
-2.7 Flow of Commit ``edfb514``
-------------------------------
+2.7 Top of the Current Flow
+---------------------------
 
-TOP_RESULTS
+The spared top of the flow of commit ``36dbee0``, on 7 threads, placed 1,320 cells in 55 clusters, with no flop moved for
+coverage, and its tie rounds left:
 
-LANE_RESULTS
+.. code-block:: text
+
+   round 1: ties: 2 violations on tie nets after detailed routing, 7 on release 1.1 nets alone
+   round 2: ties: 45 tie shapes touch other nets' wiring
+   ...
+   round 6: ties: 0 tie shapes touch other nets' wiring
+   ties: clean after 6 rounds
+   ties: 0 lone V1 cuts given an M2 end-cap of 13 nm
+
+The 7 markers on release 1.1 nets alone, in the scratch route, involve no
+tie net; the sign-off's routing check of the spared top passed (below). Its
+project checks on the final database:
+
+.. code-block:: text
+
+   PASS spares pcs_top distance: worst 15.903 um (ao21) against 20.0 um, 5922 logic cells
+   PASS spares pcs_top: clusters, mix, distance, ties, outputs, dont_touch, scan on 55 clusters
+   check: scan ok, 1082 of 1082 scan flops in 5 chains, 110 spare flops tied and unchained
+   PASS floorplan pcs_top: every check ok
+
+``signoff run signoff/pcs_top_spares.toml --only placement,frozen,grid,routing``:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed
+   PASS  frozen       7 of 7 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  routing      6 of 6 items passed
+   SIGNOFF PARTIAL pcs_top_spares (not signed off): 4 passed; not run: ...
+
+The top's metal-only trial (``make spare-trial-top``, scratch copy) took
+``spare_c08_01_buf_0`` into ``u_apb_regs/_068_`` ahead of the D pin of
+``u_apb_regs/apb_prdata[15]$_SDFF_PN0_``, with no detour; three nets were
+routed again (the net, the new branch ``trial_spare_c08_01_buf_0`` and the
+cluster's tie net) with no violation. ``signoff run
+signoff/pcs_top_spares_trial.toml --only logic``:
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  crossings    7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  frozen       4 of 4 items passed
+   PASS  rtl          6 of 6 items passed
+   SIGNOFF PARTIAL pcs_top_spares_trial (not signed off): 6 passed; not run: ...
+
+``frozen`` keeps ``base_layers``, ``pins``, ``pin_order`` and ``outline``
+against the spared top, so the trial changed metal and vias alone. Its
+slack was not measured, since the top's timing needs the spared lane's
+views.
+
+2.8 Lane of the Current Flow
+----------------------------
+
+The spared lane of the same flow passes the spare check on its first
+placement (worst 19.791 um, sdf, after one flop moved for coverage). Its tie
+rounds left 10 and 1 violations, 265 tie shapes too close to other wiring,
+1 violation, and 113 close shapes; the sixth round's placement then found
+the only clear flop site near ``u_block_lock/_05801_`` refused. With commit
+``3a87f9f`` a flop that must cover logic cells may go back to a refused
+site, and the lane went on from its sixth round (the first five are
+unchanged by that commit) with 83 close shapes, then 76 with 29 spares moved.
+
+The count of close shapes no longer falls with the spares moved: every
+round routes all 32 tie nets again from the placed DEF, so a tie whose
+spares did not move can take a new route with new pads next to other nets'
+pads. The next step is to hold the routes of the ties that passed as
+special wiring in the next round, so that only the ties of moved spares are
+routed again, or to let the router see the held via pads. The lane's run
+was still going when this record was written, and no spared lane of this
+flow has a final database.
 
 3. Not Run
 ==========
 
-The top's metal-only trial stopped twice before its sign-off: it first took
-a ``dont_touch`` port buffer as the load of its net (ODB-0370), then the
-router stopped on a pin of an untouched net without an access point
-(DRT-1231). ``flow/spares/trial.tcl`` now skips ``dont_touch`` loads, keeps
-to nets of five pins at most and routes again a net whose pin loses its
-access point, and was not run again. The full sign-off of both spared
-levels, the spare and project checks on a final spared lane, the flat
-timing across the spared levels, the LEF comparison of the final spared
-levels, and the lane's metal-only trial were not run. No figure of this
-record comes from a release run.
+The full sign-off of both spared levels, the spare and project checks on a
+final spared lane, the flat timing across the spared levels, the LEF
+comparison of the spared levels, the lane's metal-only trial and the slack
+of both trials were not run on the current flow. No figure of this record
+comes from a release run.

@@ -157,17 +157,19 @@ Open:
   `base_layers` included. The spared lane of that flow passes the spare
   check on its placement (worst 19.791 um, sdf) but its tie routing had not
   settled when this was written: its rounds left 10 and 1 violations,
-  then 265, 113 and 83 tie shapes too close to other wiring, with violations
-  between.
+  then 265, 113, 83 and 76 tie shapes too close to other wiring, with
+  violations between.
 - Open for release 1.2: the full sign-off of both spared levels, the spare
   and project checks on a final spared lane, flat timing across the spared
   levels, the LEF comparisons, the lane's metal-only trial, the trials'
   slack, the release run, `--release` and the `v1.2` tag.
-- The lane's tie routing needs many rounds: in the routed lane's dense M2 the
+- The lane's tie routing does not settle: in the routed lane's dense M2 the
   router leaves via pads diagonally too close to other nets' pads (corner
   spacing), which it does not judge against the held special wiring, and
-  each is cured only by moving the nearest spare (runs/spares_eco.rst,
-  section 2.6).
+  since every round routes all ties again, moving the nearest spare does
+  not bring the count down (about 80 a round). Holding the ties that passed
+  between rounds is the next step (runs/spares_eco.rst, sections 2.6 and
+  2.8).
 
 The known weaknesses below stand.
 
