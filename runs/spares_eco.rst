@@ -284,14 +284,23 @@ the only clear flop site near ``u_block_lock/_05801_`` refused. With commit
 site, and the lane went on from its sixth round (the first five are
 unchanged by that commit) with 83 close shapes, then 76 with 29 spares moved.
 
-The count of close shapes no longer falls with the spares moved: every
-round routes all 32 tie nets again from the placed DEF, so a tie whose
-spares did not move can take a new route with new pads next to other nets'
-pads. The next step is to hold the routes of the ties that passed as
-special wiring in the next round, so that only the ties of moved spares are
-routed again, or to let the router see the held via pads. The lane's run
-was still going when this record was written, and no spared lane of this
-flow has a final database.
+then 61 with 27 moved, and was stopped.
+
+The count of close shapes falls slowly with the spares moved: every round
+routes all 32 tie nets again from the placed DEF, so a tie whose spares did
+not move can take a new route with new pads next to other nets' pads. A
+trial of the next step (not committed) held the route of every tie that
+passed, and none of whose spares moved, as special wiring in the next
+round, and checked ties against each other as well. Its lane rounds left
+10 violations (0 routes kept), 1 (25 kept), 193 close shapes (31 kept), 1
+violation, and 74 close shapes with 31 of 32 ties kept: a round that stops
+on a violation does not check its ties for close shapes, so ties routed in
+that round were kept unchecked. Checking every round's ties for close
+shapes whatever the violations, and keeping only the ties that passed both,
+is the change to try next; whether a tie routed again comes out clean often
+enough is not known. Letting the router see the held via pads, so that it
+keeps the corner spacing itself, would remove the cause. No spared lane of
+the current flow has a final database.
 
 3. Not Run
 ==========

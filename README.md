@@ -156,9 +156,9 @@ Open:
   `u_apb_regs/_068_`) passing `signoff run --only logic`, `frozen` keeping
   `base_layers` included. The spared lane of that flow passes the spare
   check on its placement (worst 19.791 um, sdf) but its tie routing had not
-  settled when this was written: its rounds left 10 and 1 violations,
-  then 265, 113, 83 and 76 tie shapes too close to other wiring, with
-  violations between.
+  settled: its rounds left 10 and 1 violations, then 265, 113, 83, 76
+  and 61 tie shapes too close to other wiring, with violations between,
+  and the run was stopped.
 - Open for release 1.2: the full sign-off of both spared levels, the spare
   and project checks on a final spared lane, flat timing across the spared
   levels, the LEF comparisons, the lane's metal-only trial, the trials'
@@ -167,9 +167,12 @@ Open:
   router leaves via pads diagonally too close to other nets' pads (corner
   spacing), which it does not judge against the held special wiring, and
   since every round routes all ties again, moving the nearest spare does
-  not bring the count down (about 80 a round). Holding the ties that passed
-  between rounds is the next step (runs/spares_eco.rst, sections 2.6 and
-  2.8).
+  not bring the count down fast enough. Holding the ties that passed between
+  rounds, checked for close shapes in every round, is the next step, and
+  letting the router see the held via pads would remove the cause
+  (runs/spares_eco.rst, sections 2.6 and 2.8). Until then `make signoff`,
+  which builds the spared levels too, stops at the spared lane's tie
+  routing; the release 1.1 build and sign-off are the tagged `v1.1`.
 
 The known weaknesses below stand.
 
@@ -223,7 +226,8 @@ release 1.1 top. The patched top's function run takes 9 threads and is the
 longest part, and the other jobs, the flow through the lane's placement among
 them, run beside it on at most 6. Later commits change no file that CI runs
 but the floorplan check, the case list and make files whose new rules CI
-does not run.
+does not run. `.ci/run` passed again in 15 min 14 s from a fresh clone of
+commit `02d55ee`, beside an 8-thread job.
 
 `make signoff` took 2 h 19 min 29 s here for release 1.1 (runs/release_run_1_1.rst).
 For release 1.0 alone it took 71 min 8 s here and 76 min 59 s and 92 min 10 s
