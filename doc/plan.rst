@@ -730,8 +730,10 @@ clusters, so that no wire of release 1.1 moves. The routed tie wires are then
 copied into the placed database and compared shape by shape with the scratch
 route. Where the router leaves a violation on a tie net, the sites of the
 spares next to it are refused, and those spares are placed again without
-them while every other spare keeps its site; all ties are then routed
-again, for at most 20 rounds. A tie that the
+them while every other spare keeps its site. A tie that passed every check
+of the round, and none of whose spares moved, keeps its route, held as
+special wiring in the next round; the other ties are routed again, for at
+most 20 rounds. A tie that the
 router takes out of the part of the design kept around its cluster may cross
 wiring that the router did not see, so the spare nearest such a shape is
 refused in the same way. ``nets_rerouted`` is therefore bounded by the number of
@@ -744,7 +746,9 @@ M4, spare pins included: contact is a short on any layer, and a tie must keep
 but not against the held special wiring, so a tie's via pad can stand
 diagonally too close to another net's pad on the next tracks. The spare
 nearest a tie shape that fails this check gives up its site as for a
-violation. A last step gives any V1 cut whose M2, the
+violation. Ties are also checked against each other, since a kept tie is
+special wiring while the others are routed. Every check runs in every
+round, whatever the router's violations. A last step gives any V1 cut whose M2, the
 router's patches included, reaches less than 13 nm past the cut an M2
 end-cap on the side with more room (V1.M2.EN.2 of the kit's deck), and checks
 the ties once more.

@@ -14,13 +14,16 @@ environment["REFUSED_SITES"] = refused
 environment["MOVED_SPARES"] = f"{work}/moved_spares.txt"
 environment["SPARE_SITES"] = f"{work}/spare_sites.txt"
 environment["PREVIOUS_SITES"] = f"{work}/previous_sites.txt"
-for name in ("REFUSED_SITES", "MOVED_SPARES", "SPARE_SITES", "PREVIOUS_SITES"):
+environment["PREVIOUS_TIES"] = f"{work}/previous_ties.odb"
+environment["FLAGGED_TIES"] = f"{work}/flagged_ties.txt"
+for name in ("REFUSED_SITES", "MOVED_SPARES", "SPARE_SITES", "PREVIOUS_SITES", "PREVIOUS_TIES", "FLAGGED_TIES"):
     if os.path.exists(environment[name]):
         os.remove(environment[name])
 
 # A spare whose pins the router cannot reach around the held wiring, or whose
 # tie comes too close to other wiring, gives up its site and is placed again;
-# every other spare keeps its site from the round before.
+# every other spare keeps its site from the round before, and every tie that
+# passed and kept its spares keeps its route.
 for attempt in range(1, rounds + 1):
     with open(f"{work}/place_{attempt}.log", "w") as log:
         subprocess.run(["openroad", "-no_init", "-exit", "flow/spares/place.tcl"], env=environment,
