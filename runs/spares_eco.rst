@@ -214,19 +214,24 @@ What was learned:
    later rounds made the router fail on spacing to the obstructions (77 and
    47 violations), so those spots go back to refusing the nearest spare.
 
-2.7 Top of the Current Flow
----------------------------
+2.7 Top
+-------
 
-The spared top of the flow of commit ``36dbee0``, on 7 threads, placed 1,320 cells in 55 clusters, with no flop moved for
-coverage, and its tie rounds left:
+The spared top of the flow of commit ``36dbee0``, on 7 threads, placed
+1,320 cells in 55 clusters, with no flop moved for coverage; its ties were
+clean after 6 rounds, and its spare check passed with a worst distance of
+15.903 um (ao21).
+
+With the held tie routes of section 2.8 (commit ``ae53109``), on 7 threads:
 
 .. code-block:: text
 
    round 1: ties: 2 violations on tie nets after detailed routing, 7 on release 1.1 nets alone
-   round 2: ties: 45 tie shapes touch other nets' wiring
+   round 1: ties: 45 tie shapes touch other nets' wiring
    ...
-   round 6: ties: 0 tie shapes touch other nets' wiring
-   ties: clean after 6 rounds
+   round 4: ties: 53 ties keep their routes from the round before
+   round 4: ties: 0 tie shapes touch other nets' wiring
+   ties: clean after 4 rounds
    ties: 0 lone V1 cuts given an M2 end-cap of 13 nm
 
 The 7 markers on release 1.1 nets alone, in the scratch route, involve no
@@ -235,7 +240,7 @@ project checks on the final database:
 
 .. code-block:: text
 
-   PASS spares pcs_top distance: worst 15.903 um (ao21) against 20.0 um, 5922 logic cells
+   PASS spares pcs_top distance: worst 15.741 um (hb1) against 20.0 um, 5922 logic cells
    PASS spares pcs_top: clusters, mix, distance, ties, outputs, dont_touch, scan on 55 clusters
    check: scan ok, 1082 of 1082 scan flops in 5 chains, 110 spare flops tied and unchained
    PASS floorplan pcs_top: every check ok
@@ -261,8 +266,8 @@ signoff/pcs_top_spares_trial.toml --only logic``:
 
    PASS  size         2 of 2 items passed
    PASS  structure    7 of 7 items passed
-   PASS  crossings    7 of 7 items passed
    PASS  equiv        6 of 6 items passed
+   PASS  crossings    7 of 7 items passed
    PASS  frozen       4 of 4 items passed
    PASS  rtl          6 of 6 items passed
    SIGNOFF PARTIAL pcs_top_spares_trial (not signed off): 6 passed; not run: ...
@@ -289,18 +294,35 @@ then 61 with 27 moved, and was stopped.
 The count of close shapes falls slowly with the spares moved: every round
 routes all 32 tie nets again from the placed DEF, so a tie whose spares did
 not move can take a new route with new pads next to other nets' pads. A
-trial of the next step (not committed) held the route of every tie that
-passed, and none of whose spares moved, as special wiring in the next
-round, and checked ties against each other as well. Its lane rounds left
-10 violations (0 routes kept), 1 (25 kept), 193 close shapes (31 kept), 1
-violation, and 74 close shapes with 31 of 32 ties kept: a round that stops
-on a violation does not check its ties for close shapes, so ties routed in
-that round were kept unchecked. Checking every round's ties for close
-shapes whatever the violations, and keeping only the ties that passed both,
-is the change to try next; whether a tie routed again comes out clean often
-enough is not known. Letting the router see the held via pads, so that it
-keeps the corner spacing itself, would remove the cause. No spared lane of
-the current flow has a final database.
+first trial of held routes held the route of every tie that passed, and
+none of whose spares moved, as special wiring in the next round, and
+checked ties against each other as well. Its lane rounds left 10
+violations (0 routes kept), 1 (25 kept), 193 close shapes (31 kept), 1
+violation, and 74 close shapes with 31 of 32 ties kept: a round that
+stopped on a violation did not check its ties for close shapes, so ties
+routed in that round were kept unchecked.
+
+Commit ``ae53109`` runs every check in every round, whatever the router's
+violations, and keeps only the ties that passed them all. Its lane rounds:
+
+=====  =========================  ==================  ==================
+Round  Ties keeping their route   Router violations   Close tie shapes
+=====  =========================  ==================  ==================
+1      0                          10                  225
+2      5                          2                   102
+3      13                         0                   74
+4      18                         0                   45
+5      22                         0                   29
+6      22                         0                   28
+=====  =========================  ==================  ==================
+
+In the sixth round the 7 ties that failed were those of clusters
+``c00_03``, ``c01_01``, ``c01_02``, ``c01_03`` and ``c02_03``, over the
+block-lock logic, and ``c06_00`` and ``c07_01``. The run was still going
+when this record was written.
+
+Letting the router see the held via pads, so that it keeps the corner
+spacing itself, would remove the cause.
 
 3. Not Run
 ==========

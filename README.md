@@ -148,31 +148,30 @@ Open:
   empty.
 - Release 1.2 is not signed off and not tagged. Development runs on a copy
   of the release 1.1 build (runs/spares_eco.rst, section 2.7) gave, for the
-  spared top of the flow of commit `36dbee0`: ties clean after 6 rounds,
-  the spare check PASS (worst distance 15.903 um against 20 um), the
+  spared top of the flow of commit `ae53109`: ties clean after 4 rounds,
+  the spare check PASS (worst distance 15.741 um against 20 um), the
   floorplan and scan check PASS (110 spare flops tied and unchained), a
   partial sign-off (`--only placement,frozen,grid,routing`) with all four
   passing, and the metal-only trial (a spare buffer into
   `u_apb_regs/_068_`) passing `signoff run --only logic`, `frozen` keeping
-  `base_layers` included. The spared lane of that flow passes the spare
-  check on its placement (worst 19.791 um, sdf) but its tie routing had not
-  settled: its rounds left 10 and 1 violations, then 265, 113, 83, 76
-  and 61 tie shapes too close to other wiring, with violations between,
-  and the run was stopped.
+  `base_layers` included. The spared lane passes the spare check on its
+  placement (worst 19.791 um, sdf), but its tie routing had not settled
+  when this was written: with the flow of `ae53109` 22 of its 32 ties had
+  passed and kept their routes after 6 rounds, and the tie shapes too
+  close to other wiring fell from 225 to 28 (section 2.8).
 - Open for release 1.2: the full sign-off of both spared levels, the spare
   and project checks on a final spared lane, flat timing across the spared
   levels, the LEF comparisons, the lane's metal-only trial, the trials'
   slack, the release run, `--release` and the `v1.2` tag.
-- The lane's tie routing does not settle: in the routed lane's dense M2 the
+- The lane's tie routing settles slowly: in the routed lane's dense M2 the
   router leaves via pads diagonally too close to other nets' pads (corner
-  spacing), which it does not judge against the held special wiring, and
-  since every round routes all ties again, moving the nearest spare does
-  not bring the count down fast enough. Holding the ties that passed between
-  rounds, checked for close shapes in every round, is the next step, and
-  letting the router see the held via pads would remove the cause
-  (runs/spares_eco.rst, sections 2.6 and 2.8). Until then `make signoff`,
-  which builds the spared levels too, stops at the spared lane's tie
-  routing; the release 1.1 build and sign-off are the tagged `v1.1`.
+  spacing), which it does not judge against the held special wiring. Ties
+  that pass now keep their routes, but the ties over the block-lock logic
+  fail again on most routes. Letting the router see the held via pads
+  would remove the cause (runs/spares_eco.rst, sections 2.6 and 2.8).
+  Until the lane's ties settle within their 20 rounds, `make signoff`,
+  which builds the spared levels too, does not pass; the release 1.1 build
+  and sign-off are the tagged `v1.1`.
 
 The known weaknesses below stand.
 
