@@ -740,20 +740,16 @@ refused in the same way. ``nets_rerouted`` is therefore bounded by the number of
 tie nets.
 
 The copied ties are then checked against every other net's wiring on M1 to
-M4, the spares' own shapes (obstructions and pins) included: contact is a
-short on any layer, and a tie must keep the side spacing, 18 nm on M2 and
-M3 and 24 nm on M4. A spare's own shapes must also keep the corner spacing
-(20 nm, and 48 nm on M4) from other nets' wiring, since the router does not
-judge a cell's corners against the held special wiring; between two routed
-shapes a corner counts only where the gap across the tracks is under the
-side spacing, as the sign-off's routing check judges it (Spare Cells ECO
-run record, section 2.8). The spare nearest a tie shape that fails this check
-gives up its site as for a violation. Ties are also checked against each
-other, since a kept tie is special wiring while the others are routed.
-Every check runs in every round, whatever the router's violations.
-
-A last step gives any V1 cut whose M2, the router's patches included,
-reaches less than 13 nm past the cut an M2
+M4, spare pins included: contact is a short on any layer, and a tie must keep
+18 nm side to side and 20 nm corner to corner on M2 and M3, and 24 nm and
+48 nm on M4. The router judges the corner spacing against regular wiring
+but not against the held special wiring, so a tie's via pad can stand
+diagonally too close to another net's pad on the next tracks. The spare
+nearest a tie shape that fails this check gives up its site as for a
+violation. Ties are also checked against each other, since a kept tie is
+special wiring while the others are routed. Every check runs in every
+round, whatever the router's violations. A last step gives any V1 cut whose M2, the
+router's patches included, reaches less than 13 nm past the cut an M2
 end-cap on the side with more room (V1.M2.EN.2 of the kit's deck), and checks
 the ties once more.
 

@@ -392,59 +392,41 @@ for net in target.getNets():
                 existing.setdefault((shape[0], column), []).append(shape)
 
 
-# The spares' own shapes, obstructions and every pin, such as a flop's M2,
-# are checked with the tie: the router held other nets as special wiring, and
-# does not judge a cell's corners against it.
+# Spare pins on M2, such as a flop's data and scan pins, are part of the tie.
 def pin_shapes(net):
     shapes = []
-    seen = set()
     for iterm in net.getITerms():
         inst = iterm.getInst()
-        if inst.getName() in seen:
-            continue
-        seen.add(inst.getName())
         x, y = inst.getLocation()
-        master = inst.getMaster()
-        height = master.getHeight()
+        height = inst.getMaster().getHeight()
         flipped = inst.getOrient() == "MX"
-        boxes = list(master.getObstructions())
-        for mterm in master.getMTerms():
-            if mterm.getSigType() in ("POWER", "GROUND"):
-                continue
-            for mpin in mterm.getMPins():
-                boxes += list(mpin.getGeometry())
-        for box in boxes:
-            layer = box.getTechLayer()
-            if layer is None or layer.getName() not in layers:
-                continue
-            y0 = height - box.yMax() if flipped else box.yMin()
-            y1 = height - box.yMin() if flipped else box.yMax()
-            shapes.append((layer.getName(), x + box.xMin(), y + y0, x + box.xMax(), y + y1))
+        for mpin in iterm.getMTerm().getMPins():
+            for box in mpin.getGeometry():
+                layer = box.getTechLayer()
+                if layer is None or layer.getName() not in layers:
+                    continue
+                y0 = height - box.yMax() if flipped else box.yMin()
+                y1 = height - box.yMin() if flipped else box.yMax()
+                shapes.append((layer.getName(), x + box.xMin(), y + y0, x + box.xMax(), y + y1))
     return shapes
 
 
+
 # Contact on any layer is a short. On M2 to M4 a tie must also keep the
-# kit's side spacing (M2 and M3 18 nm, M4 24 nm). A cell's corner must keep
-# the corner spacing (20 nm, M4 48 nm) from other nets' wiring, as the
-# sign-off's routing check judges it; between two routed shapes that check
-# passed diagonal neighbours on the next tracks (18 nm across, 1 to 8 nm
-# along), so there a corner counts only where the gap across the tracks is
-# under the side spacing.
+# kit's spacing, side to side and corner to corner (M2 and M3 18 and 20 nm,
+# M4 24 and 48 nm), which the scratch router did not check against the
+# wiring that it overlooked.
 SPACING = {"M2": (18, 20), "M3": (18, 20), "M4": (24, 48)}
-HORIZONTAL = ("M2", "M4")
 
 
-def too_close(shape, other, cell=False):
+def too_close(shape, other):
     dx = max(other[1] - shape[3], shape[1] - other[3], 0)
     dy = max(other[2] - shape[4], shape[2] - other[4], 0)
     if shape[0] not in SPACING:
         return other[1] <= shape[3] and other[3] >= shape[1] and other[2] <= shape[4] and other[4] >= shape[2]
     side, corner = SPACING[shape[0]]
     if dx > 0 and dy > 0:
-        if cell:
-            return dx * dx + dy * dy < corner * corner
-        across, along = (dy, dx) if shape[0] in HORIZONTAL else (dx, dy)
-        return across < side and along < corner
+        return dx * dx + dy * dy < corner * corner
     return max(dx, dy) < side
 
 # Ties kept from an earlier round were special wiring while the others were
@@ -455,22 +437,21 @@ tie_shapes = {}
 tie_index = {}
 for net in ties:
     target_net = target.findNet(net.getName())
-    tie_shapes[net.getName()] = [(shape, True) for shape in pin_shapes(target_net)] \
-        + [(shape, False) for shape in (all_shapes(target_net.getWire()) if target_net.getWire() else [])]
-    for shape, cell in tie_shapes[net.getName()]:
+    tie_shapes[net.getName()] = pin_shapes(target_net) + (all_shapes(target_net.getWire()) if target_net.getWire() else [])
+    for shape in tie_shapes[net.getName()]:
         for column in range(shape[1] // 2000, shape[3] // 2000 + 1):
-            tie_index.setdefault((shape[0], column), []).append((shape, net.getName(), cell))
+            tie_index.setdefault((shape[0], column), []).append((shape, net.getName()))
 
 overlaps = []
 for net in ties:
     name = net.getName()
-    for shape, cell in tie_shapes[name]:
+    for shape in tie_shapes[name]:
         for column in range((shape[1] - 50) // 2000, (shape[3] + 50) // 2000 + 1):
             for other in existing.get((shape[0], column), []):
-                if too_close(shape, other, cell):
+                if too_close(shape, other):
                     overlaps.append((shape[1:], name))
-            for other, other_name, other_cell in tie_index.get((shape[0], column), []):
-                if other_name != name and not (cell and other_cell) and too_close(shape, other, cell or other_cell) \
+            for other, other_name in tie_index.get((shape[0], column), []):
+                if other_name != name and too_close(shape, other) \
                         and (name not in kept_ties or other_name in kept_ties):
                     overlaps.append((shape[1:], name))
 overlaps = sorted(set(overlaps))
