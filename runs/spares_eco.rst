@@ -318,8 +318,43 @@ Round  Ties keeping their route   Router violations   Close tie shapes
 
 In the sixth round the 7 ties that failed were those of clusters
 ``c00_03``, ``c01_01``, ``c01_02``, ``c01_03`` and ``c02_03``, over the
-block-lock logic, and ``c06_00`` and ``c07_01``. The run was still going
-when this record was written.
+block-lock logic, and ``c06_00`` and ``c07_01``. By the tenth round 26 ties
+kept their routes and 29 close shapes remained, and the run was stopped.
+
+To see which close shapes the sign-off counts, the ties of one round (the
+scratch route of the seventh round's placement, with the other nets' via
+pads added as obstructions, which left 22 close shapes) were copied into the
+placed lane, and ``signoff run --only routing`` was run on that database
+with a scratch copy of the lane's spare configuration. It reported 2 corner
+violations, both between a spare flop's own M2 and another net's via pad,
+and none on the tie wires. A check that judged the spares' own shapes with
+the corner spacing, and routed shapes with a corner only where the gap
+across the tracks was under the side spacing, found exactly those 2 there
+(commit ``916aa6c``). With it the lane's ties were clean after 3 rounds and
+the top's after 2, and both passed the spare check and the floorplan and
+scan check, but ``signoff run --only placement,frozen,grid,routing`` on the
+two final databases failed ``routing``:
+
+.. code-block:: text
+
+   lane: fail rules/Corner_Spacing/M2: 22 ... block_locked and spare_c01_01_lo at 24.186 23.319 um, ...
+         fail rules/Corner_Spacing/M3: 27 ... net2403 and spare_c07_01_lo at 111.951 23.087 um, ...
+   top:  fail rules/Corner_Spacing/M2: 6 ... spare_c08_03_lo and u_count_bank/_1295_ at 142.553 51.669 um, ...
+         fail rules/Corner_Spacing/M3: 1 ... spare_c08_03_lo and u_count_bank/_0117_ at 144.567 51.211 um
+
+All 49 in the lane are tie via pads diagonal to another net's via pad on the
+next track: on M2 8 nm along and 18 nm across (22), on M3 18 nm across and
+2 to 20 nm along (27). So the sign-off does count those diagonals, the rule
+drawn from the scratch copy was wrong, and commit ``03ed803`` goes back to
+the check of ``ae53109``. The M3 cases 14 and 20 nm along, 22.8 and 26.9 nm
+apart corner to corner, are counted too, so the corner spacing is judged
+across and along rather than corner to corner, and the check of
+``ae53109``, which judges 20 nm corner to corner, is itself too loose for
+them; the spared top of ``ae53109`` passed ``routing`` all the same.
+
+The lane's tie routing therefore remains open: its ties need routes whose
+via pads keep 20 nm along from other nets' pads on the next track, which the
+router does not keep against the held special wiring.
 
 Letting the router see the held via pads, so that it keeps the corner
 spacing itself, would remove the cause.

@@ -163,12 +163,15 @@ Open:
   and project checks on a final spared lane, flat timing across the spared
   levels, the LEF comparisons, the lane's metal-only trial, the trials'
   slack, the release run, `--release` and the `v1.2` tag.
-- The lane's tie routing settles slowly: in the routed lane's dense M2 the
-  router leaves via pads diagonally too close to other nets' pads (corner
-  spacing), which it does not judge against the held special wiring. Ties
-  that pass now keep their routes, but the ties over the block-lock logic
-  fail again on most routes. Letting the router see the held via pads
-  would remove the cause (runs/spares_eco.rst, sections 2.6 and 2.8).
+- The lane's tie routing does not settle: in the routed lane's dense M2 the
+  router leaves via pads diagonally too close to other nets' pads on the
+  next track (corner spacing), which it does not judge against the held
+  special wiring, and the sign-off's routing check counts them (49 on a
+  lane whose ties passed a relaxed check, runs/spares_eco.rst, section
+  2.8). Ties that pass now keep their routes, but the ties over the
+  block-lock logic fail again on most routes. Letting the router see the
+  held via pads would remove the cause; the flow's check should also judge
+  the corner spacing across and along the tracks, as the sign-off does.
   Until the lane's ties settle within their 20 rounds, `make signoff`,
   which builds the spared levels too, does not pass; the release 1.1 build
   and sign-off are the tagged `v1.1`.
