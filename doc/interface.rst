@@ -202,13 +202,14 @@ The pulse comes no later than the cycle of that codeword's word 0 at
 
 Lane latency is counted from the cycle in which the last bit of a codeword is
 at ``phy_data`` with ``phy_valid`` high, to the cycle in which its word 0 is at
-``out_data`` with ``out_valid`` high. It is at most 15 cycles, whatever
-``phy_valid`` does after that last bit, including a link that goes idle.
+``out_data`` with ``out_valid`` high. It is 12 cycles for every codeword,
+whatever ``phy_valid`` does after that last bit, including a link that goes
+idle.
 
 East latency is counted from the same cycle at the top's ``phy_data`` to the
-cycle in which word 0 is at ``lane_data`` with ``lane_valid`` high, on an
-unbonded lane. It is at most 23 cycles. Bonding adds only the skew being
-removed, to the earlier lane (section 9.2).
+cycle in which word 0 is at ``lane_data`` with ``lane_valid`` high. On an
+unbonded lane it is 17 cycles, of which the top adds 5. Bonding adds only the
+skew being removed, to the earlier lane (section 9.2).
 
 There is no backpressure. Any ``phy_valid`` pattern, up to valid on every
 cycle on all four lanes, is received without losing a word. The sustained
@@ -226,32 +227,40 @@ TBT3 offset c, and candidate c = 66 to 197 is USB4 offset c - 66. Candidates are
 tested ``LOCK_OFFSETS`` at a time in groups of consecutive numbers, starting
 with candidate 0 after reset and wrapping after the last group, which can be
 short. ``LOCK_OFFSETS`` is a parameter of ``pcs_lane`` in the range 8 to 33,
-planned at 16.
+planned at 16. ``pcs_top`` builds its lanes with ``LOCK_OFFSETS`` = 33.
 
 Each candidate of a group checks its headers with the good header rule of
-section 2.2, starting with its first whole header after the group is loaded. It
-fails on its first bad header and passes after 64 consecutive good headers. The
-group moves on when all its candidates have failed. The first candidate to
-pass gives block lock, the offset and the mode (``stat_mode`` 0 for TBT3, 1 for
-USB4). If several pass in the same cycle, the lowest-numbered one wins.
+section 2.2, starting with its first whole header after the group is loaded.
+After a group has failed, the next group's candidates start with the first
+header that begins in a word at ``phy_data`` 3 or more cycles after the word
+holding the last bit of the previous group's last failing header. A candidate
+fails on its first bad header and passes after 64 consecutive good headers. The group moves on when all its
+candidates have failed. The first candidate to pass gives block lock, the
+offset and the mode (``stat_mode`` 0 for TBT3, 1 for USB4). If several pass in
+the same cycle, the lowest-numbered one wins. ``stat_block_lock`` rises 5
+cycles after the word holding the last bit of the 64th good header.
 ``stat_mode`` has meaning only while ``stat_block_lock`` is 1.
 
 While locked, the headers at the locked offset are checked as received,
-before correction. Block lock is lost when 16 of the last 64 headers are bad.
-The hunt then restarts with the group after the one that gave the lock, and
-codeword lock is lost with block lock.
+before correction. Block lock is lost when 16 of the last 64 headers are bad,
+and codeword lock is lost one cycle later (``stat_cw_lock`` falls in the cycle
+after ``stat_block_lock``). The hunt then restarts with the group after the one
+that gave the lock.
 
 6.2 Codeword Lock
 -----------------
 
 After block lock, codeword lock looks for the codeword start among the block
 boundaries. Candidate k takes the codeword start at block k of the current
-grid (k = 0 to 23 in TBT3, 0 to 11 in USB4). The syndromes of the candidate
-codeword are computed. If all four are zero, codeword lock is gained and that
-codeword is the first one delivered. Otherwise the next candidate starts one
-block after the end of the failed one, which is a slip of one block. A round is
-24 candidates in TBT3 and 12 in USB4, so every block position is tried once per
-round.
+grid (k = 0 to 23 in TBT3, 0 to 11 in USB4), counted from candidate 0.
+Candidate 0 starts at the last block boundary at or before the first bit of the
+first valid word at ``phy_data`` in or after the cycle in which
+``stat_block_lock`` rises, or at the boundary after it. Which of the two is
+free. The syndromes of the candidate codeword are computed. If all four are
+zero, codeword lock is gained and that codeword is the first one delivered.
+Otherwise the next candidate starts one block after the end of the failed one,
+which is a slip of one block. A round is 24 candidates in TBT3 and 12 in USB4,
+so every block position is tried once per round.
 
 Once in codeword lock, every codeword is delivered, whether clean, corrected
 or uncorrectable.
@@ -260,9 +269,10 @@ or uncorrectable.
 ----------------
 
 Codeword lock is lost when 4 consecutive delivered codewords are
-uncorrectable. The fourth is still delivered with its flags and counted. The
-hunt then resumes with a slip of one block from the codeword start in use, and
-block lock is kept.
+uncorrectable. ``stat_cw_lock`` falls 2 cycles before the fourth codeword's
+word 0, and that codeword is still delivered whole with its flags and counted.
+The hunt resumes one block after the end of the fourth uncorrectable codeword,
+or of the codeword after it. Which of the two is free. Block lock is kept.
 
 If two full rounds of candidates fail without codeword lock (48 in TBT3, 24 in
 USB4), block lock is dropped and the block hunt restarts. The failed
@@ -274,15 +284,23 @@ lost, whichever is later.
 
 ``cw_hold`` is a level input of the partition, driven by the top during a
 relock (section 9.3). While it is high, the lane leaves codeword lock, starts
-no new codeword and does not hunt. Block lock is not affected. A codeword whose
-correction has started is delivered whole, with its pulse. A codeword that has
-been received but whose correction has not started is not delivered. When
-``cw_hold`` falls, the codeword hunt starts again from the codeword start last
-in use.
+no new codeword and does not hunt. Block lock is not affected.
+``stat_cw_lock`` falls 3 cycles after ``cw_hold`` rises. A candidate that passes
+in those cycles shows codeword lock for one cycle and is not delivered.
 
-A codeword in correction is likewise delivered whole when block lock is lost,
-and a codeword not yet in correction is then dropped. Apart from finishing such
-a codeword, ``out_valid`` is low while the lane is out of codeword lock.
+Whether a codeword is delivered depends on the cycle T in which its last bit
+is at ``phy_data``. A codeword is dropped without a pulse when ``cw_hold`` is
+high in any cycle from T+2 to T+5. A codeword in lock is delivered whole, with
+its pulse, when ``cw_hold`` rises in T+6 or later, or when ``stat_block_lock``
+falls in T+8 or later. It is dropped when block lock is lost earlier. Apart
+from finishing such a codeword, ``out_valid`` is low while the lane is out of
+codeword lock.
+
+After ``cw_hold`` falls, the first candidate is the first codeword at the
+codeword start in use whose last bit comes no earlier than the cycle before the
+last cycle of ``cw_hold``. If ``cw_hold`` rose while the lane was hunting, the
+hunt continues from the candidate start that it had reached, since no candidate
+is judged under the hold.
 
 7. Lane Partition Ports
 =======================
@@ -360,8 +378,8 @@ first word of a codeword is found from the block flags and the count of words.
 
 Every lane passes through its own 64-word deskew buffer, bonded or not. An
 unbonded lane is read at the smallest distance behind its write, so each word
-leaves the east pins a fixed number of cycles after it left the partition and
-the lane's valid pattern is kept. The top adds at most 8 cycles.
+leaves the east pins a fixed number of cycles after it left the partition
+(section 5.3) and the lane's valid pattern is kept.
 
 9.2 Bonded Ports
 ----------------
@@ -475,7 +493,7 @@ has no effect.
 The fields of STATUS are listed below. Each bit passes its own two-flop
 synchronizer, so the bits of one read can come from different core cycles and
 show the core state of up to 3 ``apb_clk`` periods earlier. STATUS reads 0 while
-the core domain is in reset (section 12).
+the APB side sees the core in reset (section 12.3).
 
 ====== ================ ====== ================================================
 Bits   Field            Reset  Function
@@ -542,18 +560,18 @@ lock. Software clears the bits after bring-up.
 The completer follows APB4. A transfer that needs no handshake completes in its
 first access cycle, with no wait state. The responses are listed below.
 
-================================================ ============ =========== ===========
-Access                                           Wait states  PSLVERR     PRDATA
-================================================ ============ =========== ===========
-Read of ID, CONTROL or STATUS                    0            0           Register
-Write of CONTROL                                 0            0           0
-Write of ID or STATUS (ignored)                  0            0           0
-Read of a count or LOCK_LOST, core running       1 to 10      0           Count or LOCK_LOST
-Write of a count or LOCK_LOST, core running      1 to 10      0           0
-Count access while the core is in reset          0            1           0
-Count access waiting when core reset asserts     ends early   1           0
-Unmapped address (write ignored)                 0            1           0
-================================================ ============ =========== ===========
+========================================================== ============ =========== ===========
+Access                                                     Wait states  PSLVERR     PRDATA
+========================================================== ============ =========== ===========
+Read of ID, CONTROL or STATUS                              0            0           Register
+Write of CONTROL                                           0            0           0
+Write of ID or STATUS (ignored)                            0            0           0
+Read of a count or LOCK_LOST, core running                 1 to 10      0           Count or LOCK_LOST
+Write of a count or LOCK_LOST, core running                1 to 10      0           0
+Count access while the APB side sees the core in reset     0            1           0
+Count access waiting when the APB side sees the core reset ends early   1           0
+Unmapped address (write ignored)                           0            1           0
+========================================================== ============ =========== ===========
 
 A count access that follows another one closely first waits for the previous
 handshake to return to idle, which is included in the bound of 10 wait states.
@@ -602,16 +620,21 @@ No port accepts a transfer into logic that is in reset.
 1. PHY words that arrive while a lane is in reset are ignored, and the lane's
    stream bit index starts at the first valid word after the release. The core
    logic is out of reset at most 4 ``core_clk`` cycles after ``core_rst_n``
-   rises.
+   rises. For ``pcs_lane``, whose ``core_rst_n`` is synchronous, the word at
+   ``phy_data`` in the first cycle with ``core_rst_n`` high is the first one
+   counted.
 2. While the APB logic is in reset, ``apb_pready`` stays low. A transfer
    presented in the first cycle after ``apb_rst_n`` rises is held until the APB
    logic is out of reset, at most 3 ``apb_clk`` cycles after the release, and
    is then answered normally.
-3. While the APB side sees the core in reset, a count access completes with no
-   wait state, PSLVERR = 1 and PRDATA = 0. A count access waiting on its
-   handshake when the core reset asserts completes with PSLVERR = 1 and
-   PRDATA = 0. STATUS reads 0. RELOCK writes are ignored and RELOCK reads 0,
-   while BOND writes are accepted.
+3. The APB side sees a core reset at most 3 ``apb_clk`` cycles after
+   ``core_rst_n`` falls. A count access whose copy or clear was taken before
+   then completes normally, and a read returns the value copied before the
+   reset. A count access still waiting for its copy or clear when the APB side
+   sees the core reset completes with PSLVERR = 1 and PRDATA = 0. While the APB
+   side sees the core in reset, a count access completes with no wait state,
+   PSLVERR = 1 and PRDATA = 0, and STATUS reads 0. RELOCK writes are ignored
+   and RELOCK reads 0, while BOND writes are accepted.
 4. The APB side sees the core running at most 5 ``apb_clk`` cycles after
    ``core_rst_n`` rises. A count access before that still ends with
    PSLVERR = 1, and one after it is served normally.
@@ -629,12 +652,12 @@ Count copied for a read in the cycle it increments    The read returns the value
 Count cleared in the cycle it increments              The count is 1 after the cycle, so the event is kept
 Count saturated and incremented                       The count stays at 0xFFFF_FFFF
 Count access while the previous handshake returns     The access waits, then runs its own handshake
-Core reset during a count access                      PSLVERR = 1, PRDATA = 0, and the count is 0 after the reset
+Core reset during a count access                      PSLVERR = 1 and PRDATA = 0, but a count access whose copy or clear was taken before the APB side sees the reset completes normally with that value. The count is 0 after the reset
 APB reset during a count access                       No response. The core side finishes the copy or clear, so a clear may or may not have taken effect
 LOCK_LOST copied for a read in the cycle a bit is set The read returns the bit as 0, and the bit is 1 afterwards
 LOCK_LOST bit cleared in the cycle it is set          The bit stays 1, so the loss is kept
 Both locks of a lane lost in the same cycle           Both bits are set in the next cycle
-Core reset during a LOCK_LOST access                  PSLVERR = 1, PRDATA = 0, and LOCK_LOST is 0x0000_0FF0 after the reset
+Core reset during a LOCK_LOST access                  PSLVERR = 1 and PRDATA = 0, but an access whose copy or clear was taken before the APB side sees the reset completes normally with that value. LOCK_LOST is 0x0000_0FF0 after the reset
 APB reset during a LOCK_LOST write                    No response. The bits written may or may not be cleared, and no other bit changes
 CONTROL write during a relock of the same port        BOND bits are written as the new request. RELOCK 1 to the busy port is ignored
 RELOCK written for both ports at once                 Two independent sequences
@@ -648,10 +671,10 @@ Second start 20 cycles after the first                They pair
 Second start 21 cycles after the first                The first lane's codeword is dropped and counted, and the second start waits in turn
 Drop and pairing on one port in the same cycle        Pairing wins, and the skew status bit is cleared
 Block-lock candidates passing in the same cycle       The lowest-numbered candidate wins
-``cw_hold`` rises as a codeword candidate passes      No lock, and the candidate is not delivered
-``cw_hold`` rises with codewords in the lane          The codeword in correction is delivered whole. One not yet in correction is dropped without a pulse
-Block lock lost with codewords in the lane            As for ``cw_hold``
-Fourth consecutive uncorrectable codeword             Delivered with its flags and counted, then codeword lock is lost
+``cw_hold`` rises as a codeword candidate passes      Codeword lock shows for one cycle, and the candidate is not delivered
+``cw_hold`` rises with codewords in the lane          A codeword whose last bit was at ``phy_data`` 6 or more cycles before ``cw_hold`` rises is delivered whole. A later one is dropped without a pulse, or hunted after the hold (section 6.4)
+Block lock lost with codewords in the lane            A codeword whose last bit was at ``phy_data`` 8 or more cycles before ``stat_block_lock`` falls is delivered whole. A later one is dropped without a pulse
+Fourth consecutive uncorrectable codeword             ``stat_cw_lock`` falls 2 cycles before its word 0, and the codeword is still delivered whole with its flags and counted
 Block lock lost as codeword lock is lost              Block lock loss applies, and the block hunt restarts
 STATUS read while lock bits change                    Each bit is sampled on its own, so a read can mix bits of different cycles
 Release of core reset and APB reset                   Free order
