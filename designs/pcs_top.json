@@ -30,6 +30,7 @@
     "rtl/top/pcs_deskew_buffer.sv",
     "rtl/top/pcs_east_output.sv",
     "rtl/top/pcs_lane_capture.sv",
+    "rtl/top/pcs_lock_lost.sv",
     "rtl/top/pcs_reset_control.sv",
     "rtl/top/pcs_top.sv"
   ],
@@ -73,7 +74,7 @@
     "plusargs": [
       "+test=latency +case=top_latency +figures",
       "+test=bond +case=top_bond_skew0,top_bond_skew1_19_random,top_bond_skew24_10_full",
-      "+test=bond +case=top_bond_skew20_21_full,top_bond_skew10_21_random",
+      "+test=bond,bond,lock_lost +case=top_bond_skew20_21_full,top_bond_skew10_21_random,top_lock_lost",
       "+test=bond +case=top_bond_skew21_20_nominal,top_bond_skew24_0_random",
       "+test=toggle,bond_phases +case=top_bond_skew0,top_relock_skew19_0_random,top_relock_skew1_19_nominal",
       "+test=resets +case=top_resets +start=core_first +verilator+rand+reset+2 +verilator+seed+11",

@@ -7,27 +7,23 @@ CI_CORES        ?= 4
 CI_TOP_CORES    ?= 9
 SIGNOFF         ?= signoff
 FUNCTION        := lock,design,bench,coverage,mutants
-# Release 1.0's top RTL is frozen, so CI runs its bench alone, and coverage and
-# mutants on the patched RTL of release 1.1.
-FUNCTION_FROZEN := lock,design,bench
 
-.PHONY: ci ci-queue ci-prepare ci-build ci-model ci-function ci-function-queue ci-function-lane ci-function-top \
-        ci-function-eco ci-flow ci-gate ci-gate-refuses ci-early ci-floorplan
+.PHONY: ci ci-queue ci-prepare ci-build ci-model ci-function ci-function-lane ci-function-top \
+        ci-flow ci-gate ci-gate-refuses ci-early ci-floorplan
 
-# The ECO top's function run is the long pole and starts at once. Sign-off
-# lets a 4-core bench build start while a single core is free, so on 9 threads
-# its bench, coverage and mutant builds compile together. On 7 the mutant build
-# waited ten minutes for a free core. The other jobs run beside it on at most
-# 6 threads, and all of them end before it.
+# The top's function run is the long pole and starts at once. Sign-off lets a
+# 4-core bench build start while a single core is free, so on 9 threads its
+# bench, coverage and mutant builds compile together. The other jobs run
+# beside it on at most 6 threads, and all of them end before it.
 ci:
-	$(MAKE) -j 2 ci-function-eco ci-queue
+	$(MAKE) -j 2 ci-function-top ci-queue
 	@echo "ci: PASS"
 
 # A sub-make given its own -j leaves the parent's jobserver, so each stage
-# keeps the thread count set here. The frozen top's bench takes 4 threads and
-# the model checks with both syntheses 2, then the lane's run and the flow 4.
+# keeps the thread count set here. The model checks with both syntheses take
+# 2 threads, then the lane's run and the flow 4.
 ci-queue:
-	$(MAKE) -j 2 ci-function-top ci-prepare
+	$(MAKE) -j 2 ci-prepare
 	$(MAKE) -j 1 ci-function-lane ci-build
 
 ci-prepare:
@@ -46,20 +42,13 @@ ci-model: model-test vectors-check unit-decoder check-reset-x
 # Benches and mutants at both levels
 # ============================================================================
 ci-function:
-	$(MAKE) -j 2 ci-function-eco ci-function-queue
-
-ci-function-queue:
-	$(MAKE) -j 1 ci-function-top ci-function-lane
+	$(MAKE) -j 2 ci-function-top ci-function-lane
 
 ci-function-lane:
 	$(SIGNOFF) run signoff/pcs_lane.toml --only $(FUNCTION) -j $(CI_CORES) --out $(CI_DIR)/pcs_lane_function
 
 ci-function-top:
-	$(SIGNOFF) run signoff/pcs_top.toml --only $(FUNCTION_FROZEN) -j $(CI_CORES) --out $(CI_DIR)/pcs_top_function
-
-ci-function-eco: eco-source
-	$(SIGNOFF) run signoff/pcs_top_$(ECO_NAME).toml --only $(FUNCTION) -j $(CI_TOP_CORES) \
-	  --out $(CI_DIR)/pcs_top_$(ECO_NAME)_function
+	$(SIGNOFF) run signoff/pcs_top.toml --only $(FUNCTION) -j $(CI_TOP_CORES) --out $(CI_DIR)/pcs_top_function
 
 # ============================================================================
 # Lane flow through placement, with its gate

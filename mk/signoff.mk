@@ -10,29 +10,17 @@ SIGNOFF_JOBS_TOP  ?= 8
 .PHONY: signoff signoff-lane signoff-top lane-built top-built signoff-lane-run signoff-top-run own-checks
 
 # Each step is a make of its own, since the top's stages choose the lane's
-# views by what exists when make starts. The lane's sign-off and then its
-# spares run beside the top's routing, the release 1.1 ECO is built beside the
-# top's sign-off, and the spared top beside the ECO's sign-off. The project
-# checks of every database run beside the last sign-off. Every step runs even
-# when an earlier one fails, so each miss is seen, and the target fails if any
-# of them did.
+# views by what exists when make starts. The lane's sign-off runs beside the
+# top's build, and the project checks beside the top's sign-off. Every step
+# runs even when an earlier one fails, so each miss is seen, and the target
+# fails if any of them did.
 signoff:
 	$(MAKE) lane-built
 	status=0; \
-	$(MAKE) -k -j 2 lane-signed-spared top-built || status=1; \
-	$(MAKE) -k -j 2 signoff-top-run eco-built || status=1; \
-	$(MAKE) -k -j 2 signoff-eco-run top-spared || status=1; \
-	$(MAKE) -k -j 3 signoff-spares-top-run own-checks eco-checks || status=1; \
-	$(MAKE) -k spare-checks || status=1; \
+	$(MAKE) -k -j 2 signoff-lane-run top-built || status=1; \
+	$(MAKE) -k -j 2 signoff-top-run own-checks || status=1; \
 	$(MAKE) bench-relock-resets || status=1; \
 	exit $$status
-
-.PHONY: lane-signed-spared top-spared
-lane-signed-spared:
-	status=0; $(MAKE) signoff-lane-run || status=1; $(MAKE) spares-lane || status=1; exit $$status
-
-top-spared:
-	status=0; $(MAKE) spares-top || status=1; $(MAKE) signoff-spares-lane-run || status=1; exit $$status
 
 signoff-lane: lane-built
 	$(MAKE) signoff-lane-run

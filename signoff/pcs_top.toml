@@ -68,8 +68,8 @@ reason = "core-domain status levels and handshake acknowledges into APB-domain t
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_apb_regs.count_select", "u_apb_regs.count_clear"]
-reason = "count select and clear are held while the request is raised and are taken in the core domain after the request synchronizer"
+from   = ["u_apb_regs.count_select", "u_apb_regs.count_clear", "u_apb_regs.lock_lost_mask"]
+reason = "count select, clear and the LOCK_LOST clear mask are held while the request is raised and are taken in the core domain after the request synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -114,5 +114,5 @@ reason = "registers are word aligned, so the byte offset is ignored; protection 
 
 [[allow]]
 what   = "unread_input"
-names  = ["apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "write data bits of reserved fields, which writes ignore; bits 0, 1, 8 and 9 are the only writable fields (Totanar-PCS Interface, section 10)"
+names  = ["apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "write data bits of reserved fields, which writes ignore; bits 0, 1, 4 to 11 are the only writable fields (Totanar-PCS Interface, sections 10.2 and 10.5)"

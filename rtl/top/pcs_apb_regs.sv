@@ -23,6 +23,7 @@ module pcs_apb_regs (
   output logic        count_request,
   output logic [3:0]  count_select,
   output logic        count_clear,
+  output logic [7:0]  lock_lost_mask,
   input  logic        count_ack_core,
   input  logic [31:0] count_holding
 );
@@ -30,10 +31,11 @@ module pcs_apb_regs (
   // ==========================================================================
   // Register map
   // ==========================================================================
-  localparam logic [31:0] ID_VALUE       = 32'h5043_5301;
+  localparam logic [31:0] ID_VALUE       = 32'h5043_5302;
   localparam logic [9:0]  INDEX_ID       = 10'd0;
   localparam logic [9:0]  INDEX_CONTROL  = 10'd1;
   localparam logic [9:0]  INDEX_STATUS   = 10'd2;
+  localparam logic [9:0]  INDEX_LOCK_LOST = 10'd3;
   localparam logic [9:0]  INDEX_COUNT_LO = 10'd4;
   localparam logic [9:0]  INDEX_COUNT_HI = 10'd13;
 
@@ -83,6 +85,7 @@ module pcs_apb_regs (
   logic       hit_id;
   logic       hit_control;
   logic       hit_status;
+  logic       hit_lock_lost;
   logic       hit_count;
   logic [1:0] relock_busy;
   logic [31:0] register_value;
@@ -91,7 +94,8 @@ module pcs_apb_regs (
   assign hit_id         = (register_index == INDEX_ID);
   assign hit_control    = (register_index == INDEX_CONTROL);
   assign hit_status     = (register_index == INDEX_STATUS);
-  assign hit_count      = (register_index >= INDEX_COUNT_LO) & (register_index <= INDEX_COUNT_HI);
+  assign hit_lock_lost  = (register_index == INDEX_LOCK_LOST);
+  assign hit_count      = hit_lock_lost | ((register_index >= INDEX_COUNT_LO) & (register_index <= INDEX_COUNT_HI));
   assign relock_busy    = relock_request | relock_ack;
 
   always_comb begin
@@ -221,6 +225,14 @@ module pcs_apb_regs (
     end
   end
 
+  // LOCK_LOST clear mask, held with the select while the request is raised
+  always_ff @(posedge clk) begin
+    if (select_load) begin
+      lock_lost_mask[3:0] <= apb_pwdata[7:4] & {4{apb_pstrb[0]}};
+      lock_lost_mask[7:4] <= apb_pwdata[11:8] & {4{apb_pstrb[1]}};
+    end
+  end
+
   // ==========================================================================
   // Read data
   // ==========================================================================
@@ -272,6 +284,6 @@ module pcs_apb_regs (
   // Byte lanes 2 and 3 and the byte offset carry no register bits
   logic unused_bus;
 
-  assign unused_bus = ^{apb_pstrb[3:2], apb_paddr[1:0], apb_pwdata[31:10], apb_pwdata[7:2]};
+  assign unused_bus = ^{apb_pstrb[3:2], apb_paddr[1:0], apb_pwdata[31:12], apb_pwdata[3:2]};
 
 endmodule

@@ -9,9 +9,11 @@ module pcs_count_handshake (
   input  logic        request_apb,
   input  logic [3:0]  select_apb,
   input  logic        clear_apb,
+  input  logic [7:0]  mask_apb,
   input  logic [31:0] selected_count,
   output logic [3:0]  select,
   output logic        clear,
+  output logic [7:0]  mask,
   output logic        ack,
   output logic [31:0] holding
 );
@@ -37,8 +39,8 @@ module pcs_count_handshake (
   // ==========================================================================
   // Four-phase sequence
   // ==========================================================================
-  // Select and operation are held by the APB side while its request is high,
-  // so they are taken once the synchronized request is seen.
+  // Select, operation and mask are held by the APB side while its request is
+  // high, so they are taken once the synchronized request is seen.
   handshake_state_t state;
   logic             clear_operation;
   logic             capture;
@@ -48,6 +50,7 @@ module pcs_count_handshake (
       state           <= HANDSHAKE_IDLE;
       select          <= 4'd0;
       clear_operation <= 1'b0;
+      mask            <= 8'd0;
       ack             <= 1'b0;
     end else begin
       case (state)
@@ -56,6 +59,7 @@ module pcs_count_handshake (
             state           <= HANDSHAKE_EXECUTE;
             select          <= select_apb;
             clear_operation <= clear_apb;
+            mask            <= mask_apb;
           end
         end
         HANDSHAKE_EXECUTE: begin

@@ -443,9 +443,13 @@ module pcs_top (
   logic        count_request;
   logic [3:0]  count_select_apb;
   logic        count_clear_apb;
+  logic [7:0]  lock_lost_mask_apb;
+  logic [7:0]  lock_lost_mask;
+  logic [7:0]  lock_lost_value;
   logic [3:0]  count_select;
   logic        count_clear;
   logic        count_ack;
+  logic [31:0] bank_count;
   logic [31:0] selected_count;
   logic [31:0] count_holding;
 
@@ -457,8 +461,24 @@ module pcs_top (
     .deskew_drop    (deskew_drop),
     .clear          (count_clear),
     .select         (count_select),
-    .selected_count (selected_count)
+    .selected_count (bank_count)
   );
+
+  pcs_lock_lost u_lock_lost (
+    .clk             (core_clk),
+    .rst_n           (core_reset_n),
+    .lane_block_lock (partition_block_lock),
+    .lane_cw_lock    (partition_cw_lock),
+    .block_lock      (capture_block_lock),
+    .cw_lock         (capture_cw_lock),
+    .select          (count_select),
+    .clear           (count_clear),
+    .mask            (lock_lost_mask),
+    .selected_value  (lock_lost_value)
+  );
+
+  // LOCK_LOST shares the snapshot path, where no count is selected
+  assign selected_count = bank_count | {20'd0, lock_lost_value, 4'd0};
 
   pcs_count_handshake u_count_handshake (
     .clk            (core_clk),
@@ -467,9 +487,11 @@ module pcs_top (
     .request_apb    (count_request),
     .select_apb     (count_select_apb),
     .clear_apb      (count_clear_apb),
+    .mask_apb       (lock_lost_mask_apb),
     .selected_count (selected_count),
     .select         (count_select),
     .clear          (count_clear),
+    .mask           (lock_lost_mask),
     .ack            (count_ack),
     .holding        (count_holding)
   );
@@ -502,6 +524,7 @@ module pcs_top (
     .count_request   (count_request),
     .count_select    (count_select_apb),
     .count_clear     (count_clear_apb),
+    .lock_lost_mask  (lock_lost_mask_apb),
     .count_ack_core  (count_ack),
     .count_holding   (count_holding)
   );
