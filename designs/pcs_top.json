@@ -77,7 +77,7 @@
       "+test=bond,bond,lock_lost +case=top_bond_skew20_21_full,top_bond_skew10_21_random,top_lock_lost",
       "+test=bond +case=top_bond_skew21_20_nominal,top_bond_skew24_0_random",
       "+test=toggle,bond_phases +case=top_bond_skew0,top_relock_skew19_0_random,top_relock_skew1_19_nominal",
-      "+test=resets +case=top_resets +start=core_first +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=resets,apb_reset +case=top_resets,top_sustained +start=core_first +verilator+rand+reset+2 +verilator+seed+11",
       "+test=phases +case=top_resets +start=apb_first +verilator+rand+reset+2 +verilator+seed+7",
       "+test=apb +case=top_sustained +start=together +verilator+rand+reset+2 +verilator+seed+3",
       "+test=workload,errors +case=top_sustained,top_byte_sweep_a,top_byte_sweep_b",

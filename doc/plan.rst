@@ -272,7 +272,10 @@ non-scan flops, and ``scan_mode`` bypasses them so that each reset stays
 controllable from its port in test. The synchronized core reset is registered
 once more in the top, one copy for the top and one per partition, and reaches
 each partition as a synchronous signal. The APB side watches the core reset
-through a synchronizer of its own. Reset lengths and the effect of each reset
+through a synchronizer of its own. The APB side's synchronizers of core-domain
+levels (the core reset view, STATUS and the acknowledges) take no reset, so an
+APB reset alone leaves its view of the core as it is. They fill from their
+sources within two ``apb_clk`` cycles while the resets are held. Reset lengths and the effect of each reset
 are in Totanar-PCS Interface, section 12.
 
 Crossings between the clocks are bounded by ``set_max_delay
@@ -538,9 +541,10 @@ it.
 
 Release 1.1 adds LOCK_LOST, a sticky record of each lane's loss of block lock
 and codeword lock (Totanar-PCS Interface, section 10.5), so that software
-polling STATUS also sees a loss followed by a relock between two reads. It is
+polling STATUS also sees a loss followed by a relock between two reads. It was
 made as a functional ECO on the routed release 1.0 ``pcs_top``, so that the
-partitions, the pins and the abstract of release 1.0 stay as they are.
+partitions, the pins and the abstract of release 1.0 stayed as they were.
+Release 1.1.1 builds the top from RTL that holds LOCK_LOST (section 13.3).
 
 13.1 Logic
 ----------
@@ -563,10 +567,11 @@ synchronizer. ``pcs_lane`` does not change.
 13.2 ECO
 --------
 
-The release 1.0 RTL, constraints and flow scripts are unchanged, and ``make``
-still builds the release 1.0 databases. ``eco/lock_lost/`` holds the patches
-of the top RTL and the top bench, which ``make eco-source`` applies to a copy
-in the build folder. The ECO then runs in the steps below.
+The ECO keeps the release 1.0 RTL, constraints and flow scripts, and runs at
+commit ``63d53df`` (tag ``v1.1``). ``eco/lock_lost/`` holds the patches of the
+top RTL and the top bench, which ``make eco-source`` applies to a copy in the
+build folder, with the ECO's make file and sign-off configuration. The ECO
+runs in the steps below.
 
 1. The patched top is synthesized with the release 1.0 settings. Every module
    whose RTL the patch leaves alone keeps its release 1.0 netlist, since a
@@ -606,6 +611,25 @@ release 1.0 cell in place and bound the cells added and removed and the nets
 routed again. The release 1.1 abstract must be the release 1.0 file, which
 ``make eco-checks`` compares.
 
+13.3 Release 1.1.1
+------------------
+
+Release 1.1.1 holds the logic of section 13.1 in the RTL and builds both
+levels by the flow of sections 5 to 11, with no ECO. The APB side's
+synchronizers of core-domain levels take no reset (section 5.4). They are
+listed below.
+
+======================================= ===== ==============================
+Synchronizer                            Bits  Source
+======================================= ===== ==============================
+``u_reset_control.u_core_active_sync``  1     Core reset seen on the APB side
+``u_apb_regs.gen_status_sync``          16    STATUS fields
+``u_apb_regs.gen_relock_sync``          2     Relock acknowledge per port
+``u_apb_regs.u_count_ack_sync``         1     Count handshake acknowledge
+======================================= ===== ==============================
+
+The ECO flow of section 13.2 is outside the build of release 1.1.1.
+
 14. Release 1.2: Spare Cells
 ============================
 
@@ -615,6 +639,11 @@ metal and via layers alone. Every placed cell, net, wire and pin of release
 1.1 stays as it is. The lane is spared on its routed release 1.0 database,
 which release 1.1 did not change, and the top on the routed release 1.1
 database, with the spared lane's views.
+
+The spare flow runs at commit ``484ab6b``, on the release 1.0 lane and the
+release 1.1 top, and neither spared level is signed off. It is outside the
+build of release 1.1.1, and its make files and sign-off configurations are
+kept in ``flow/spares/``.
 
 14.1 Mix
 --------

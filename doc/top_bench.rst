@@ -39,7 +39,8 @@ Run                                                 Checks
 ``+test=latency +case=top_latency``                 Register map and strobes, unmapped addresses, east latency figures
 ``+test=bond``, three entries                       Bonded ports relocked again and again at moving phases, pairing, deskew counts around each relock, skew status
 ``+test=toggle,bond_phases``                        BOND changes and an APB reset under codeword lock change nothing until a relock, then two relock phase sweeps
-``+test=resets +case=top_resets +start=core_first`` Resets alone and together in mid-traffic, APB reset sweeps, relocks after a PHY pause
+``+test=resets,apb_reset +start=core_first``        Resets alone and together in mid-traffic, APB reset sweeps, relocks after a PHY pause (``top_resets``), then
+                                                    transfers that need the core domain as APB resets alone end (``top_sustained``, section 3.3)
 ``+test=phases +case=top_resets +start=apb_first``  Core reset sweeps, both resets in count accesses, relocks and bonding requests, block hunts from 33 restarts, reset bypass
 ``+test=apb +case=top_sustained +start=together``   Count windows at moving phases, count access while the core is in reset
 ``+test=workload,errors``                           Sustained 165 in 256 on four lanes, lost words (``top_sustained``); then one bad byte at every one of the
@@ -70,6 +71,7 @@ Case                                                 Run    Step                
 ==================================================== ====== ================================= ===================================================================================================================================================================================
 Core reset alone in mid-traffic, access as it ends   resets ``run_resets``, core reset alone  Count read gets PSLVERR, PRDATA 0 and no wait state. CONTROL kept, STATUS lock, skew and bonding bits 0, every count from 0, port 0 back unbonded as requested, traffic locks again
 APB reset alone in mid-traffic, access as it ends    resets ``run_resets``, APB reset alone   ID read answered within 3 wait states. CONTROL 0, counts, lock and effective bonding kept, traffic unbroken
+APB reset alone in traffic, core-domain access       resets ``run_apb_reset``                 STATUS, CORRECTED[0] and LOCK_LOST reads and a CONTROL write of BOND0 and RELOCK0 as the reset ends, each answered as with no reset before it (section 3.3)
 Both resets in mid-traffic, access as they end       resets ``run_resets``, both resets       Released together, APB 15 ns first and core 15 ns first. ID answered within 3 wait states, then the checks of a core reset with CONTROL at 0
 Core reset alone, 40 ns, from a random start         resets ``start_with_resets``, core_first East outputs low and 0 from the fifth reset cycle. After the APB reset that follows, the checks of the sixth row
 APB reset alone, 40 ns, from a random start          phases ``start_with_resets``, apb_first  After the core reset that follows, the checks of the next row
@@ -103,6 +105,56 @@ check there holds only for the first trial; the check that CONTROL reads 0
 failed once on a copy of the RTL with BOND reset to 2, in a run of the
 phases entry built from that copy (not committed). Every run holds
 ``scan_mode`` at 0 except the reset bypass step of the phases run.
+
+3.3 APB Reset Alone Before a Core-Domain Access
+-----------------------------------------------
+
+The test ``apb_reset`` (``run_apb_reset``) plays ``top_sustained`` after
+``top_resets`` in the resets run. It is written from Totanar-PCS Interface,
+sections 10.2, 10.3, 12.2 and 12.3. With every lane in codeword lock and port
+0 bonded, it takes four APB resets alone, each with one transfer presented as
+it ends (section 1). Such a transfer may take up to 3 more wait states than
+the same transfer with no reset before it, and must get the same answer. The
+transfers and their checks are listed below.
+
+============================ ==========================================================================================
+Transfer                     Checks
+============================ ==========================================================================================
+STATUS read                  0x0000_CFF1, which is block and codeword lock on every lane, lanes 2 and 3 in USB4 and port
+                             0 bonded, with PSLVERR 0. CONTROL reads 0 after it
+CORRECTED[0] read            PSLVERR 0, 1 to 13 wait states, and a count within the window of corrected codewords since
+                             the core reset. The read waits until lane 0 has delivered two of them
+LOCK_LOST read               0x0000_05A0, left by a clear of 0x0000_0A50 before the reset, with PSLVERR 0 and 1 to 13
+                             wait states
+CONTROL write of 0x0000_0101 Strobes 0011, PSLVERR 0. RELOCK0 reads 1 at once and 0 within the relock bound, STATUS
+                             then shows port 0 bonded, both lanes of port 0 leave and regain codeword lock and deliver
+                             again, and LOCK_LOST reads 0x0000_0300
+============================ ==========================================================================================
+
+An APB reset leaves the effective bonding as it is, so port 0 is unbonded by
+a relock before the last reset, and the CONTROL write then changes it. The
+stream checkers and the pairing monitor run throughout, and every lane that
+pairs must deliver again after each transfer. The test adds 16 us of
+simulated time to the resets run, which ends at 138 us, and about 0.6 s of
+simulation.
+
+Each transfer's check failed on a copy of the RTL in which the APB reset also
+clears the synchronizers that carry core-domain state to the APB side, in a
+bench built with that copy (not committed). There the sixteen STATUS
+synchronizers, both relock acknowledge synchronizers and the count
+acknowledge synchronizer of ``pcs_apb_regs`` and the core-active
+synchronizer of ``pcs_reset_control`` take the APB reset. The failures of the
+resets run are listed below.
+
+============================ ==========================================================================================
+Transfer                     Failure
+============================ ==========================================================================================
+STATUS read                  0x0000_0000 with 2 wait states
+CORRECTED[0] read            PSLVERR 1 with 2 wait states
+LOCK_LOST read               PSLVERR 1 and PRDATA 0 with 2 wait states
+CONTROL write of 0x0000_0101 PSLVERR 0, then RELOCK0 read 0 at once, STATUS showed port 0 unbonded, and neither lane of
+                             port 0 left codeword lock, so LOCK_LOST read 0
+============================ ==========================================================================================
 
 4. Relock and bonding sweep
 ===========================

@@ -16,6 +16,10 @@ module pcs_top_tb;
   localparam int    DRAIN_CYCLES    = 200;
   localparam int    APB_TIMEOUT     = 64;
 
+  // A transfer presented as the APB reset ends waits up to this many more
+  // wait states for the APB logic to leave reset
+  localparam int    RELEASE_WAITS   = 3;
+
   // Relock: 200 core cycles once the request is in the core domain, plus two
   // synchronizers and a status read of 3 APB cycles each
   localparam int    RELOCK_BOUND    = 200 + 9 * 10;
@@ -504,23 +508,34 @@ module pcs_top_tb;
   longint count_base_start [4];
   longint count_base_end [4];
 
+  function automatic logic [11:0] count_address(int lane, int status);
+    return ((status == 1) ? ADDR_CORRECTED : ADDR_UNCORRECTABLE) + 12'(4 * lane);
+  endfunction
+
   // A count read must lie between the events certainly after its clear and
   // before the read, and those that may be. Deskew drops leave no trace at
   // the east pins, so the upper bound holds on unbonded lanes only.
   task automatic check_count(int lane, int status);
     logic [31:0] value;
-    logic [11:0] address;
     logic error;
     int   waits;
     int   lower;
+    apb_read(count_address(lane, status), value, error, waits);
+    judge_count(lane, status, value, error, waits, 10, lower);
+  endtask
+
+  // The lower end of the window is returned, -1 after an error
+  task automatic judge_count(input int lane, input int status, input logic [31:0] value, input logic error,
+                             input int waits, input int most_waits, output int lower);
+    logic [11:0] address;
     int   upper;
-    address = ((status == 1) ? ADDR_CORRECTED : ADDR_UNCORRECTABLE) + 12'(4 * lane);
-    apb_read(address, value, error, waits);
+    address = count_address(lane, status);
+    lower   = -1;
     if (error) begin
       fail($sformatf("count %03h read gave PSLVERR with the core out of reset", address));
       return;
     end
-    if (waits == 0 || waits > 10) fail($sformatf("count %03h read with %0d wait states", address, waits));
+    if (waits == 0 || waits > most_waits) fail($sformatf("count %03h read with %0d wait states", address, waits));
     case (lane)
       0: lower = u_check0.status_between(status, count_base_end[lane] + 1, access_start_edge - 1, 0);
       1: lower = u_check1.status_between(status, count_base_end[lane] + 1, access_start_edge - 1, 0);
@@ -1691,6 +1706,136 @@ module pcs_top_tb;
     wait_locked("after the last core reset");
     check_status_locked("after the last core reset");
     $display("resets: done at case cycle %0d of %0d", play_index, cycles);
+  endtask
+
+  // ==========================================================================
+  // APB reset alone in traffic
+  // ==========================================================================
+  // STATUS with every lane locked
+  function automatic logic [31:0] locked_status();
+    logic [31:0] value;
+    value = '0;
+    for (int lane = 0; lane < lanes_used; lane++) begin
+      value[4 + lane]  = 1'b1;
+      value[8 + lane]  = 1'b1;
+      value[12 + lane] = 1'(lane_mode(lane));
+    end
+    for (int port = 0; port < 2; port++) begin
+      value[port]     = 1'(bond_effective[port]);
+      value[2 + port] = 1'(bond_effective[port] && port_skew[port] > LARGEST_SKEW);
+    end
+    return value;
+  endfunction
+
+  // Asserted off the APB edges. The next transfer is presented in the
+  // first APB cycle after the release.
+  task automatic apb_reset_alone(string what);
+    $display("apb_reset: %s at edge %0d", what, core_edge);
+    @(posedge apb_clk);
+    #(2.25);
+    apb_reset_pulse(RESET_NS);
+    present_now = 1;
+  endtask
+
+  // Four APB resets alone with port 0 bonded in traffic, each followed at
+  // once by one transfer that needs the core domain: a STATUS read, a
+  // CORRECTED[0] read, a LOCK_LOST read and a CONTROL write of BOND0 and
+  // RELOCK0 to port 0 unbonded. Each is answered as with no reset before it.
+  task automatic run_apb_reset();
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic        error;
+    int          waits;
+    int          ended;
+    int          lower;
+    int          relocks_before [4];
+    string       what;
+
+    start_case();
+    if (!bonding_case[0]) fail($sformatf("apb_reset: case %s leaves port 0 unbonded", case_name));
+    wait_deliveries(pairing_lanes(), 3, "first lock");
+    wait_locked("first lock");
+    check_status_locked("first lock");
+
+    // STATUS after the reset
+    what     = "STATUS read";
+    expected = locked_status();
+    apb_reset_alone(what);
+    apb_read(ADDR_STATUS, value, error, waits);
+    if (value != expected || error || waits > RELEASE_WAITS)
+      fail($sformatf("%s as the APB reset ends: %08h, PSLVERR %0d, %0d wait states, expected %08h", what, value,
+                     error, waits, expected));
+    expect_register(ADDR_CONTROL, 32'hFFFF_FFFF, 32'h0, {what, ", CONTROL after the APB reset"});
+    wait_deliveries(pairing_lanes(), 2, what);
+    check_status_locked(what);
+
+    // CORRECTED[0] within the events since the core reset, none of which
+    // the APB reset clears. The read waits for two corrected codewords out
+    // of lane 0, so that a cleared count falls below the window.
+    what = "CORRECTED[0] read";
+    do wait_deliveries(4'b0001, 1, what);
+    while (u_check0.status_between(1, count_base_end[0] + 1, core_edge, 0) < 2 && play_index < cycles);
+    apb_reset_alone(what);
+    apb_read(ADDR_CORRECTED, value, error, waits);
+    judge_count(0, 1, value, error, waits, 10 + RELEASE_WAITS, lower);
+    $display("apb_reset: %s: %0d after the APB reset, at least %0d, %0d wait states", what, value, lower, waits);
+    if (lower == 0) fail($sformatf("%s: case %s has no corrected codeword on lane 0 before the read", what, case_name));
+    wait_deliveries(pairing_lanes(), 2, what);
+
+    // LOCK_LOST is first brought to 0x05A0, which neither a clear nor its
+    // reset value gives
+    what = "LOCK_LOST read";
+    expect_lock_lost(LOCK_LOST_RESET, "first lock");
+    write_lock_lost(32'h0000_0A50, 4'b0011, what);
+    expect_lock_lost(32'h0000_05A0, what);
+    apb_reset_alone(what);
+    apb_access(1'b0, ADDR_LOCK_LOST, $urandom, 4'b0000, value, error, waits, ended);
+    if (!ended || value != 32'h0000_05A0 || error || waits == 0 || waits > 10 + RELEASE_WAITS)
+      fail($sformatf("%s as the APB reset ends: %08h, PSLVERR %0d, %0d wait states, expected 000005a0", what, value,
+                     error, waits));
+    wait_deliveries(pairing_lanes(), 2, what);
+    check_status_locked(what);
+
+    // Port 0 unbonded by a relock first, so that the write below changes
+    // the effective bonding
+    relock_at_quiet(1, 0, "port 0 unbonded");
+    check_status_locked("port 0 unbonded");
+    clear_lock_lost("port 0 unbonded");
+
+    // BOND0 and RELOCK0 after the reset
+    what = "CONTROL write of BOND0 and RELOCK0";
+    for (int lane = 0; lane < 4; lane++) relocks_before[lane] = lane_relocks(lane);
+    @(negedge core_clk);
+    relock_window &= 4'b1100;
+    @(negedge core_clk);
+    relock_window |= 4'b0011;
+    apb_reset_alone(what);
+    control_bond = 1;
+    apb_write(ADDR_CONTROL, 32'h0000_0101, 4'b0011, error, waits);
+    if (error || waits > RELEASE_WAITS)
+      fail($sformatf("%s as the APB reset ends: PSLVERR %0d, %0d wait states", what, error, waits));
+    relock_write_edge = access_end_edge;
+    relock_busy_seen  = 0;
+    check_relock_busy(1, what);
+
+    // The model takes the new bonding only for a relock seen running
+    if (relock_busy_seen) begin
+      bond_pending[0] = 1;
+      pending_edge[0] = relock_write_edge;
+    end
+    relock_end(1, what);
+    expect_register(ADDR_STATUS, 32'h3, 32'h1, {what, ", effective bonding"});
+    wait_deliveries(4'b0011, 3, what);
+    relock_window = '0;
+    for (int lane = 0; lane < 2; lane++) begin
+      if (lane_relocks(lane) == relocks_before[lane])
+        fail($sformatf("%s: lane %0d went on without leaving codeword lock", what, lane));
+    end
+    expect_lock_lost(32'h0000_0300, what);
+    wait_locked(what);
+    check_status_locked(what);
+    check_deskew_steady(300, what);
+    $display("apb_reset: done at case cycle %0d of %0d", play_index, cycles);
   endtask
 
   // ==========================================================================
@@ -3044,6 +3189,7 @@ module pcs_top_tb;
           "errors":  run_workload();
           "relock_resets": run_relock_resets();
           "lock_lost": run_lock_lost();
+          "apb_reset": run_apb_reset();
           default:   run_workload();
         endcase
 

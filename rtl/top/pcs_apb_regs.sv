@@ -49,6 +49,9 @@ module pcs_apb_regs (
   // ==========================================================================
   // Synchronizers from the core domain
   // ==========================================================================
+  // They show core-domain levels, which an APB reset leaves as they are, so
+  // the APB reset does not clear them: the first transfer after an APB reset
+  // sees the core's status, its acknowledges and its reset state.
   logic [15:0] status;
   logic [1:0]  relock_ack;
   logic        count_ack;
@@ -56,7 +59,7 @@ module pcs_apb_regs (
   for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : gen_status_sync
     pcs_sync_bit u_sync (
       .clk   (clk),
-      .rst_n (rst_n),
+      .rst_n (1'b1),
       .d     (status_core[bit_index]),
       .q     (status[bit_index])
     );
@@ -65,7 +68,7 @@ module pcs_apb_regs (
   for (genvar port = 0; port < 2; port++) begin : gen_relock_sync
     pcs_sync_bit u_sync (
       .clk   (clk),
-      .rst_n (rst_n),
+      .rst_n (1'b1),
       .d     (relock_ack_core[port]),
       .q     (relock_ack[port])
     );
@@ -73,7 +76,7 @@ module pcs_apb_regs (
 
   pcs_sync_bit u_count_ack_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (count_ack_core),
     .q     (count_ack)
   );

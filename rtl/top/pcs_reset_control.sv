@@ -68,10 +68,12 @@ module pcs_reset_control (
 
   // The synchronized core reset asserts asynchronously. It steers several
   // flops of the register block, so it passes a level synchronizer first
-  // and those flops never see a changing input near the clock edge.
+  // and those flops never see a changing input near the clock edge. The
+  // synchronizer shows the core's state, which an APB reset leaves as it is,
+  // so the APB reset does not clear it.
   pcs_sync_bit u_core_active_sync (
     .clk   (apb_clk),
-    .rst_n (apb_reset_n),
+    .rst_n (1'b1),
     .d     (core_apb_sync_n),
     .q     (core_active_apb)
   );
