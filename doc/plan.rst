@@ -292,7 +292,11 @@ Every flop other than the reset synchronizers' is a scan flop. The scan flop
 simulation takes that into account. Chains never mix clock domains and never
 end on the first stage of a synchronizer. Chains are stitched by the project's
 own script, ordered by placement in equal bands of flops from south to north.
-The chains are listed below.
+A first stage is a flop with a flop of another clock within four levels of
+logic ahead of D, since synthesis puts each synchronizer's reset gate there,
+or a ``stage1`` flop of a ``pcs_sync_bit``. The stitching moves such a flop
+off the end of a chain, and the floorplan check refuses a chain that ends on
+one. The chains are listed below.
 
 ======== ======== =========== ============================================================
 Level    Chain    Clock       Path

@@ -96,7 +96,7 @@ $(BUILD)/%/reports/6_place.png: $(BUILD)/%/6_place.odb flow/common/layout_image.
 # Entry points
 # ============================================================================
 .PHONY: place place-lane place-top check-floorplan check-floorplan-lane check-floorplan-top check-floorplan-refuses \
-        check-floorplan-refuses-top
+        check-floorplan-refuses-top check-floorplan-refuses-sync
 place: place-lane place-top
 
 place-lane: $(LANE_DIR)/6_place.odb $(LANE_DIR)/reports/6_place.png
@@ -131,3 +131,15 @@ check-floorplan-refuses-top: $(TOP_DIR)/6_place.odb
 	@grep -q "check: keep-outs FAIL" $(TOP_DIR)/check_floorplan_bad.log \
 	  || { echo "check_floorplan: open halo not found"; exit 1; }
 	@echo "check_floorplan: open halo refused"
+
+# The checker must also refuse a top whose chain ends on a synchronizer's first
+# stage, found through its reset gate alone, since the edit renames it.
+check-floorplan-refuses-sync: $(TOP_DIR)/6_place.odb
+	@if LEVEL=pcs_top DATABASE=$< EDIT=tests/cases/check_floorplan_top_sync_end.tcl \
+	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(TOP_DIR)/check_floorplan_sync_end.log 2>&1; then \
+	  echo "check_floorplan: chain ending on a first stage passed"; exit 1; fi
+	@grep -q "^edit: chain now ends on" $(TOP_DIR)/check_floorplan_sync_end.log \
+	  || { echo "check_floorplan: sync edit did not apply"; exit 1; }
+	@grep -q "ends on the first synchronizer stage moved_flop" $(TOP_DIR)/check_floorplan_sync_end.log \
+	  || { echo "check_floorplan: chain end on a first stage not found"; exit 1; }
+	@echo "check_floorplan: chain ending on a first stage refused"

@@ -40,6 +40,6 @@ signoff-top-run:
 	$(SIGNOFF) run signoff/pcs_top.toml -j $(SIGNOFF_JOBS_TOP) $(SIGNOFF_FLAGS)
 
 own-checks:
-	$(MAKE) -k check-floorplan-lane check-floorplan-top check-floorplan-refuses check-floorplan-refuses-top \
+	$(MAKE) -k check-floorplan-lane check-floorplan-top check-floorplan-refuses check-floorplan-refuses-top check-floorplan-refuses-sync \
 	  check-rules-lane check-rules-top check-figures-lane check-figures-top \
 	  check-scan-lane check-scan-top check-reset-x check-flat-timing check-selftest

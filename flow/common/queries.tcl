@@ -47,24 +47,55 @@ proc is_scan_flop {inst} {
 
 # A first synchronizer stage samples a flop of another clock. A chain must not
 # end on one, or the crossing check sees its metastable output at a port.
+# Synchronizers are pcs_sync_bit instances with a synchronous reset, which
+# synthesis maps to a gate in front of D, and a long crossing may gain repair
+# buffers, so the source is looked for through up to four levels of
+# combinational cells ahead of D. A flop whose name is a pcs_sync_bit first
+# stage counts as well.
 proc is_first_stage {inst} {
-  set net [[$inst findITerm D] getNet]
-  if {$net eq "NULL"} {
+  if {[string match *sync*/stage1* [$inst getName]]} {
+    return 1
+  }
+  set d_pin [$inst findITerm D]
+  if {$d_pin eq "NULL" || [$d_pin getNet] eq "NULL"} {
     return 0
   }
-  lassign [net_driver $net] kind driver
-  if {$kind ne "pin"} {
-    return 0
+  set own_root [clock_root [$inst findITerm CLK]]
+  set nets    [list [$d_pin getNet]]
+  set visited {}
+  for {set level 0} {$level <= 4 && [llength $nets] > 0} {incr level} {
+    set next {}
+    foreach net $nets {
+      lassign [net_driver $net] kind driver
+      if {$kind ne "pin"} {
+        continue
+      }
+      set source [$driver getInst]
+      set name   [$source getName]
+      if {[dict exists $visited $name]} {
+        continue
+      }
+      dict set visited $name 1
+      set master [$source getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {[$master isSequential]} {
+        set source_clock [$source findITerm CLK]
+        if {$source_clock ne "NULL" && [clock_root $source_clock] ne $own_root} {
+          return 1
+        }
+        continue
+      }
+      foreach iterm [$source getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend next [$iterm getNet]
+        }
+      }
+    }
+    set nets $next
   }
-  set source [$driver getInst]
-  if {![[$source getMaster] isSequential] || [[$source getMaster] isBlock]} {
-    return 0
-  }
-  set source_clock [$source findITerm CLK]
-  if {$source_clock eq "NULL"} {
-    return 0
-  }
-  return [expr {[clock_root $source_clock] ne [clock_root [$inst findITerm CLK]]}]
+  return 0
 }
 
 # Instances of a master in name order, so lane 0 comes first
