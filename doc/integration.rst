@@ -17,20 +17,12 @@ each with two 64x64 codeword-buffer SRAMs, and four 64x64 deskew SRAMs of its
 own. Its views are built by ``make handoff`` into ``build/handoff`` (section
 14).
 
-Figures that come from a layout name their run. Each is from the release
-run: one ``make signoff`` from a fresh clone of commit ``a6215d1``, with its
-sign-off runs and ``make handoff`` on the same build (runs/release_run.rst).
-
-Release 1.1 adds the register LOCK_LOST (section 10) as a functional ECO on
-the routed release 1.0 macro. Its outline, pins, pin order and abstract are
-those of release 1.0, so a chip floorplanned and routed against release 1.0
-takes release 1.1 without change. Its views are built into
-``build/handoff_lock_lost``. In its release run (commit ``63d53df``,
-runs/release_run_1_1.rst) the two ``pcs_top.lef`` files were the same file,
-the pin orders differed only in their source line, and the macro's sign-off
-gave +104.3 ps of setup and +7.5 ps of hold slack and 113.5 mW under the
-sustained workload, against +104.8 ps, +7.5 ps and 113.4 mW for release 1.0
-in the same run. The other figures of these notes are those of release 1.0.
+These notes describe release 1.1.1, which holds the register LOCK_LOST
+(section 10) in its RTL and is laid out from it. Its outline, pins and pin
+order are those of releases 1.0 and 1.1. Figures that come from a layout name
+their run. The release 1.1.1 run is one ``make signoff`` from a fresh clone of
+commit ``1ff7a64`` (runs/release_run_1_1_1.rst), with ``make handoff`` on
+the same build.
 
 2. Placing the Macro
 ====================
@@ -67,8 +59,8 @@ group along its edge, measured from the origin (Y on the side edges, X on the
 south edge). Lane L uses ``phy_data`` bits 32L+31 to 32L, ``lane_data`` bits
 32L+31 to 32L and ``lane_type`` bits 3L+2 to 3L.
 
-Run: release run, ``make signoff`` from a fresh clone of commit ``a6215d1``
-(``scripts/pin_order.py`` on ``build/pcs_top/final.odb``).
+Run: release 1.1.1 run, commit ``1ff7a64`` (``scripts/pin_order.py`` on
+``build/pcs_top/final.odb``), the same as in the release 1.0 run.
 
 ====== =========================================================== ===== ===== =================
 Edge   Pins                                                        Pins  Layer Span (um)
@@ -112,15 +104,15 @@ and that limit is shared inside the macro as listed below. No share is left to
 the chip, so the chip's own drop up to the M9 pins comes from the chip's own
 budget and must not be counted against the 3%.
 
-Run: release run, commit ``a6215d1`` (each level's ``--record`` sign-off run).
-The drops rest on the SRAM's typical-only model and 1.5 mW per SRAM, so they
-are estimates.
+Run: release 1.1.1 run, commit ``1ff7a64`` (each level's ``--record``
+sign-off run). The drops rest on the SRAM's typical-only model and 1.5 mW per
+SRAM, so they are estimates.
 
 ========================== ======= ======================
 Part                       Share   Drop measured
 ========================== ======= ======================
 ``pcs_lane`` (each copy)   1.0%    0.78% (5.5 mV)
-``pcs_top``, own grid      2.0%    1.34% (9.4 mV)
+``pcs_top``, own grid      2.0%    1.35% (9.4 mV)
 Chip, up to the M9 pins    none
 ========================== ======= ======================
 
@@ -158,16 +150,16 @@ views session, and the hand-off Liberty carries it as the clock pin's minimum
 and maximum clock tree arcs (the ``handoff:`` lines of ``make handoff``). Each
 entry is the least and the greatest latency over the clock's registers.
 
-Run: release run, commit ``a6215d1`` (the views sessions' latency reports,
-``build/pcs_top/views/pcs_top_*_latency.rpt``).
+Run: release 1.1.1 run, commit ``1ff7a64`` (the views sessions' latency
+reports, ``build/pcs_top/views/pcs_top_*_latency.rpt``).
 
 ============ ===== ================== ================== ==================
 Clock        Edge  SS (0.63 V, 100 C) TT (0.70 V, 25 C)  FF (0.77 V, 0 C)
 ============ ===== ================== ================== ==================
-``core_clk`` Rise  247.5 to 350.8 ps  189.5 to 269.4 ps  156.2 to 223.4 ps
-``core_clk`` Fall  260.7 to 361.2 ps  196.2 to 276.8 ps  160.6 to 230.4 ps
-``apb_clk``  Rise  101.9 to 129.8 ps  79.5 to 96.5 ps    65.6 to 79.5 ps
-``apb_clk``  Fall  108.9 to 132.6 ps  81.5 to 98.7 ps    66.1 to 82.1 ps
+``core_clk`` Rise  274.5 to 368.4 ps  210.3 to 282.2 ps  173.1 to 232.5 ps
+``core_clk`` Fall  292.4 to 391.6 ps  218.9 to 293.6 ps  178.4 to 241.1 ps
+``apb_clk``  Rise  102.8 to 133.9 ps  80.5 to 100.5 ps   67.5 to 81.8 ps
+``apb_clk``  Fall  110.6 to 137.2 ps  84.1 to 102.8 ps   69.7 to 83.7 ps
 ============ ===== ================== ================== ==================
 
 The greatest ``core_clk`` latency is that of the partitions' registers, whose
@@ -247,23 +239,20 @@ The chains are listed below, as traced by ``scripts/scan_chains.tcl`` on the
 routed database and shifted through in simulation (``make check-scan-top``,
 PASS with 256 bits checked past each chain).
 
-Run: release run, commit ``a6215d1``.
+Run: release 1.1.1 run, commit ``1ff7a64``.
 
-====== ============ ================ ================= ============= ============= ==========
-Chain  Clock        Input            Output            Flops, 1.0    Flops, 1.1    Inversions
-====== ============ ================ ================= ============= ============= ==========
-0      ``core_clk`` ``scan_in[0]``   ``scan_out[0]``   1934          1934          As flops
-1      ``core_clk`` ``scan_in[1]``   ``scan_out[1]``   1939          1939          As flops
-2      ``core_clk`` ``scan_in[2]``   ``scan_out[2]``   1938          1954          As flops
-3      ``core_clk`` ``scan_in[3]``   ``scan_out[3]``   1939          1939          As flops
-4      ``apb_clk``  ``scan_in[4]``   ``scan_out[4]``   88            96            As flops
-====== ============ ================ ================= ============= ============= ==========
+====== ============ ================ ================= ============= ==========
+Chain  Clock        Input            Output            Flops         Inversions
+====== ============ ================ ================= ============= ==========
+0      ``core_clk`` ``scan_in[0]``   ``scan_out[0]``   1938          As flops
+1      ``core_clk`` ``scan_in[1]``   ``scan_out[1]``   1943          As flops
+2      ``core_clk`` ``scan_in[2]``   ``scan_out[2]``   1942          As flops
+3      ``core_clk`` ``scan_in[3]``   ``scan_out[3]``   1943          As flops
+4      ``apb_clk``  ``scan_in[4]``   ``scan_out[4]``   96            As flops
+====== ============ ================ ================= ============= ==========
 
 Chains 0 to 3 hold 423 or 424 flops in each partition (chain 0 423, the others
 424), so each takes four times that in the lanes and the rest in the top.
-Release 1.1 splices its 16 new ``core_clk`` flops into chain 2 and its 8 new
-``apb_clk`` flops into chain 4 (``make eco-checks`` on the ECO database of
-commit ``bc738e1``, PASS with 256 bits checked past each chain).
 
 10. Registers
 =============
@@ -278,7 +267,7 @@ Address         Register                Access     Reset       Content
 0x000           ID                      RO         0x5043_5302 Identification (0x5043_5301 in release 1.0)
 0x004           CONTROL                 RW         0x0000_0000 BOND0, BOND1 (bits 1:0), RELOCK0, RELOCK1 (bits 9:8)
 0x008           STATUS                  RO         0x0000_0000 Bonding, skew, block lock, codeword lock, mode
-0x00C           LOCK_LOST               RO, W1C    0x0000_0FF0 Block lock lost (bits 7:4), codeword lock lost (bits 11:8), release 1.1 only
+0x00C           LOCK_LOST               RO, W1C    0x0000_0FF0 Block lock lost (bits 7:4), codeword lock lost (bits 11:8), from release 1.1
 0x010 + 4L      CORRECTED[L]            RO, WC     0x0000_0000 Corrected codewords of lane L
 0x020 + 4L      UNCORRECTABLE[L]        RO, WC     0x0000_0000 Uncorrectable codewords of lane L
 0x030 + 4p      DESKEW_ERRORS[p]        RO, WC     0x0000_0000 Dropped codewords of port p
@@ -327,15 +316,16 @@ The power under the sustained workload (165 valid cycles in every 256 on each
 lane, 20.625 Gb/s) is listed below. It rests on the SRAM's typical-only model,
 so it is an estimate.
 
-Run: release run, commit ``a6215d1`` (each level's ``--record`` sign-off run).
+Run: release 1.1.1 run, commit ``1ff7a64`` (each level's ``--record``
+sign-off run).
 
 =============================================== ==========
 Part                                            Power
 =============================================== ==========
 ``pcs_lane``, one copy, its two SRAMs included  20.5 mW
-``pcs_top``, whole macro                        113.0 mW
+``pcs_top``, whole macro                        113.5 mW
 Of which partitions and deskew SRAMs            109.9 mW
-Two macros on the chip                          226.0 mW
+Two macros on the chip                          227.0 mW
 =============================================== ==========
 
 14. Hand-off Views
@@ -380,8 +370,9 @@ clock pins as the tree's sinks and leaves out their own trees.
 15. Spare Cells
 ===============
 
-Release 1.2 holds spare cells in both levels, so that a fix after tape-out
-can be made in the metal and via masks alone. Each cluster holds 22 spares
+Release 1.1.1 holds no spare cells. Release 1.2, which is not signed off,
+adds them to both levels, so that a fix after tape-out can be made in the
+metal and via masks alone. Each cluster holds 22 spares
 and a tie-low and a tie-high cell (Totanar-PCS Specification, section 14).
 The lane holds 32 clusters and the top 55, and every logic cell has each
 spare type within 20 um. The hand-off folder of release 1.2 lists the spares
@@ -411,5 +402,5 @@ database of the level.
    that keeps ``base_layers``, and run the scan shift and rule checks.
 
 ``flow/spares/trial.tcl`` makes steps 1, 2, 3 and 5 by script, and
-``signoff/pcs_top_spares_trial.toml`` and ``signoff/pcs_lane_spares_trial.toml``
-are the frozen tables of step 6.
+``flow/spares/pcs_top_spares_trial.toml`` and
+``flow/spares/pcs_lane_spares_trial.toml`` are the frozen tables of step 6.

@@ -607,7 +607,7 @@ runs in the steps below.
 7. Fill, the final database, parasitics, GDS and views come from the release
    1.0 scripts, run in the patched copy.
 
-The ECO's sign-off configuration, ``signoff/pcs_top_lock_lost.toml``, includes
+The ECO's sign-off configuration, ``pcs_top_lock_lost.toml``, includes
 the locked limits of ``pcs_top`` unchanged, points equivalence at the ECO's
 synthesized netlist and adds a frozen table against the release 1.0 database
 that keeps the pins, the pin order and the outline. Its own goals hold every

@@ -447,13 +447,12 @@ kept under ``scan_mode``                                                        
 8.1 Patch and Runs
 ------------------
 
-The release 1.1 bench is ``eco/lock_lost/bench.patch``, which ``make
-eco-source`` applies after the RTL patch to the copy of the bench in
-``build/eco/lock_lost/src/tb``. Its tests are written from Totanar-PCS
-Interface, sections 10.1, 10.5, 11, 12 and 13. It changes the release 1.0
-steps where release 1.1 differs, and adds the test ``lock_lost``, which the
-third bond entry of ``designs/pcs_top_lock_lost.json`` plays on the case
-``top_lock_lost`` after its two bond cases. The steps that it changes or adds
+The LOCK_LOST tests are written from Totanar-PCS Interface, sections 10.1,
+10.5, 11, 12 and 13. They change the release 1.0 steps where release 1.1
+differs, and add the test ``lock_lost``, which the third bond entry of
+``designs/pcs_top.json`` plays on the case ``top_lock_lost`` after its two
+bond cases. Until release 1.1.1 they were the patch
+``eco/lock_lost/bench.patch``, which the runs of sections 8.5 and 8.6 used. The steps that it changes or adds
 are listed below.
 
 =============================== ============== ======================================================================================================

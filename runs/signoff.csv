@@ -19,33 +19,16 @@ pcs_top,bench_east_latency_tbt3_cycles,17
 pcs_top,bench_east_latency_usb4_cycles,17
 pcs_top,bench_lost_words,0
 pcs_top,bench_sustained_gbps,20.625
-pcs_top,cell_area_um2,842.155
+pcs_top,cell_area_um2,870.572
 pcs_top,core_area_um2,46712.9
 pcs_top,die_area_um2,48638.9
-pcs_top,excepted_endpoints,1784
+pcs_top,excepted_endpoints,1770
 pcs_top,exceptions,8
-pcs_top,hold_slack_ns,0.007489
+pcs_top,hold_slack_ns,0.006703
 pcs_top,max_delays_ns,1
 pcs_top,period_ns,1
-pcs_top,power_mw,113.432
-pcs_top,setup_slack_ns,0.104757
-pcs_top,synth_cells,4541
-pcs_top,timed_endpoints,5343
-pcs_top,wire_length_um,44941.3
-pcs_top_lock_lost,bench_east_latency_tbt3_cycles,17
-pcs_top_lock_lost,bench_east_latency_usb4_cycles,17
-pcs_top_lock_lost,bench_lost_words,0
-pcs_top_lock_lost,bench_sustained_gbps,20.625
-pcs_top_lock_lost,cell_area_um2,863.209
-pcs_top_lock_lost,core_area_um2,46712.9
-pcs_top_lock_lost,die_area_um2,48638.9
-pcs_top_lock_lost,excepted_endpoints,1848
-pcs_top_lock_lost,exceptions,8
-pcs_top_lock_lost,hold_slack_ns,0.007494
-pcs_top_lock_lost,max_delays_ns,1
-pcs_top_lock_lost,period_ns,1
-pcs_top_lock_lost,power_mw,113.474
-pcs_top_lock_lost,setup_slack_ns,0.104288
-pcs_top_lock_lost,synth_cells,4676
-pcs_top_lock_lost,timed_endpoints,5439
-pcs_top_lock_lost,wire_length_um,49200.7
+pcs_top,power_mw,113.486
+pcs_top,setup_slack_ns,0.085033
+pcs_top,synth_cells,4644
+pcs_top,timed_endpoints,5439
+pcs_top,wire_length_um,45517.3

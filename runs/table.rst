@@ -88,7 +88,18 @@ S        Detailed route      94.6       0.0         7.4        --         0     
 S        Trunk ECO           93.9       0.0         7.5        --         0     842.2
 S        Final               93.9       0.0         7.5        --         --    842.2
 S        Sign-off            104.8      --          7.5        --         0     842.2
+T        Clock tree          49.4       0.0         13.7       --         --    870.6
+T        Global route        47.8       0.0         13.5       0          --    870.6
+T        Detailed route      76.0       0.0         6.7        --         0     870.6
+T        Trunk ECO           75.8       0.0         6.7        --         0     870.6
+T        Final               75.8       0.0         6.7        --         --    870.6
+T        Sign-off            85.0       --          6.7        --         0     870.6
 ======== =================== ========== =========== ========== ========== ===== ============
+
+Run T is the top of the release 1.1.1 run (commit ``1ff7a64``,
+runs/release_run_1_1_1.rst), laid out from the RTL that holds LOCK_LOST and
+the APB reset mend, whose sign-off row is its ``--record`` run. The lane of
+that run gave every stage figure of lane run 7 and is not listed again.
 
 The release 1.1 ECO's runs on the routed release 1.0 top (commit ``a6215d1``)
 are listed below in the same form (runs/lock_lost_eco.rst). Each is one run
