@@ -79,14 +79,15 @@ database (the ``FIGURE`` and verdict lines of ``make check-rules-lane`` and
 ``make check-rules-top``), with the last row from the typical views session
 (``views:`` line of ``make views-top``).
 
-Run: release run, ``make signoff`` from a fresh clone of commit ``a6215d1``.
+Run: release 1.1.1 run, ``make signoff`` from a fresh clone of commit
+``1ff7a64``.
 
 =================================================== ============ ============
 Figure                                              ``pcs_lane`` ``pcs_top``
 =================================================== ============ ============
-Clock trunk nets                                    56           62
+Clock trunk nets                                    56           63
 R1: trunk wire below the trunk layers (um)          0.000        0.000
-R2: padded cells                                    5589         1621
+R2: padded cells                                    5589         1704
 R2: padding violations                              0            0
 R3: reserved M7 tracks                              none         563
 R3: shapes on reserved tracks                       none         0
@@ -94,10 +95,10 @@ R3: M7 shapes within a reserved track's room (LEF)  none         0
 Verdict                                             PASS         PASS
 =================================================== ============ ============
 
-R1 is met at both levels in the release run. Detailed routing left
-14.290 um on 16 of the lane's 56 trunk nets and 8.341 um on 13 of the top's
-62; the trunk ECO stages took both to 0, the top's in two rounds, after its
-clock-tree stage had moved trunk cells clear of the straps and closed 16
-short driver-to-load hops (runs/release_run.rst, runs/pcs_top_trunk.rst).
+R1 is met at both levels in the release 1.1.1 run. Detailed routing left
+14.290 um on 16 of the lane's 56 trunk nets and 3.744 um on 11 of the top's
+63; the trunk ECO stages took both to 0, the top's in two rounds, after its
+clock-tree stage had moved trunk cells clear of the straps and closed 15
+short driver-to-load hops (runs/release_run_1_1_1.rst, runs/pcs_top_trunk.rst).
 The earlier release build at ``27037cd`` had missed R1 at both levels
 (1.620 um in the lane, 0.449 um at the top).
