@@ -139,11 +139,28 @@ codeword-buffer pointer flop, and flat hold inside the hierarchy is +3.0 ps
 slew at a register falls back from the ECO's 48.7 ps, since no register is
 added to a built tree.
 
-4. What Was Not Run
+4. Release Check
+================
+
+``signoff run --release`` ran on the same build, in the clone at commit
+``3101928``, which holds the recorded ``runs/signoff.csv``, with its own
+``--out`` folder, and compared every recorded figure with the record. The
+lane's passed in 12 min 27 s:
+
+.. code-block:: text
+
+   signoff run signoff/pcs_lane.toml --release -j 6 --out build/signoff_release/pcs_lane
+   SIGNOFF PASS pcs_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's was stopped after 55 minutes, still building its gate-level
+simulations, with 18 checks passed and none failed, so it has no
+verdict. Release 1.1.1 is not tagged.
+
+5. What Was Not Run
 ===================
 
-``signoff run --release`` was not run on release 1.1.1, and it is not
-tagged. The release 1.2 spare flow was not run on it. In ``make
+The top's ``--release`` run did not finish (section 4). The release 1.2 spare
+flow was not run on release 1.1.1. In ``make
 bench-build``, the phases run fails at power-up with ``apb_pready high
 during APB reset`` at its seed of 7 on this RTL and on that of release 1.1
 alike, since the kit cell models there take an asynchronous reset only on its

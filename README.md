@@ -27,8 +27,10 @@ fresh clone of commit `1ff7a64`, with `build/` a link to an empty folder and
 the thread counts pinned (runs/release_run_1_1_1.rst). It gives `SIGNOFF
 PASS pcs_lane` and `SIGNOFF PASS pcs_top`, with every project check passing
 on both levels. Releases 1.0 (tag `v1.0`) and 1.1 (tag `v1.1`) keep their
-figures in runs/release_run.rst and runs/release_run_1_1.rst. Release 1.1.1
-is not tagged.
+figures in runs/release_run.rst and runs/release_run_1_1.rst. On the same
+build, `signoff run --release` gave `SIGNOFF PASS pcs_lane: 29 passed`; the
+top's `--release` run was stopped unfinished, so release 1.1.1 is not
+tagged.
 
 Two flows stay in the tree outside `make signoff` and CI, each to be run at
 its own commit. The release 1.1 ECO (`eco/lock_lost`, with its make file and
@@ -136,6 +138,9 @@ Closed:
 Open:
 - No target or project check is open at release 1.1.1; `signoff/pending` is
   empty.
+- The top's `signoff run --release` and the `v1.1.1` tag: the run was
+  stopped after 55 minutes with no check failed (runs/release_run_1_1_1.rst,
+  section 4).
 - CI took 26 min 15 s, over the 20-minute aim, mostly in the C++ build of
   the top bench (see Use). No check was dropped to shorten it.
 - Release 1.2 (spare cells) is not signed off. Its flow, at commit
