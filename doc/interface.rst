@@ -285,8 +285,8 @@ lost, whichever is later.
 ``cw_hold`` is a level input of the partition, driven by the top during a
 relock (section 9.3). While it is high, the lane leaves codeword lock, starts
 no new codeword and does not hunt. Block lock is not affected.
-``stat_cw_lock`` falls 3 cycles after ``cw_hold`` rises. A candidate that passes
-in those cycles shows codeword lock for one cycle and is not delivered.
+``stat_cw_lock`` falls 3 cycles after ``cw_hold`` rises. A candidate whose
+codeword lock shows in those cycles is not delivered.
 
 Whether a codeword is delivered depends on the cycle T in which its last bit
 is at ``phy_data``. A codeword is dropped without a pulse when ``cw_hold`` is
@@ -300,7 +300,8 @@ After ``cw_hold`` falls, the first candidate is the first codeword at the
 codeword start in use whose last bit comes no earlier than the cycle before the
 last cycle of ``cw_hold``. If ``cw_hold`` rose while the lane was hunting, the
 hunt continues from the candidate start that it had reached, since no candidate
-is judged under the hold.
+is judged under the hold. Section 13 gives a hold that rises as codeword lock is
+lost.
 
 7. Lane Partition Ports
 =======================
@@ -628,13 +629,13 @@ No port accepts a transfer into logic that is in reset.
    logic is out of reset, at most 3 ``apb_clk`` cycles after the release, and
    is then answered normally.
 3. The APB side sees a core reset at most 3 ``apb_clk`` cycles after
-   ``core_rst_n`` falls. A count access whose copy or clear was taken before
-   then completes normally, and a read returns the value copied before the
-   reset. A count access still waiting for its copy or clear when the APB side
-   sees the core reset completes with PSLVERR = 1 and PRDATA = 0. While the APB
-   side sees the core in reset, a count access completes with no wait state,
-   PSLVERR = 1 and PRDATA = 0, and STATUS reads 0. RELOCK writes are ignored
-   and RELOCK reads 0, while BOND writes are accepted.
+   ``core_rst_n`` falls. A count access during which ``core_rst_n`` falls
+   completes either normally, a read returning the value copied before the
+   reset, or with PSLVERR = 1 and PRDATA = 0, even if its copy or clear was
+   taken. Which of the two is free. While the APB side sees the core in reset,
+   a count access completes with no wait state, PSLVERR = 1 and PRDATA = 0,
+   and STATUS reads 0. RELOCK writes are ignored and RELOCK reads 0, while
+   BOND writes are accepted.
 4. The APB side sees the core running at most 5 ``apb_clk`` cycles after
    ``core_rst_n`` rises. A count access before that still ends with
    PSLVERR = 1, and one after it is served normally.
@@ -645,37 +646,38 @@ No port accepts a transfer into logic that is in reset.
 Where two events meet on one register, count or resource, the outcome is fixed
 as listed below. Where the order is free, the table says so.
 
-===================================================== ==============================================================
-Events                                                Outcome
-===================================================== ==============================================================
-Count copied for a read in the cycle it increments    The read returns the value before the increment, and the count keeps it
-Count cleared in the cycle it increments              The count is 1 after the cycle, so the event is kept
-Count saturated and incremented                       The count stays at 0xFFFF_FFFF
-Count access while the previous handshake returns     The access waits, then runs its own handshake
-Core reset during a count access                      PSLVERR = 1 and PRDATA = 0, but a count access whose copy or clear was taken before the APB side sees the reset completes normally with that value. The count is 0 after the reset
-APB reset during a count access                       No response. The core side finishes the copy or clear, so a clear may or may not have taken effect
-LOCK_LOST copied for a read in the cycle a bit is set The read returns the bit as 0, and the bit is 1 afterwards
-LOCK_LOST bit cleared in the cycle it is set          The bit stays 1, so the loss is kept
-Both locks of a lane lost in the same cycle           Both bits are set in the next cycle
-Core reset during a LOCK_LOST access                  PSLVERR = 1 and PRDATA = 0, but an access whose copy or clear was taken before the APB side sees the reset completes normally with that value. LOCK_LOST is 0x0000_0FF0 after the reset
-APB reset during a LOCK_LOST write                    No response. The bits written may or may not be cleared, and no other bit changes
-CONTROL write during a relock of the same port        BOND bits are written as the new request. RELOCK 1 to the busy port is ignored
-RELOCK written for both ports at once                 Two independent sequences
-Bonding request changed during a relock               The request seen in the core domain in the first idle cycle is applied and ends the relock. A later change waits for the next idle period
-Bonding request changed with both lanes in lock       No effect until the port's next idle period
-RELOCK written during core reset                      Ignored, RELOCK reads 0
-Core reset during a relock                            The sequence ends and ``cw_hold`` is released by the reset. RELOCK reads 0 once the APB side sees the reset
-APB reset during a relock                             The sequence finishes in the core domain and applies the request seen at its idle cycle, which is 0 once the reset has crossed. RELOCK reads 0
-Codeword starts of a bonded port in the same cycle    They pair
-Second start 20 cycles after the first                They pair
-Second start 21 cycles after the first                The first lane's codeword is dropped and counted, and the second start waits in turn
-Drop and pairing on one port in the same cycle        Pairing wins, and the skew status bit is cleared
-Block-lock candidates passing in the same cycle       The lowest-numbered candidate wins
-``cw_hold`` rises as a codeword candidate passes      Codeword lock shows for one cycle, and the candidate is not delivered
-``cw_hold`` rises with codewords in the lane          A codeword whose last bit was at ``phy_data`` 6 or more cycles before ``cw_hold`` rises is delivered whole. A later one is dropped without a pulse, or hunted after the hold (section 6.4)
-Block lock lost with codewords in the lane            A codeword whose last bit was at ``phy_data`` 8 or more cycles before ``stat_block_lock`` falls is delivered whole. A later one is dropped without a pulse
-Fourth consecutive uncorrectable codeword             ``stat_cw_lock`` falls 2 cycles before its word 0, and the codeword is still delivered whole with its flags and counted
-Block lock lost as codeword lock is lost              Block lock loss applies, and the block hunt restarts
-STATUS read while lock bits change                    Each bit is sampled on its own, so a read can mix bits of different cycles
-Release of core reset and APB reset                   Free order
-===================================================== ==============================================================
+=========================================================================================== ==============================================================
+Events                                                                                      Outcome
+=========================================================================================== ==============================================================
+Count copied for a read in the cycle it increments                                          The read returns the value before the increment, and the count keeps it
+Count cleared in the cycle it increments                                                    The count is 1 after the cycle, so the event is kept
+Count saturated and incremented                                                             The count stays at 0xFFFF_FFFF
+Count access while the previous handshake returns                                           The access waits, then runs its own handshake
+Core reset during a count access                                                            Normal completion with the value copied before the reset, or PSLVERR = 1 and PRDATA = 0 (free). The count is 0 after the reset
+APB reset during a count access                                                             No response. The core side finishes the copy or clear, so a clear may or may not have taken effect
+LOCK_LOST copied for a read in the cycle a bit is set                                       The read returns the bit as 0, and the bit is 1 afterwards
+LOCK_LOST bit cleared in the cycle it is set                                                The bit stays 1, so the loss is kept
+Both locks of a lane lost in the same cycle                                                 Both bits are set in the next cycle
+Core reset during a LOCK_LOST access                                                        Normal completion with the value copied before the reset, or PSLVERR = 1 and PRDATA = 0 (free). LOCK_LOST is 0x0000_0FF0 after the reset
+APB reset during a LOCK_LOST write                                                          No response. The bits written may or may not be cleared, and no other bit changes
+CONTROL write during a relock of the same port                                              BOND bits are written as the new request. RELOCK 1 to the busy port is ignored
+RELOCK written for both ports at once                                                       Two independent sequences
+Bonding request changed during a relock                                                     The request seen in the core domain in the first idle cycle is applied and ends the relock. A later change waits for the next idle period
+Bonding request changed with both lanes in lock                                             No effect until the port's next idle period
+RELOCK written during core reset                                                            Ignored, RELOCK reads 0
+Core reset during a relock                                                                  The sequence ends and ``cw_hold`` is released by the reset. RELOCK reads 0 once the APB side sees the reset
+APB reset during a relock                                                                   The sequence finishes in the core domain and applies the request seen at its idle cycle, which is 0 once the reset has crossed. RELOCK reads 0
+Codeword starts of a bonded port in the same cycle                                          They pair
+Second start 20 cycles after the first                                                      They pair
+Second start 21 cycles after the first                                                      The first lane's codeword is dropped and counted, and the second start waits in turn
+Drop and pairing on one port in the same cycle                                              Pairing wins, and the skew status bit is cleared
+Block-lock candidates passing in the same cycle                                             The lowest-numbered candidate wins
+``cw_hold`` rises as a codeword candidate passes                                            Codeword lock shows until 3 cycles after the rise, and the candidate is not delivered
+``cw_hold`` rises with codewords in the lane                                                A codeword whose last bit was at ``phy_data`` 6 or more cycles before ``cw_hold`` rises is delivered whole. A later one is dropped without a pulse, or hunted after the hold (section 6.4)
+Block lock lost with codewords in the lane                                                  A codeword whose last bit was at ``phy_data`` 8 or more cycles before ``stat_block_lock`` falls is delivered whole. A later one is dropped without a pulse
+Fourth consecutive uncorrectable codeword                                                   ``stat_cw_lock`` falls 2 cycles before its word 0, and the codeword is still delivered whole with its flags and counted
+``cw_hold`` rises after the last bit of a fourth consecutive uncorrectable codeword in lock With the rise in T+7 or later, T being the cycle of that last bit (section 6.4), codeword lock is lost as in section 6.3, and after the hold the hunt continues from the start that it had reached. With an earlier rise the hunt after the hold starts at the codeword start in use
+Block lock lost as codeword lock is lost                                                    Block lock loss applies, and the block hunt restarts
+STATUS read while lock bits change                                                          Each bit is sampled on its own, so a read can mix bits of different cycles
+Release of core reset and APB reset                                                         Free order
+=========================================================================================== ==============================================================
