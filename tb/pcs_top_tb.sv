@@ -3088,6 +3088,47 @@ module pcs_top_tb;
   endtask
 
   // ==========================================================================
+  // Test processes
+  // ==========================================================================
+  // Each test runs in a process of its own, which the main sequence starts
+  // and awaits. Called from one process, every test was inlined into one C++
+  // function, whose build took most of the bench's build time.
+  typedef enum int {
+    TEST_LATENCY,
+    TEST_BOND,
+    TEST_TOGGLE,
+    TEST_RESETS,
+    TEST_PHASES,
+    TEST_APB,
+    TEST_SWEEP,
+    TEST_RELOCK,
+    TEST_BOND_PHASES,
+    TEST_HUNTS,
+    TEST_RELOCK_RESETS,
+    TEST_LOCK_LOST,
+    TEST_APB_RESET,
+    TEST_WORKLOAD
+  } test_t;
+
+  test_t test_selected;
+  bit    test_running = 1'b0;
+
+  initial forever begin wait (test_running && test_selected == TEST_LATENCY);       run_latency();       test_running = 1'b0; end
+  initial forever begin wait (test_running && test_selected == TEST_BOND);          run_bond();          test_running = 1'b0; end
+  initial forever begin wait (test_running && test_selected == TEST_TOGGLE);        run_toggle();        test_running = 1'b0; end
+  initial forever begin wait (test_running && test_selected == TEST_RESETS);        run_resets();        test_running = 1'b0; end
+  initial forever begin wait (test_running && test_selected == TEST_PHASES);        run_reset_phases();  test_running = 1'b0; end
+  initial forever begin wait (test_running && test_selected == TEST_APB);           run_apb();           test_running = 1'b0; end
+  initial forever begin wait (test_running && test_selected == TEST_SWEEP);         run_sweep();         test_running = 1'b0; end
+  initial forever begin wait (test_running && test_selected == TEST_RELOCK);        run_relock();        test_running = 1'b0; end
+  initial forever begin wait (test_running && test_selected == TEST_BOND_PHASES);   run_phase_sweep();   test_running = 1'b0; end
+  initial forever begin wait (test_running && test_selected == TEST_HUNTS);         run_hunts();         test_running = 1'b0; end
+  initial forever begin wait (test_running && test_selected == TEST_RELOCK_RESETS); run_relock_resets(); test_running = 1'b0; end
+  initial forever begin wait (test_running && test_selected == TEST_LOCK_LOST);     run_lock_lost();     test_running = 1'b0; end
+  initial forever begin wait (test_running && test_selected == TEST_APB_RESET);     run_apb_reset();     test_running = 1'b0; end
+  initial forever begin wait (test_running && test_selected == TEST_WORKLOAD);      run_workload();      test_running = 1'b0; end
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   initial begin
@@ -3176,22 +3217,24 @@ module pcs_top_tb;
         $display("case %s, test %s", case_name, test_name);
 
         case (test_name)
-          "latency": run_latency();
-          "bond":    run_bond();
-          "toggle":  run_toggle();
-          "resets":  run_resets();
-          "phases":  run_reset_phases();
-          "apb":     run_apb();
-          "sweep":   run_sweep();
-          "relock":  run_relock();
-          "bond_phases": run_phase_sweep();
-          "hunts":   run_hunts();
-          "errors":  run_workload();
-          "relock_resets": run_relock_resets();
-          "lock_lost": run_lock_lost();
-          "apb_reset": run_apb_reset();
-          default:   run_workload();
+          "latency":        test_selected = TEST_LATENCY;
+          "bond":           test_selected = TEST_BOND;
+          "toggle":         test_selected = TEST_TOGGLE;
+          "resets":         test_selected = TEST_RESETS;
+          "phases":         test_selected = TEST_PHASES;
+          "apb":            test_selected = TEST_APB;
+          "sweep":          test_selected = TEST_SWEEP;
+          "relock":         test_selected = TEST_RELOCK;
+          "bond_phases":    test_selected = TEST_BOND_PHASES;
+          "hunts":          test_selected = TEST_HUNTS;
+          "relock_resets":  test_selected = TEST_RELOCK_RESETS;
+          "lock_lost":      test_selected = TEST_LOCK_LOST;
+          "apb_reset":      test_selected = TEST_APB_RESET;
+          "errors":         test_selected = TEST_WORKLOAD;
+          default:          test_selected = TEST_WORKLOAD;
         endcase
+        test_running = 1'b1;
+        wait (!test_running);
 
         // Rest of the case, then an idle link. The pairing monitor fails
         // any codeword that leaves a port past the largest skew.
