@@ -143,24 +143,25 @@ added to a built tree.
 ================
 
 ``signoff run --release`` ran on the same build, in the clone at commit
-``3101928``, which holds the recorded ``runs/signoff.csv``, with its own
-``--out`` folder, and compared every recorded figure with the record. The
-lane's passed in 12 min 27 s:
+``3101928``, which holds the recorded ``runs/signoff.csv``, each level with its
+own ``--out`` folder, and compared every recorded figure with the record. The
+lane's took 12 min 27 s. The top's first run was stopped unfinished after 55
+minutes, and a second one, started afresh in the same folder, took 59 min
+47 s:
 
 .. code-block:: text
 
    signoff run signoff/pcs_lane.toml --release -j 6 --out build/signoff_release/pcs_lane
    SIGNOFF PASS pcs_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff run signoff/pcs_top.toml --release -j 8 --out build/signoff_release/pcs_top
+   SIGNOFF PASS pcs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The top's was stopped after 55 minutes, still building its gate-level
-simulations, with 18 checks passed and none failed, so it has no
-verdict. Release 1.1.1 is not tagged.
+Commit ``3101928`` is tagged ``v1.1.1``.
 
 5. What Was Not Run
 ===================
 
-The top's ``--release`` run did not finish (section 4). The release 1.2 spare
-flow was not run on release 1.1.1. In ``make
+The release 1.2 spare flow was not run on release 1.1.1. In ``make
 bench-build``, the phases run fails at power-up with ``apb_pready high
 during APB reset`` at its seed of 7 on this RTL and on that of release 1.1
 alike, since the kit cell models there take an asynchronous reset only on its

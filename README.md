@@ -26,11 +26,11 @@ Every figure below is from the release 1.1.1 run: one `make signoff` from a
 fresh clone of commit `1ff7a64`, with `build/` a link to an empty folder and
 the thread counts pinned (runs/release_run_1_1_1.rst). It gives `SIGNOFF
 PASS pcs_lane` and `SIGNOFF PASS pcs_top`, with every project check passing
-on both levels. Releases 1.0 (tag `v1.0`) and 1.1 (tag `v1.1`) keep their
-figures in runs/release_run.rst and runs/release_run_1_1.rst. On the same
-build, `signoff run --release` gave `SIGNOFF PASS pcs_lane: 29 passed`; the
-top's `--release` run was stopped unfinished, so release 1.1.1 is not
-tagged.
+on both levels. On the same build, `signoff run --release` gave `SIGNOFF
+PASS pcs_lane: 29 passed` and `SIGNOFF PASS pcs_top: 30 passed`, and commit
+`3101928`, which holds the record, is tagged `v1.1.1`. Releases 1.0 (tag
+`v1.0`) and 1.1 (tag `v1.1`) keep their figures in runs/release_run.rst and
+runs/release_run_1_1.rst.
 
 Two flows stay in the tree outside `make signoff` and CI, each to be run at
 its own commit. The release 1.1 ECO (`eco/lock_lost`, with its make file and
@@ -96,6 +96,9 @@ Closed:
   the same run. The lane's `lock` check was not applicable where the clone
   lay and passed on its own in the same clone afterwards
   (runs/release_run_1_1_1.rst). `signoff/pending` is empty.
+- `signoff run --release` on the same build: SIGNOFF PASS for `pcs_lane`
+  (29 passed) and `pcs_top` (30 passed), each figure matching the record.
+  Tag `v1.1.1` is on commit `3101928`.
 - The APB reset: the 20 synchronizers that carry core state to the APB side
   (the core reset view, 16 STATUS bits, two relock acknowledges and the count
   acknowledge) take no reset. The top bench's test `apb_reset` presents a
@@ -138,11 +141,6 @@ Closed:
 Open:
 - No target or project check is open at release 1.1.1; `signoff/pending` is
   empty.
-- The top's `signoff run --release` and the `v1.1.1` tag: the run was
-  stopped after 55 minutes with no check failed (runs/release_run_1_1_1.rst,
-  section 4).
-- CI took 26 min 15 s, over the 20-minute aim, mostly in the C++ build of
-  the top bench (see Use). No check was dropped to shorten it.
 - Release 1.2 (spare cells) is not signed off. Its flow, at commit
   `484ab6b`, was developed on the release 1.0 lane and the release 1.1 top.
   There the spared top passed its spare, floorplan and partial sign-off
@@ -197,13 +195,12 @@ platform in `$FLOW_HOME`. CI runs the bench, coverage and mutants of the lane
 and of the top, the model checks, both syntheses, the flow through the lane's
 placement with its gate, the early sign-offs and the floorplan check. The
 top's function run takes 9 threads and is the longest part, and the other
-jobs run beside it on at most 6. `.ci/run` passed in 26 min 15 s from a
-fresh clone of commit `1ff7a64` with an empty HOME and build folder (a
-6-thread sign-off ran beside its last 5 minutes), and in 27 min 54 s beside
-the release 1.1.1 run's top sign-off. That is over the 20-minute aim, and 19
-minutes of it go to the C++ build of the top bench, whose testbench module
-becomes one 15 MB source file. CI passed in 15 min 14 s at commit `02d55ee`,
-before release 1.1.1.
+jobs run beside it on at most 6. `.ci/run` passed in 12 min 47 s from a
+fresh clone of commit `b29b609` with an empty HOME and build folder, beside
+the last 20 minutes of the top's `--release` run. Each test of the top bench
+runs in a process of its own, so that its C++ build is split into files
+that compile in parallel: 84 s where one 15 MB function took 799 s. The
+bench prints the same lines as before in each of its runs.
 
 `make signoff` took 2 h 36 min 59 s, with other jobs beside it for half that time, here for release 1.1.1
 (runs/release_run_1_1_1.rst), 2 h 19 min 29 s for release 1.1 with its ECO,
