@@ -200,7 +200,8 @@ fresh clone of commit `b29b609` with an empty HOME and build folder, beside
 the last 20 minutes of the top's `--release` run. Each test of the top bench
 runs in a process of its own, so that its C++ build is split into files
 that compile in parallel: 84 s where one 15 MB function took 799 s. The
-bench prints the same lines as before in each of its runs.
+bench prints the same lines as before in each of its runs
+(runs/top_bench_build.rst).
 
 `make signoff` took 2 h 36 min 59 s, with other jobs beside it for half that time, here for release 1.1.1
 (runs/release_run_1_1_1.rst), 2 h 19 min 29 s for release 1.1 with its ECO,
