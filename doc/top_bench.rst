@@ -422,9 +422,10 @@ case, and the run fails if the cases end before offset 149.
 At commit ``2bb38aa`` the target ran the 170 trials in 9.8 s of wall time
 (309 us of simulated time), 100 in the first play of the case and 70 in the
 second, and passed. The target builds with the kit cell models of
-``sim/asap7_cells.v``, whose flops take an asynchronous reset only on its
-edge, so runs from the random start state of ``+verilator+rand+reset+2``
-belong in the sign-off's bench check, which models the cells itself.
+``sim/asap7_cells.v``. Their reset synchronizer flop applies a reset or set
+held from time zero at a start-up event, since such a level has no edge. In
+this build the twelve runs of the design file pass, and the phases run also
+passes at seeds 1 to 16.
 
 7.3 Bad Inputs
 --------------

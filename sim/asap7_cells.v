@@ -33,7 +33,13 @@ module DFFASRHQNx1_ASAP7_75t_L (
 
   reg state;
 
-  always @(posedge CLK or negedge RESETN or negedge SETN) begin
+  // A reset or set held from time zero has no edge, so a start-up event
+  // applies it before the first clock edge.
+  reg power_on = 1'b0;
+
+  initial power_on = 1'b1;
+
+  always @(posedge CLK or negedge RESETN or negedge SETN or posedge power_on) begin
     if (!RESETN) begin
       state <= 1'b0;
     end else if (!SETN) begin

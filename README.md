@@ -164,11 +164,6 @@ Known weaknesses:
   both resets together run with the PHYs paused, so their count check holds
   only in the first trial. Under `scan_mode` the east outputs are not
   judged, since every clock gate is open.
-- In `make bench-build`, whose kit cell models take an asynchronous reset
-  only on its edge, the phases run fails at power-up with
-  `apb_pready high during APB reset` at its seed of 7, on this RTL and on
-  the RTL of release 1.1 alike. The sign-off's own bench, which starts from
-  its own state, passes it (doc/top_bench.rst, section 7.2).
 - The top's coverage leaves the register block's wait for an earlier
   handshake to return to idle (`BUS_WAIT_IDLE`, entered only when a count
   access starts while the core still acknowledges an access that an APB reset
