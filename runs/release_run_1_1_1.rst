@@ -158,7 +158,32 @@ minutes, and a second one, started afresh in the same folder, took 59 min
 
 Commit ``3101928`` is tagged ``v1.1.1``.
 
-5. What Was Not Run
+5. Repeat Run
+=============
+
+After the top bench's tests were moved into processes of their own
+(runs/top_bench_build.rst) and the reset synchronizer's cell model was
+mended, ``make signoff SIGNOFF_FLAGS=--record ROUTE_THREADS=8 TOP_THREADS=8``
+ran again from a fresh clone of commit ``aed0194``, whose RTL, constraints
+and flow are those of ``1ff7a64``, with an empty build folder and the
+``lock`` check applicable. It ended with exit status 0 in 65 min 36 s, with
+nothing else on the machine:
+
+.. code-block:: text
+
+   SIGNOFF PASS pcs_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pcs_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every project check passed, with each self-test rejecting its bad input and
+the three floorplan refusals, and ``make bench-relock-resets`` passed its 170
+trials in 7.3 s. The final DEF and netlist of each level are byte for byte
+those of the run of section 2, the recorded ``runs/signoff.csv`` was written
+again unchanged, and flat timing gave the same figures (+28.0 ps setup,
++3.0 ps hold). The run took under half the time of section 2's, since the
+top bench's builds for the bench, coverage, mutant and netlist checks now
+compile in parallel.
+
+6. What Was Not Run
 ===================
 
 The release 1.2 spare flow was not run on release 1.1.1. In ``make

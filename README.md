@@ -95,7 +95,9 @@ Closed:
   shift) at every corner, and every project check passing on both levels in
   the same run. The lane's `lock` check was not applicable where the clone
   lay and passed on its own in the same clone afterwards
-  (runs/release_run_1_1_1.rst). `signoff/pending` is empty.
+  (runs/release_run_1_1_1.rst). `signoff/pending` is empty. A repeat from
+  a fresh clone of commit `aed0194` gave SIGNOFF PASS at both levels, the
+  `lock` check included, and the same layouts byte for byte.
 - `signoff run --release` on the same build: SIGNOFF PASS for `pcs_lane`
   (29 passed) and `pcs_top` (30 passed), each figure matching the record.
   Tag `v1.1.1` is on commit `3101928`.
@@ -198,9 +200,12 @@ that compile in parallel: 84 s where one 15 MB function took 799 s. The
 bench prints the same lines as before in each of its runs
 (runs/top_bench_build.rst).
 
-`make signoff` took 2 h 36 min 59 s, with other jobs beside it for half that time, here for release 1.1.1
-(runs/release_run_1_1_1.rst), 2 h 19 min 29 s for release 1.1 with its ECO,
-and 71 min 8 s for release 1.0, with the same thread counts. Other entry
+`make signoff` took 65 min 36 s from a fresh clone of commit `aed0194`,
+alone on the machine, and gave both levels' layouts byte for byte and the
+same figures as the release 1.1.1 run, which took 2 h 36 min 59 s before the
+bench's build was split (runs/release_run_1_1_1.rst, sections 2 and 5). It
+took 2 h 19 min 29 s for release 1.1 with its ECO and 71 min 8 s for release
+1.0, with the same thread counts. Other entry
 points:
 
 | Command | Result |
