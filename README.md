@@ -167,10 +167,14 @@ Known weaknesses:
   only in the first trial. Under `scan_mode` the east outputs are not
   judged, since every clock gate is open.
 - The top's coverage leaves the register block's wait for an earlier
-  handshake to return to idle (`BUS_WAIT_IDLE`, entered only when a count
-  access starts while the core still acknowledges an access that an APB reset
-  cut short) and the response state's hold branch unreached, with two
-  `default` arms of state machines.
+  handshake to return to idle (`BUS_WAIT_IDLE`) and the response state's
+  hold branch unreached, with two `default` arms of state machines. The
+  wait is entered only when a count access starts while the APB side still
+  sees the previous acknowledge. The core drops it about 3 `core_clk` cycles
+  after the request falls, and the APB side sees that within 2 `apb_clk`
+  cycles. By this count, which no tool has proved, it has always fallen
+  before the next access can start at the stated clocks and with APB resets
+  of at least 40 ns, so no test within the interface reaches the state.
 - Hold margins are thin: lane +6.8 ps at FF, top +6.7 ps (a scan input),
   flat +3.0 ps inside the hierarchy.
 - The hand-off Liberty's clock-tree arcs are replaced by the measured
@@ -192,9 +196,10 @@ platform in `$FLOW_HOME`. CI runs the bench, coverage and mutants of the lane
 and of the top, the model checks, both syntheses, the flow through the lane's
 placement with its gate, the early sign-offs and the floorplan check. The
 top's function run takes 9 threads and is the longest part, and the other
-jobs run beside it on at most 6. `.ci/run` passed in 12 min 47 s from a
-fresh clone of commit `b29b609` with an empty HOME and build folder, beside
-the last 20 minutes of the top's `--release` run. Each test of the top bench
+jobs run beside it on at most 6. `.ci/run` passed in 12 min 45 s from a
+fresh clone of commit `eb21782` with an empty HOME and build folder, alone on
+the machine, and in 12 min 47 s at commit `b29b609` beside the last 20
+minutes of the top's `--release` run. Each test of the top bench
 runs in a process of its own, so that its C++ build is split into files
 that compile in parallel: 84 s where one 15 MB function took 799 s. The
 bench prints the same lines as before in each of its runs
